@@ -1,0 +1,393 @@
+Matelica-MPCP interface specification
+=====================================
+
+This is what the block shows at its ports and registers.
+The functions behind them are in the Matelica-MPCP specification.
+Every output leaves a register, and no path runs combinationally from an input to an output.
+All ports except the ``axi_`` group belong to the ``clk`` domain.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 12.8 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous, active low
+   * - ``axi_aclk``
+     - in
+     - 1
+     - AXI4-Lite clock, 25.6 ns, rising edges aligned with every second ``clk`` edge
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - AXI reset, synchronous to ``axi_aclk``, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs (chain 7 is the ``axi_aclk`` domain)
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+Burst receiver and downstream encoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``brx_data``
+     - in
+     - 132
+     - two 66b blocks, block 0 in bits 65 to 0, bit 0 first
+   * - ``brx_valid``
+     - in
+     - 1
+     - ``brx_data`` holds a word of a burst
+   * - ``denc_data``
+     - out
+     - 128
+     - 16 lanes towards the downstream encoder, one word every clock
+   * - ``denc_ctrl``
+     - out
+     - 16
+     - control flag of each lane
+
+MAC
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mac_rx_data``
+     - out
+     - 128
+     - two decoded upstream blocks, lane ``i`` in bits ``8i+7`` to ``8i``
+   * - ``mac_rx_ctrl``
+     - out
+     - 16
+     - control flag of each lane
+   * - ``mac_rx_valid``
+     - out
+     - 1
+     - ``mac_rx_data`` holds two blocks; there is no backpressure
+   * - ``mac_tx_data``
+     - in
+     - 128
+     - downstream word from the MAC, frames start in lane 0
+   * - ``mac_tx_ctrl``
+     - in
+     - 16
+     - control flag of each lane
+   * - ``mac_tx_valid``
+     - in
+     - 1
+     - ``mac_tx_data`` holds a word
+   * - ``mac_tx_llid``
+     - in
+     - 16
+     - LLID of the frame that starts in this word
+   * - ``mac_tx_ready``
+     - out
+     - 1
+     - the block takes the word in this cycle if ``mac_tx_valid`` is high
+
+DBA engine
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dba_report_valid``
+     - out
+     - 1
+     - a report is offered
+   * - ``dba_report_ready``
+     - in
+     - 1
+     - the DBA engine takes the report in this cycle if ``dba_report_valid`` is high
+   * - ``dba_report_llid``
+     - out
+     - 16
+     - LLID from the frame's preamble
+   * - ``dba_report_register``
+     - out
+     - 1
+     - 1 for a REGISTER_REQ, 0 for a REPORT
+   * - ``dba_report_bitmap``
+     - out
+     - 8
+     - REPORT bitmap of the first queue set
+   * - ``dba_report_queue``
+     - out
+     - 128
+     - eight 16-bit queue reports, or the REGISTER_REQ fields
+   * - ``dba_report_rtt``
+     - out
+     - 16
+     - round-trip time in TQ
+   * - ``dba_grant_valid``
+     - in
+     - 1
+     - a grant is offered
+   * - ``dba_grant_ready``
+     - out
+     - 1
+     - the block takes the grant in this cycle if ``dba_grant_valid`` is high
+   * - ``dba_grant_llid``
+     - in
+     - 16
+     - LLID of the grant
+   * - ``dba_grant_start``
+     - in
+     - 32
+     - start time in TQ, at the ONU
+   * - ``dba_grant_length``
+     - in
+     - 16
+     - length in TQ
+   * - ``dba_grant_flags``
+     - in
+     - 8
+     - bit 0: force report; bit 1: discovery; other bits ignored
+
+The report outputs hold their values while ``dba_report_valid`` is high and ``dba_report_ready`` is low.
+Valid and ready follow the AXI4 handshake rules: a valid, once raised, stays high until the transfer.
+
+AXI4-Lite
+~~~~~~~~~
+
+The AXI4-Lite slave has 12-bit byte addresses and 32-bit data, and runs on ``axi_aclk``.
+Its ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``, with the meanings of the AXI4 specification, and the interrupt ``axi_irq``.
+
+* Address bits 1 and 0 are ignored, and write strobes apply to RW fields byte by byte.
+* The slave handles one access at a time.
+  A write needs both its address and its data, which may arrive in either order or together.
+  Reads and writes that are offered together are served write first.
+* The response is OKAY (00) for a mapped address and SLVERR (10) for an unmapped one.
+  An unmapped read returns 0 and an unmapped write changes nothing.
+* While ``rst_n`` is low, ``axi_awready`` and ``axi_arready`` are low, so no access starts.
+* While ``axi_aresetn`` is low, every AXI output is low.
+* ``axi_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 000h
+     - ``ID``
+     - RO
+     - 4D504350h
+     - block identifier
+   * - 004h
+     - ``REVISION``
+     - RO
+     - 0000000Ah
+     - revision A
+   * - 010h
+     - ``FEC_CONTROL``
+     - RW
+     - 00000001h
+     - bit 0: ``correct_enable``; bits 12 to 8: reserved, read as 0
+   * - 014h
+     - ``GATE_CONTROL``
+     - RW
+     - 00000001h
+     - bit 0: ``gate_enable``
+   * - 018h
+     - ``TIMESTAMP_ADJUST``
+     - RW
+     - 0
+     - added to the local time in every GATE timestamp
+   * - 01Ch
+     - ``MAC_ADDRESS_LOW``
+     - RW
+     - 0
+     - source address bytes 2 to 5 (byte 5 in bits 7 to 0)
+   * - 020h
+     - ``MAC_ADDRESS_HIGH``
+     - RW
+     - 0
+     - bits 15 to 0: source address bytes 0 and 1 (byte 0 in bits 15 to 8)
+   * - 024h
+     - ``LOCAL_TIME``
+     - RO
+     - 0
+     - local time in TQ
+   * - 028h
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - event bits, set by the event, cleared by writing 1
+   * - 02Ch
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each ``IRQ_STATUS`` bit
+   * - 030h
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0
+     - writing 1 to bit 0 clears every counter
+   * - 040h to 070h
+     - counters
+     - RO
+     - 0
+     - see below
+   * - 400h to 7FCh
+     - ``ROUND_TRIP[0..255]``
+     - RO
+     - not reset
+     - bits 15 to 0: round-trip time of LLID ``(address - 400h) / 4``; bit 16: valid
+
+``IRQ_STATUS`` bits: 0 uncorrectable codeword, 1 syndrome queue overrun, 2 report dropped, 3 grant dropped, 4 truncated burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 040h
+     - ``BURSTS``
+     - bursts whose ``BD`` was found
+   * - 044h
+     - ``TRUNCATED_BURSTS``
+     - bursts that ended before ``EBD``
+   * - 048h
+     - ``CODEWORDS``
+     - codewords decoded or passed
+   * - 04Ch
+     - ``CORRECTED_CODEWORDS``
+     - codewords with at least one symbol corrected
+   * - 050h
+     - ``CORRECTED_SYMBOLS``
+     - symbols corrected
+   * - 054h
+     - ``UNCORRECTABLE_CODEWORDS``
+     - codewords found uncorrectable
+   * - 058h
+     - ``QUEUE_OVERRUNS``
+     - codewords that found the syndrome queue full
+   * - 05Ch
+     - ``REPORTS``
+     - entries pushed into the report FIFO
+   * - 060h
+     - ``REPORTS_DROPPED``
+     - reports that found the FIFO full
+   * - 064h
+     - ``FRAMES_DISCARDED``
+     - MPCP frames that failed the FCS, CRC-8 or error-character test
+   * - 068h
+     - ``GRANTS``
+     - grants taken into the queue
+   * - 06Ch
+     - ``GRANTS_DROPPED``
+     - grants dropped
+   * - 070h
+     - ``GATES``
+     - GATE frames sent
+
+Counters are 32 bits wide, wrap, and are cleared by the core reset and by ``COUNTER_CLEAR``.
+
+Shared resources and their order
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - round-trip table, port 0
+     - MPCP write, GATE read, AXI read in one cycle
+     - the MPCP write goes first, then the GATE read, then the AXI read; a losing request waits and is served in a later cycle
+   * - round-trip table entry
+     - MPCP write and GATE read of the same LLID
+     - the GATE uses the old value if its read was served first, else the new one
+   * - round-trip table entry
+     - MPCP write and AXI read of the same LLID
+     - the AXI read returns the value at the cycle its SRAM read is served
+   * - grant queue, port 0
+     - DBA grant write and GATE read
+     - the GATE read goes first; ``dba_grant_ready`` is low in every cycle in which the builder reads, so the grant waits at the port
+   * - grant slots of one LLID
+     - a grant arrives while the GATE builder reads that LLID
+     - the GATE carries only the grants taken before its read; the new grant waits for the next GATE
+   * - counter
+     - an increment and a read in one cycle
+     - the read returns the value before the increment
+   * - counter
+     - an increment and ``COUNTER_CLEAR`` in one cycle
+     - the counter is cleared and the increment is lost
+   * - ``IRQ_STATUS`` bit
+     - an event and a write of 1 to the bit in one cycle
+     - the bit stays set
+   * - ``mac_tx`` stream
+     - a GATE ready while a MAC frame is in progress
+     - the GATE waits for the frame's end, and the MAC frame is never split
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During ``rst_n`` low
+     - During ``axi_aresetn`` low
+   * - ``mac_rx_valid``, ``dba_report_valid``
+     - 0
+     - unaffected
+   * - ``mac_tx_ready``, ``dba_grant_ready``
+     - 0
+     - unaffected
+   * - ``denc_data``, ``denc_ctrl``
+     - idle word
+     - unaffected
+   * - ``axi_awready``, ``axi_arready``
+     - 0
+     - 0
+   * - other AXI outputs, ``axi_irq``
+     - unaffected
+     - 0
+
+In the first cycle after ``rst_n`` is released every port accepts transfers.
+In the first cycle after ``axi_aresetn`` is released the AXI slave accepts an access, provided ``rst_n`` is high.

@@ -1,0 +1,564 @@
+Matelica-MPCP specification
+===========================
+
+Matelica-MPCP is the 10G-EPON OLT multipoint control and reconciliation port.
+The chip has four PON ports and one instance of this block for each.
+Upstream, the block aligns bursts from the burst-mode receiver, corrects them with a streaming RS(255,223) decoder, descrambles them and hands them to the MAC.
+It parses REPORT and REGISTER_REQ frames on the way and passes their queue reports and round-trip times to the DBA engine.
+Downstream, it builds GATE frames from DBA grants and inserts them, with the LLID preamble, into the MAC's stream towards the downstream encoder.
+
+The block is built in sky130hd at 78.125 MHz as one flat hardened block named ``mpcp`` with eight SRAM macros.
+The ports and registers are specified in the Matelica-MPCP interface specification.
+IEEE 802.3, Clauses 49, 64 and 76, are the background for the line coding, MPCP and FEC, but this document is what the block implements.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 12.8 ns
+     - core, two 66b blocks per clock
+   * - ``axi_aclk``
+     - ``axi_aclk``
+     - 25.6 ns
+     - divided by two outside the block, rising edges aligned with every second ``clk`` edge
+
+The two clocks come from one source with a fixed phase, so the SDC times them together and register fields cross between them as ordinary timed paths.
+No synchronizer is needed.
+The two clock trees are built separately and their insertion delays at the crossing registers are balanced within 150 ps at both corners.
+
+Resets are synchronous and active low: ``rst_n`` for the ``clk`` domain and ``axi_aresetn`` for the ``axi_aclk`` domain.
+The chip's reset controller asserts each for at least 16 cycles of its clock and releases it synchronously.
+
+* A reset of the core domain alone clears the datapath control state, the tables' valid bits, the counters and the local time.
+  It holds ``mac_tx_ready`` and ``dba_grant_ready`` low, ``mac_rx_valid`` and ``dba_report_valid`` low, and sends idle words on ``denc_data``.
+  While it is asserted the AXI slave holds ``axi_awready`` and ``axi_arready`` low, so no register access starts.
+  An access already accepted completes normally.
+* A reset of the AXI domain alone returns every configuration field and the interrupt status to its reset value, and holds every AXI output low.
+  The datapath runs on with the reset values of the configuration.
+
+Modes are ``func`` and ``shift``.
+In ``shift``, ``scan_en`` is 1 and both clock ports carry the 25 MHz shift clock (40 ns).
+Full scan uses 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``axi_aclk`` domain, so no chain mixes clocks.
+Every flip-flop is a scan flip-flop.
+Control state takes the synchronous reset in its D logic, and datapath registers take none, so the solver loop carries no reset gate.
+Each unit with idle periods has its own ``sky130_fd_sc_hd__sdlclkp`` clock gate behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``.
+The wrapper also opens the gate while its domain's reset is asserted, so that gated control state is reset at power-on and by a reset between bursts.
+Port registers are never behind a clock gate.
+
+The RTL has the scan ports with ``scan_out`` tied low.
+Scan replacement and chain stitching are done in the physical flow.
+
+Local time
+----------
+
+The local time is a 32-bit counter of 16 ns time quanta (TQ).
+It is cleared by the core reset and advances by one at the end of four of every five ``clk`` cycles, so five clocks (64 ns) make four TQ.
+After ``rst_n`` is released, the first cycle has local time 0 and phase 0.
+The phase counts 0, 1, 2, 3, 4, 0 and so on, and the local time advances at the end of every cycle whose phase is not 4.
+The register ``LOCAL_TIME`` reads the local time.
+
+Upstream burst format
+---------------------
+
+``brx_data`` carries two 66b blocks per valid clock.
+Block 0 is in bits 65 to 0 and arrives first, and bit 0 is the first bit transmitted.
+Within a block, bits 1 and 0 are the sync header and bits 65 to 2 are the payload.
+A burst arrives at any bit offset.
+Its parts, in transmission order, are:
+
+#. synchronization blocks, which the block ignores
+#. the burst delimiter, the 66-bit pattern ``BD``
+#. one or more FEC codewords
+#. the end-of-burst delimiter, the 66-bit pattern ``EBD``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Value (bit 65 to bit 0)
+   * - ``BD``
+     - ``66'h2_D0A6_39E5_7C1B_48F3``
+   * - ``EBD``
+     - ``66'h1_4F2B_C690_D35E_A187``
+
+``brx_valid`` is high for every word of a burst.
+A burst ends at ``EBD``, or early when ``brx_valid`` falls before ``EBD``.
+The data blocks of an incomplete codeword of a burst that ends early are discarded and the burst is counted in ``TRUNCATED_BURSTS``.
+After the end of a burst the aligner searches for the next ``BD``.
+Bursts may follow each other with ``brx_valid`` held high.
+
+A codeword holds 27 data blocks followed by 4 parity blocks.
+The last codeword of a burst may be shortened to ``m`` data blocks, 1 to 27.
+Data blocks carry the sync header 01 (data) or 10 (control), written as bit 0 then bit 1.
+The parity blocks P0 to P3 carry the sync headers 00, 11, 11 and 00.
+A block with sync header 00 at data position 1 to 26 of a codeword is the first parity block of a shortened codeword.
+Sync header errors at parity positions are not corrected.
+
+The 65-bit form of a data block drops sync header bit 1.
+Its bit 0 is sync header bit 0 and its bits 64 to 1 are the payload.
+At the output the header is rebuilt from bit 0 of the corrected 65-bit form.
+
+Scrambling
+~~~~~~~~~~
+
+The ONU scrambles the 64 payload bits of every data block with the self-synchronizing scrambler 1 + x^39 + x^58, bit by bit in transmission order.
+Its state carries from one data block to the next across the parity blocks of the burst.
+Sync headers and parity blocks are not scrambled, and the parity is computed over the scrambled data blocks.
+The block therefore decodes first and descrambles the corrected payloads afterwards.
+The descrambler computes ``d[n] = s[n] ^ s[n-39] ^ s[n-58]`` on the received scrambled bits ``s``.
+Its state is cleared at the start of each burst, so the first data block of a burst descrambles wrongly.
+The ONU sends an idle control block there, and the block delivers that first data block to the MAC as an idle block.
+
+Codeword symbols
+~~~~~~~~~~~~~~~~
+
+The code is RS(255,223) over GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 and generator g(x) = (x - a^0)(x - a^1) ... (x - a^31), where a = 02h.
+A field element's bit 0 is the coefficient of x^0.
+
+A codeword with ``m`` data blocks has ``s = floor(65 * (27 - m) / 8)`` leading zero bytes, which are not transmitted.
+Its 1784-bit message ``M`` holds the 65-bit form of data block ``j`` at bits ``8s + 65j`` to ``8s + 65j + 64``, with form bit 0 first.
+Every other message bit is zero.
+Message byte ``k`` (0 to 222) is ``M[8k+7:8k]`` and is the symbol ``r[254-k]``.
+Parity block ``Pb`` carries parity bytes ``8b`` to ``8b+7``, byte ``8b+i`` in payload bits ``8i+7`` to ``8i``, and parity byte ``q`` is the symbol ``r[31-q]``.
+A full codeword (``m = 27``) therefore has 1755 data bits and 29 zero pad bits, 223 data bytes and 32 parity bytes, and takes 31 blocks or 15.5 clocks.
+
+The message bytes that hold transmitted data bits are ``s`` to ``floor((8s + 65m - 1) / 8)``.
+The remaining message bytes are pad and are known to be zero.
+The syndromes are ``S_i = r(a^i)`` for ``i`` = 0 to 31.
+
+Decoding
+~~~~~~~~
+
+The decoder corrects every codeword whose error locator has degree 16 or less and whose roots all lie at transmitted symbol positions.
+The outcome of each codeword is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Data delivered
+     - Flags
+     - Counters
+   * - all syndromes zero
+     - as received
+     - none
+     - ``CODEWORDS``
+   * - degree ``L`` at most 16 and ``L`` roots at transmitted positions
+     - corrected
+     - none
+     - ``CODEWORDS``, ``CORRECTED_CODEWORDS``, ``CORRECTED_SYMBOLS`` by ``L``
+   * - ``L`` above 16
+     - as received
+     - every data block
+     - ``CODEWORDS``, ``UNCORRECTABLE_CODEWORDS``
+   * - fewer roots than ``L`` (known at the end of the Chien sweep)
+     - attempted correction in the blocks already sent
+     - every data block not yet sent when the sweep ends
+     - ``CODEWORDS``, ``UNCORRECTABLE_CODEWORDS``
+   * - syndrome queue full
+     - as received
+     - every data block
+     - ``CODEWORDS``, ``QUEUE_OVERRUNS``
+   * - correction disabled (``FEC_CONTROL.correct_enable`` = 0)
+     - as received
+     - none
+     - ``CODEWORDS``
+
+A flagged block reaches the MAC as error control characters in all eight lanes.
+For a codeword that leaves at the minimum latency, the sweep ends while data block 17 leaves, so data blocks 18 to 26 are flagged.
+Roots at parity positions are counted for the root check but not corrected.
+
+Upstream pipeline
+-----------------
+
+The burst aligner registers ``brx_data`` each clock, searches ``BD`` at every bit offset, and holds the offset found until the end of the burst.
+It stamps each aligned word with the low 16 bits of the local time in the cycle in which the word's block 0 started to arrive.
+The stamp travels with the word through the codeword buffer to MPCP receive.
+
+Each aligned word is written into the codeword buffer as it arrives, and the syndrome unit accumulates the 32 syndromes over 16 or 17 byte lanes per clock.
+A two-entry syndrome queue feeds the key-equation solver.
+The solver is a reformulated inversionless Berlekamp-Massey array of 3t + 1 = 49 cells.
+An initializer forms the state after the first two iterations straight from the syndromes in one clock, and the array runs the remaining 30 iterations at two per clock in 15 clocks.
+The solver takes one codeword every 15 clocks.
+
+The Chien search evaluates the error locator at 17 byte positions per clock, in transmission order, starting at the first transmitted position.
+Fifteen such windows cover the 255 positions.
+Each root at a data position goes into a queue served by ``EVAL_UNITS`` error-evaluation units, and roots at parity positions are only counted.
+A unit evaluates the error value at one root in two clocks.
+The corrector reads the codeword buffer, XORs the error values into their bits, drops the parity blocks and flags uncorrectable codewords.
+The block decoder descrambles each data block, turns it into eight lanes of data and control characters and pairs the blocks, so that each valid cycle on ``mac_rx`` carries two blocks.
+
+Latency
+~~~~~~~
+
+Latency is counted in clock edges from the edge that samples a codeword's last parity block on ``brx_data`` to the edge after which its first data block is on ``mac_rx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - aligned and stamped
+   * - 2
+     - syndromes final, last word written
+   * - 3
+     - solver state after iterations 1 and 2
+   * - 4 to 18
+     - iterations 3 to 32
+   * - 19
+     - Chien window 0, roots flagged
+   * - 20, 21
+     - first ``EVAL_UNITS`` error values
+   * - 20 + ceil(16 / N)
+     - last error value of window 0, worst case
+   * - 21 + ceil(16 / N)
+     - corrected word registered
+   * - 22 + ceil(16 / N)
+     - descrambled and decoded, first block on ``mac_rx``
+
+With ``N = EVAL_UNITS`` = 4 a codeword alone takes 26 clocks.
+Codewords can be 15 clocks apart, so the roots of one codeword's last data window and the next codeword's first window can meet in the evaluation queue.
+With N = 4 that costs one more clock, so the requirement's bound of 27 clocks is met exactly.
+N = 5 and 6 give 26 and 25, and N = 2 and 3 give 30 and 28.
+
+Two cases cannot meet 27 clocks on any pipeline with one solver:
+
+* A shortened last codeword of ``m`` data blocks that ends 2.5 clocks after the full codeword before it waits for the solver.
+  Its first block leaves about ``41 - (m + 4) / 2`` clocks after its last block (38.5 clocks for ``m`` = 1).
+* Later bursts wait until that delay drains, at one clock for each 16-clock burst.
+
+The testbench reports ``latency_clocks`` over every codeword that found the solver and the output free, and ``queued_latency_clocks`` over the rest.
+The queued cases are listed as misses of the requirement's wording.
+A codeword that arrives while both queue entries are taken passes uncorrected, flagged and counted in ``QUEUE_OVERRUNS``.
+The requirement's traffic (full codewords 15.5 clocks apart, single-REPORT bursts 16 clocks apart) never fills the queue.
+A sequence of bursts each ending in a codeword of one or two data blocks, with bursts under 13 clocks apart, can fill it.
+
+The upstream output leaves at a fixed latency for each codeword, and MPCP receive takes arrival times from the aligner's stamps.
+Round-trip times therefore depend neither on the error pattern nor on where a frame falls in its codeword.
+
+Late decoder failure
+~~~~~~~~~~~~~~~~~~~~
+
+A decoder failure is decided at two points.
+``L`` above 16 is known when the solver ends, before the codeword leaves.
+A root count below ``L`` is known only when the Chien sweep ends, about eight clocks after the first blocks have left with the attempted correction.
+The remaining blocks are then flagged and the codeword counted.
+Detecting this before the output would take three Chien windows per clock (about 12,000 more cells).
+MPCP receive therefore acts only on frames whose FCS checks and that carry no error character, and the MAC's own FCS check catches the rest.
+
+Block decoding
+--------------
+
+Each data block is decoded as in IEEE 802.3 Clause 49 into eight lanes, lane ``i`` in ``mac_rx_data[8i+7:8i]`` and ``mac_rx_ctrl[i]`` for block 0, and lanes 8 to 15 for block 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Lanes
+   * - data (header 01)
+     - eight data bytes, payload byte 0 in lane 0
+   * - control, type 1Eh
+     - eight control characters from the 7-bit codes (00h idle 07h, 1Eh error FEh)
+   * - control, type 78h
+     - start FBh in lane 0, then payload bytes 1 to 7 as data
+   * - control, type 33h
+     - idle in lanes 0 to 3, start FBh in lane 4, payload bytes 5 to 7 as data
+   * - control, types 87h, 99h, AAh, B4h, CCh, D2h, E1h, FFh
+     - terminate FDh in lane 0 to 7, the bytes before it as data, idle after it
+   * - anything else, or a flagged block
+     - error FEh in all eight lanes
+
+The pair of blocks follows the data blocks of the burst in order, across codeword boundaries.
+The last data block of a burst with an odd number of data blocks leaves with an idle block beside it.
+
+MPCP receive
+------------
+
+MPCP receive watches the decoded stream.
+A frame starts with FBh in lane 0 or 4 of a block.
+The seven bytes after the start character are the LLID preamble: 55h, D5h, 55h, 55h, ``LLID[15:8]``, ``LLID[7:0]`` and the CRC-8.
+The MAC frame follows, and the frame ends at the terminate character.
+
+A frame is acted on only if all of the following hold:
+
+* it has no error character from its start to its terminate character
+* its FCS checks (CRC-32 of IEEE 802.3 over the destination address up to the end of the payload)
+* its preamble CRC-8 checks
+* its length/type field is 8808h and its opcode is 0003h (REPORT) or 0004h (REGISTER_REQ)
+
+Other frames are ignored, and MPCP frames that fail the FCS, CRC-8 or error-character test are counted in ``FRAMES_DISCARDED``.
+
+The preamble CRC-8 has the polynomial x^8 + x^2 + x + 1 and initial value 00h, and is taken over the five bytes from D5h to ``LLID[7:0]``.
+It is computed bit serially, each byte from bit 0 to bit 7: ``feedback = crc[7] ^ bit``, then ``crc = (crc << 1)`` with bit 0 cleared, then ``crc ^= 07h`` if ``feedback`` is 1.
+
+The round-trip time is ``(arrival - timestamp) mod 2^16`` in TQ.
+The arrival is the stamp of the block that holds the frame's start character.
+The timestamp is the MPCPDU's 32-bit timestamp field, bytes 16 to 19 of the MAC frame, most significant byte first.
+
+A REPORT carries after the timestamp the number of queue sets (one byte) and, for the first queue set, a report bitmap (one byte) followed by one 16-bit queue report for each bitmap bit set, from bit 0 up, most significant byte first.
+Only the first queue set is passed on.
+A REGISTER_REQ carries after the timestamp its flags and pending-grants bytes.
+
+For each frame acted on, MPCP receive pushes one entry into the report FIFO (depth 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - REPORT
+     - REGISTER_REQ
+   * - ``dba_report_llid``
+     - preamble LLID
+     - preamble LLID
+   * - ``dba_report_register``
+     - 0
+     - 1
+   * - ``dba_report_bitmap``
+     - report bitmap
+     - 0
+   * - ``dba_report_queue[16i+15:16i]``
+     - queue report ``i`` if bitmap bit ``i`` is set, else 0
+     - bits 47 to 0: source address (first byte in bits 47 to 40); bits 55 to 48: pending grants; the rest 0
+   * - ``dba_report_rtt``
+     - round-trip time
+     - round-trip time
+
+A REPORT from LLID 0 to 255 also writes its round-trip time into the round-trip table and sets that LLID's valid bit.
+A frame that finds the FIFO full is dropped and counted in ``REPORTS_DROPPED``, and every pushed entry is counted in ``REPORTS``.
+
+Downstream path
+---------------
+
+Grant queue
+~~~~~~~~~~~
+
+DBA grants enter over ``dba_grant_valid`` and ``dba_grant_ready``.
+The grant queue holds two grants for each of the LLIDs 0 to 255, one 64-bit grant at address ``{LLID[7:0], slot}`` across the two ``grant_queue`` macros.
+The grants of one LLID are served in arrival order.
+A grant for an LLID above 255, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
+Every grant taken is counted in ``GRANTS``.
+
+GATE builder
+~~~~~~~~~~~~
+
+While ``GATE_CONTROL.gate_enable`` is 1, the GATE builder serves the LLIDs with pending grants in round-robin order, starting after the LLID served last.
+A GATE carries every grant pending for its LLID at the time the builder reads them (one or two).
+For each grant the start time sent is the grant's start time minus the LLID's round-trip time, modulo 2^32.
+The round-trip time of an LLID whose valid bit is clear is taken as 0.
+
+The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 5
+     - destination address 01-80-C2-00-00-01
+   * - 6 to 11
+     - source address from ``MAC_ADDRESS_HIGH`` and ``MAC_ADDRESS_LOW``
+   * - 12, 13
+     - length/type 8808h
+   * - 14, 15
+     - opcode 0002h
+   * - 16 to 19
+     - timestamp
+   * - 20
+     - bits 3 to 0: number of grants; bit 4: discovery (flag bit 1 of grant 1); bits 6, 5: force report (flag bit 0 of grants 2 and 1); bit 7: 0
+   * - 21 to 26
+     - grant 1 start time (four bytes), grant 1 length (two bytes)
+   * - 27 to 32
+     - grant 2 start time and length, present only with two grants
+   * - to 59
+     - zero pad
+   * - 60 to 63
+     - FCS
+
+Multi-byte fields are sent most significant byte first.
+The timestamp is the local time in the cycle in which the word that holds it leaves on ``denc_data``, plus ``TIMESTAMP_ADJUST``.
+The builder hands the frame to the insertion mux without its timestamp, with the CRC-32 of the frame as built, and the mux adds the timestamp's linear contribution to the FCS as the timestamp leaves.
+This keeps the timestamp exact however long the mux waits for a frame boundary.
+
+Insertion mux and LLID preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC sends 16 lanes per word on ``mac_tx``, with every frame's start character in lane 0 and its own inter-frame gaps.
+A word is taken in a cycle with ``mac_tx_valid`` and ``mac_tx_ready`` both high.
+When the block takes no word it sends an idle word (07h in every lane, control bits set).
+A GATE waits for the next frame boundary, which is a word taken with a terminate character or a word taken with no frame in progress.
+The mux then holds ``mac_tx_ready`` low from the next cycle and sends seven words: an idle word, the five words of the GATE with its preamble and terminate character, and an idle word.
+It raises ``mac_tx_ready`` again in the cycle after the last of them.
+
+LLID preamble insertion rewrites lanes 1 to 7 of every frame's first word with 55h, D5h, 55h, 55h, ``LLID[15:8]``, ``LLID[7:0]`` and the CRC-8.
+For MAC frames the LLID is ``mac_tx_llid`` in the cycle the start word is taken, and for GATEs it is the grant's LLID.
+Every GATE sent is counted in ``GATES``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Ports
+   * - ``codeword_buffer`` x5
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 160-bit words of 132 data bits and 28 tag bits, a circular buffer of 256 clocks
+     - write on port 0 and read on port 1, every clock
+   * - ``grant_queue`` x2
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - one 64-bit grant at address ``{LLID, slot}``
+     - port 0, shared by DBA writes and GATE reads
+   * - ``round_trip_table``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - one word per LLID, round-trip time in bits 15 to 0
+     - port 0, shared by MPCP writes, GATE reads and AXI reads
+
+Each macro sits behind an ``sram_256x32`` or ``sram_512x32`` wrapper.
+Read data arrives after the falling edge, so every read lands in a register with at most one XOR in front of it.
+Port 1 of the grant queues and the round-trip table is unused, with its chip select held inactive.
+The SRAM contents are not reset, so valid bits for the grant slots and the round-trip table are kept in flip-flops.
+
+Revision B
+----------
+
+Revision A reserves bits 12 to 8 of ``FEC_CONTROL``, which read as zero, and keeps ``L`` in a register beside the correct-or-uncorrectable decision.
+Revision B adds the 5-bit correction limit there (reset value 16).
+A codeword whose ``L`` is above the limit passes uncorrected, flagged and counted as uncorrectable.
+This is one compare and a gate on the correction enable, about 40 cells.
+Its five flip-flops join the ``axi_aclk`` leaves of the register block and scan chain 7.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_local_time``
+     - ``local_time``
+     - local time and its phase
+   * - ``u_aligner``
+     - ``burst_aligner``
+     - input register, ``BD`` search, alignment, stamps, ``EBD``
+   * - ``u_fec``
+     - ``fec_decoder``
+     - syndromes, syndrome queue, solver, Chien search, evaluation, codeword buffer, corrector
+   * - ``u_rx_decoder``
+     - ``rx_block_decoder``
+     - descrambler, 64b/66b decoding, block pairing, ``mac_rx`` registers
+   * - ``u_mpcp_receive``
+     - ``mpcp_receive``
+     - frame parsing, FCS and CRC-8 checks, round-trip time
+   * - ``u_report_fifo``
+     - ``report_fifo``
+     - four-entry FIFO towards ``dba_report``
+   * - ``u_round_trip``
+     - ``round_trip_table``
+     - round-trip table macro, valid bits and its port arbitration
+   * - ``u_grant_queue``
+     - ``grant_queue``
+     - grant intake, slots, both ``grant_queue`` macros
+   * - ``u_gate_builder``
+     - ``gate_builder``
+     - LLID selection, grant and round-trip reads, GATE frame and its CRC
+   * - ``u_tx_insert``
+     - ``tx_insert``
+     - insertion mux, departure timestamp, LLID preamble, ``denc`` registers
+   * - ``u_registers``
+     - ``axi_registers``
+     - AXI4-Lite slave, configuration, counters, interrupt
+
+Aligned stream
+~~~~~~~~~~~~~~
+
+The aligner hands the FEC decoder one word per clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``aligned_valid``
+     - 1
+     - at least one block is valid
+   * - ``aligned_blocks``
+     - 132
+     - two 66b blocks of the burst after ``BD``, block 0 first
+   * - ``aligned_block_valid``
+     - 2
+     - which blocks are valid; only the last word of a burst can have block 0 alone
+   * - ``aligned_start``
+     - 1
+     - block 0 is the first block after ``BD``
+   * - ``aligned_stamp``
+     - 16
+     - arrival stamp of the word
+   * - ``aligned_end``
+     - 1
+     - a cycle of its own, with no valid block, after the last word of a burst
+   * - ``aligned_truncated``
+     - 1
+     - with ``aligned_end``: the burst ended before ``EBD``
+
+Corrected stream
+~~~~~~~~~~~~~~~~
+
+The FEC decoder hands the block decoder the corrected words, with the parity dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``corrected_valid``
+     - 1
+     - at least one block is valid
+   * - ``corrected_blocks``
+     - 132
+     - two 66b blocks, headers rebuilt, payloads still scrambled
+   * - ``corrected_block_valid``
+     - 2
+     - which blocks are data blocks to deliver
+   * - ``corrected_block_error``
+     - 2
+     - the block is flagged
+   * - ``corrected_block_first``
+     - 2
+     - the block is the first data block of its burst
+   * - ``corrected_block_last``
+     - 2
+     - the block is the last data block of its burst
+   * - ``corrected_stamp``
+     - 32
+     - arrival stamps, block 0 in bits 15 to 0
+
+Decoded stream
+~~~~~~~~~~~~~~
+
+MPCP receive sees the ``mac_rx`` registers and the stamps of their two blocks (``decoded_stamp``, 32 bits, block 0 in bits 15 to 0).
+
+Events
+~~~~~~
+
+Each unit reports its counted events to the register block as one-cycle pulses in the ``clk`` domain, and ``CORRECTED_SYMBOLS`` as a 5-bit count with its pulse.
+The register block takes configuration to the units as plain registered fields.
