@@ -13,7 +13,7 @@ module clock_gate (
 
   assign open = enable | ~reset_n;
 
-  sky130_fd_sc_hd__sdlclkp_1 cell (
+  sky130_fd_sc_hd__sdlclkp_1 latch_gate (
     .CLK  (clk),
     .GATE (open),
     .SCE  (scan_en),
