@@ -196,8 +196,13 @@ Its ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wval
   Reads and writes that are offered together are served write first.
 * The response is OKAY (00) for a mapped address and SLVERR (10) for an unmapped one.
   An unmapped read returns 0 and an unmapped write changes nothing.
-* While ``rst_n`` is low, ``axi_awready`` and ``axi_arready`` are low, so no access starts.
+* ``axi_awready`` and ``axi_arready`` are registers.
+  They fall at the first ``axi_aclk`` edge that samples ``rst_n`` low and rise one ``axi_aclk`` edge after the first edge that samples it high, so no access starts in between.
+  An address accepted at the edge that first samples ``rst_n`` low completes normally, and a read of ``ROUND_TRIP`` during a core reset returns 0.
 * While ``axi_aresetn`` is low, every AXI output is low.
+* A complete write (address and data) and a read held at the same edge are served write first.
+  A read that is complete before the write's data arrives is served first.
+* ``axi_wstrb`` bit 0 also qualifies writes to ``IRQ_STATUS`` and ``COUNTER_CLEAR``.
 * ``axi_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
 
 Registers
@@ -326,6 +331,8 @@ Registers
      - GATE frames sent
 
 Counters are 32 bits wide, wrap, and are cleared by the core reset and by ``COUNTER_CLEAR``.
+A counter shows an event one clock after the event's pulse.
+``COUNTER_CLEAR`` takes effect at the first ``clk`` edge after the write is executed, before the write response.
 
 Shared resources and their order
 --------------------------------

@@ -94,7 +94,8 @@ Its parts, in transmission order, are:
 A burst ends at ``EBD``, or early when ``brx_valid`` falls before ``EBD``.
 The data blocks of an incomplete codeword of a burst that ends early are discarded and the burst is counted in ``TRUNCATED_BURSTS``.
 After the end of a burst the aligner searches for the next ``BD``.
-Bursts may follow each other with ``brx_valid`` held high.
+Bursts may follow each other with ``brx_valid`` held high, but when ``EBD`` is block 1 of a word the next ``BD`` must start at least one block after the end of that word.
+The ONU's synchronization blocks always leave that gap.
 
 A codeword holds 27 data blocks followed by 4 parity blocks.
 The last codeword of a burst may be shortened to ``m`` data blocks, 1 to 27.
@@ -115,7 +116,7 @@ Its state carries from one data block to the next across the parity blocks of th
 Sync headers and parity blocks are not scrambled, and the parity is computed over the scrambled data blocks.
 The block therefore decodes first and descrambles the corrected payloads afterwards.
 The descrambler computes ``d[n] = s[n] ^ s[n-39] ^ s[n-58]`` on the received scrambled bits ``s``.
-Its state is cleared at the start of each burst, so the first data block of a burst descrambles wrongly.
+Its state at the start of a burst is what the previous burst left, so the first data block of a burst descrambles wrongly.
 The ONU sends an idle control block there, and the block delivers that first data block to the MAC as an idle block.
 
 Codeword symbols
@@ -299,7 +300,9 @@ A frame is acted on only if all of the following hold:
 * its preamble CRC-8 checks
 * its length/type field is 8808h and its opcode is 0003h (REPORT) or 0004h (REGISTER_REQ)
 
-Other frames are ignored, and MPCP frames that fail the FCS, CRC-8 or error-character test are counted in ``FRAMES_DISCARDED``.
+Other frames are ignored.
+A 64-byte frame whose length/type and opcode read as a REPORT or REGISTER_REQ but that fails the FCS, CRC-8 or error-character test is counted in ``FRAMES_DISCARDED``.
+A start character always restarts the parser, and any control character other than the terminate inside a frame ends it without action.
 
 The preamble CRC-8 has the polynomial x^8 + x^2 + x + 1 and initial value 00h, and is taken over the five bytes from D5h to ``LLID[7:0]``.
 It is computed bit serially, each byte from bit 0 to bit 7: ``feedback = crc[7] ^ bit``, then ``crc = (crc << 1)`` with bit 0 cleared, then ``crc ^= 07h`` if ``feedback`` is 1.
@@ -338,6 +341,8 @@ For each frame acted on, MPCP receive pushes one entry into the report FIFO (dep
 
 A REPORT from LLID 0 to 255 also writes its round-trip time into the round-trip table and sets that LLID's valid bit.
 A frame that finds the FIFO full is dropped and counted in ``REPORTS_DROPPED``, and every pushed entry is counted in ``REPORTS``.
+The FIFO counts as full with four entries even when one leaves in the same cycle.
+A REPORT writes the round-trip table even when its FIFO entry is dropped.
 
 Downstream path
 ---------------
@@ -433,6 +438,170 @@ Each macro sits behind an ``sram_256x32`` or ``sram_512x32`` wrapper.
 Read data arrives after the falling edge, so every read lands in a register with at most one XOR in front of it.
 Port 1 of the grant queues and the round-trip table is unused, with its chip select held inactive.
 The SRAM contents are not reset, so valid bits for the grant slots and the round-trip table are kept in flip-flops.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as wide as high.
+Its starting utilization is 46%, defined once as the area of the synthesized netlist's standard cells and macros over the core area less the keep-out:
+
+.. math::
+
+   U = \frac{A_{cells} + A_{macros}}{W H - 250^2} = 0.46, \qquad W = 1.2 H
+
+so :math:`H = \sqrt{((A_{cells} + A_{macros}) / 0.46 + 62500) / 1.2}`.
+The flow's outline script computes the core from this definition and the synthesized netlist and sets the die and core areas itself, because the flow's own utilization option would not subtract the keep-out.
+The CI floorplan check measures the same figure.
+Sign-off's utilization also counts taps and reads about one point higher.
+The macros take 1.713 mm2 (six 479.78 x 397.5 um and two 683.1 x 416.54 um).
+With the planned 77,000 cells of about 10 um2 the core is about 2560 x 2130 um.
+The outline is fixed at RTL freeze from the measured netlist.
+
+The southwest keep-out is 250 x 250 um from the outline's corner, for the chip's process and temperature monitor.
+It has no rows, cells or met1 to met4.
+Its rows are cut, not only blocked, so that no tap lands in it.
+The grid's met4 straps stop at its edge, and met5 straps pass over it.
+
+::
+
+    north  dba_  | axi_
+    +----------------------------------------------------------+
+    | top band: grant intake, GATE builder, insertion mux,  AXI |  mac_tx_
+    | [grant_queue0] [grant_queue1] [round_trip_table]   (MX)   |
+    | west  | solver (initializer, array)  | Chien,     | decoder |
+    | strip | CWB3 CWB4 (MX, read below)   | evaluation | MPCP RX |  mac_rx_
+    | align,|-- read channel: corrector ---+------------>         |
+    | synd. | CWB0 CWB1 CWB2 (R0, read above)            |         |
+    |[keep] |-- write channel, south pins                |         |
+    +----------------------------------------------------------+
+
+* The upstream flows west to east through the lower two thirds and the downstream east to west through the top band.
+* The five codeword buffers form two rows facing a shared read channel.
+  The lower row in R0 has port 1 on top and the upper row, mirrored (MX), has port 1 below.
+  Writes enter from the south channel and from the channel above the upper row.
+  Channels are 80 to 120 um wide.
+* The grant queues and the round-trip table form a row under the top band, mirrored so that port 0 faces north into the GATE builder and the DBA and AXI pins.
+* The solver sits north of the buffers between the syndrome unit and the Chien search, as a compact region with cell 0 at its centre, so that the discrepancy broadcast is short.
+* The macros' pins are not all on the port's face.
+  Port 0 has its data and mask on the bottom edge but its address, chip select and write enable on the left edge.
+  Port 1 has its data on the top edge and its address split over the top, right and bottom edges.
+  Every macro therefore needs a channel on its left and right too, and the shared read address is registered in the side channels.
+* Macros are flush with a core edge or at least 60 um from each other, with top edges 0.8 um above a multiple of 6.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west, above the keep-out
+     - ``brx_`` and, above it, ``denc_``
+     - 277
+   * - east
+     - ``mac_rx_`` in the lower half, ``mac_tx_`` in the upper half
+     - 307
+   * - north
+     - ``dba_`` in the west half, ``axi_`` in the east half
+     - 352
+   * - south, east of the keep-out
+     - clocks, resets and scan
+     - 21
+
+Signals route on met1 to met5.
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps over every macro reaching its ``vccd1`` and ``vssd1`` pins.
+Supplies are fed at the met5 straps' ends on the east and west edges, where the chip's grid joins the block.
+
+The clock enters from the south edge.
+SRAM clock pins sit on the register tree, not on a separate macro tree.
+The ``clk`` and ``axi_aclk`` trees are built separately and balanced at the registers that cross between them.
+
+Budgets
+-------
+
+Solver loop
+~~~~~~~~~~~
+
+The solver loop is the critical path: a register, the discrepancy broadcast to 49 cells, a multiply-add, a second broadcast and a second multiply-add, the initializer's load select, then the register.
+From the ss_100C_1v60 Liberty a scan flip-flop takes 0.81 ns from clock to output and 0.44 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 12.80
+   * - setup uncertainty
+     - -0.40
+   * - clock to output and setup
+     - -1.25
+   * - 5% OCV on the rest
+     - -0.55
+   * - logic budget
+     - 10.60
+
+A plain GF(2^8) multiplier takes about 3.0 ns, each XOR 0.45 ns, each broadcast about 1.8 ns and the select 0.6 ns.
+As first written the loop needs 1.8 + 3.0 + 0.45 + 1.8 + 3.0 + 0.45 + 0.6 = 11.1 ns, about 0.5 ns over.
+It is closed by cycle-exact restructuring with no multicycle path or extra clock:
+
+* each multiplier takes the late operand (the broadcast discrepancy, or the first iteration's result) through only its AND and XOR-tree levels, with the early operand's shifted copies formed from registered values, which brings a multiply to about 1.7 ns
+* the load select moves off the loop
+* the broadcast is driven from the array's centre
+
+Each step is proved equivalent cycle for cycle to its predecessor and recorded with the loop's placed slack before and after.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Read data arrives after the falling edge, so a read path has about half a period.
+Every read lands in a register with at most one XOR in front of it, which leaves about 4.5 ns of slack with the typical view plus 10%.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% of 1.8 V, 36 mV per rail, at the typical corner, with each SRAM counted at 6 mW.
+With about 100 mW in total (48 mW in the SRAMs) the block draws about 56 mA.
+Fed from both ends, a met5 strap of length L and resistance R that carries a uniform load I drops I R / 8 at its middle.
+With straps 3 um wide at a 50 um pitch (43 per rail over 2130 um, 1.3 mA each) and met5 at about 0.029 ohm per square, R is about 25 ohm over 2560 um and the drop about 4 mV.
+The met4 straps and met1 rails add their local drop, and the remaining budget covers it.
+The block's limit applies between its feed points and its cells, and the chip's grid drop above the feed points is budgeted at the top level.
+
+Cell estimate
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - burst aligner
+     - 6,000
+   * - gearbox and syndromes
+     - 9,000
+   * - solver initializer
+     - 7,000
+   * - solver array, 49 cells by two iterations
+     - 24,000
+   * - Chien search
+     - 6,000
+   * - evaluation units, 4 of about 2,500
+     - 10,000
+   * - syndrome queue, two entries
+     - 1,000
+   * - corrector and block decoder
+     - 3,000
+   * - MPCP receive
+     - 3,000
+   * - grant queue, GATE builder, insertion
+     - 5,000
+   * - AXI slave, registers, counters, local time
+     - 3,000
+   * - total
+     - 77,000
+
+This is almost twice the requirements' estimate of 40,000 cells.
+The number of evaluation units is the only sizing parameter, and the 27-clock latency bounds it below at 4.
+The first synthesis reports cells by unit, and the planned size is corrected from the measurement rather than by cutting function.
 
 Revision B
 ----------
