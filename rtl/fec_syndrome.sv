@@ -1,0 +1,86 @@
+// Syndrome accumulator of the RS(255,223) decoder, one block stage per aligned block.
+module fec_syndrome (
+  input  logic         clk,
+  input  logic [131:0] blocks,
+  input  logic [1:0]   data_block,      // block holds a data block, else a parity block
+  input  logic [1:0][2:0] phase,        // data block index mod 8
+  input  logic [1:0][2:0] step,         // fec_syndrome step code of each block
+  input  logic [1:0]   last_parity,     // block is P3
+  output logic         final_valid,
+  output logic [255:0] final_syndromes  // S_i in [8i+7:8i]
+);
+
+  import gf_pkg::*;
+
+  // Step codes. A data block overlaps the last byte of the block before it, so
+  // the accumulator advances by 8 bytes, or 9 when the block starts a byte.
+  localparam logic [2:0] STEP_HOLD  = 3'd0;
+  localparam logic [2:0] STEP_START = 3'd1;
+  localparam logic [2:0] STEP_8     = 3'd2;
+  localparam logic [2:0] STEP_9     = 3'd3;
+  localparam logic [2:0] STEP_11    = 3'd4;   // P0 after three pad bytes
+  localparam logic [2:0] STEP_12    = 3'd5;   // P0 after four pad bytes
+
+  logic [255:0] accumulator;
+
+  // BYTE LANES
+  // Lane q of a block stage has the weight alpha^(i*(8-q)).
+  logic [1:0][71:0] lanes;
+
+  for (genvar b = 0; b < 2; b++) begin : g_lanes
+    logic [64:0] form;
+
+    assign form = {blocks[66*b+65:66*b+2], blocks[66*b]};
+
+    always_comb begin
+      if (data_block[b]) begin
+        lanes[b] = {7'd0, form} << phase[b];
+      end else begin
+        lanes[b] = {blocks[66*b+65:66*b+2], 8'h00};
+      end
+    end
+  end
+
+  // BLOCK STAGES
+  logic [2:0][255:0] stage;      // stage 0 is the accumulator
+
+  assign stage[0] = accumulator;
+
+  for (genvar b = 0; b < 2; b++) begin : g_stage
+    for (genvar i = 0; i < 32; i++) begin : g_syndrome
+      logic [7:0] previous;
+      logic [7:0] tree;
+      logic [7:0] advanced;
+
+      assign previous = stage[b][8*i+7:8*i];
+
+      always_comb begin
+        tree = 8'h00;
+        for (int q = 0; q < 9; q++) begin
+          tree = tree ^ constant_multiply(lanes[b][8*q+:8], i * (8 - q));
+        end
+      end
+
+      always_comb begin
+        case (step[b])
+          STEP_8:  advanced = constant_multiply(previous, 8 * i);
+          STEP_9:  advanced = constant_multiply(previous, 9 * i);
+          STEP_11: advanced = constant_multiply(previous, 11 * i);
+          STEP_12: advanced = constant_multiply(previous, 12 * i);
+          default: advanced = 8'h00;
+        endcase
+      end
+
+      assign stage[b+1][8*i+7:8*i] = (step[b] == STEP_HOLD) ? previous : advanced ^ tree;
+    end
+  end
+
+  // FINAL VALUES
+  assign final_valid = |last_parity;
+  assign final_syndromes = last_parity[0] ? stage[1] : stage[2];
+
+  always_ff @(posedge clk) begin
+    accumulator <= stage[2];
+  end
+
+endmodule
