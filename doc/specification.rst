@@ -230,6 +230,7 @@ Latency is counted in clock edges from the edge that samples a codeword's last p
      - descrambled and decoded, first block on ``mac_rx``
 
 With ``N = EVAL_UNITS`` = 4 a codeword alone takes 26 clocks.
+The figures for other values of N hold for a codeword alone; two codewords whose roots meet in the evaluation queue cost up to two more clocks at N = 3 and five at N = 2.
 Codewords can be 15 clocks apart, so the roots of one codeword's last data window and the next codeword's first window can meet in the evaluation queue.
 With N = 4 that costs one more clock, so the requirement's bound of 27 clocks is met exactly.
 N = 5 and 6 give 26 and 25, and N = 2 and 3 give 30 and 28.
@@ -284,6 +285,7 @@ Each data block is decoded as in IEEE 802.3 Clause 49 into eight lanes, lane ``i
 
 The pair of blocks follows the data blocks of the burst in order, across codeword boundaries.
 The last data block of a burst with an odd number of data blocks leaves with an idle block beside it.
+When a burst is truncated after its last complete codeword has left, an odd last block waits and leaves beside the first data block of the next burst, which is delivered as an idle block anyway.
 
 MPCP receive
 ------------
