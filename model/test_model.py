@@ -1,0 +1,109 @@
+import random
+
+from model import gf
+from model import line_code as lc
+from model import mpcp
+from model import reed_solomon as rs
+
+
+def test_field():
+    assert gf.EXP[8] == 0x1D
+    for a in range(1, 256):
+        assert gf.mul(a, gf.inv(a)) == 1
+
+
+def test_crc32_check_value():
+    assert mpcp.crc32(b"123456789") == 0xCBF43926
+    data = [random.Random(3).randrange(256) for _ in range(60)]
+    assert mpcp.crc32(data) == mpcp.crc32_bitwise(data)
+
+
+def reverse_bits(byte):
+    return int("{:08b}".format(byte)[::-1], 2)
+
+
+def crc8_msb_first(data):
+    crc = 0
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x07) & 0xFF if crc & 0x80 else (crc << 1) & 0xFF
+    return crc
+
+
+def test_crc8_against_reference():
+    assert crc8_msb_first(b"123456789") == 0xF4
+    rng = random.Random(4)
+    for _ in range(200):
+        data = [rng.randrange(256) for _ in range(5)]
+        assert mpcp.crc8(data) == crc8_msb_first([reverse_bits(b) for b in data])
+
+
+def test_encode_decode_round_trip():
+    rng = random.Random(5)
+    for m in list(range(1, 28)):
+        forms = [rng.getrandbits(65) for _ in range(m)]
+        message = rs.message_from_forms(forms)
+        parity = rs.encode(message)
+        r = rs.symbols(message, parity)
+        assert not any(rs.syndromes(r))
+        assert rs.forms_from_message(message, m) == forms
+        positions = sorted(rs.transmitted_positions(m))
+        for count in (1, 16):
+            received = list(r)
+            for position in rng.sample(positions, count):
+                received[position] ^= rng.randrange(1, 256)
+            outcome, degree, corrections, _ = rs.decode(received, m)
+            assert outcome == rs.Outcome.CORRECTED and degree == count
+            fixed = rs.apply_corrections(rs.split_symbols(received)[0], corrections, m)
+            assert rs.forms_from_message(fixed, m) == forms
+
+
+def test_beyond_capability():
+    rng = random.Random(6)
+    forms = [rng.getrandbits(65) for _ in range(27)]
+    message = rs.message_from_forms(forms)
+    r = rs.symbols(message, rs.encode(message))
+    outcomes = set()
+    for _ in range(20):
+        received = list(r)
+        for position in rng.sample(sorted(rs.transmitted_positions(27)), 20):
+            received[position] ^= rng.randrange(1, 256)
+        outcomes.add(rs.decode(received, 27)[0])
+    assert rs.Outcome.CORRECTED not in outcomes
+
+
+def test_scrambler_inverse():
+    rng = random.Random(7)
+    onu = lc.Scrambler(rng.getrandbits(58))
+    olt = lc.Scrambler(0)
+    blocks = [lc.data_block([rng.randrange(256) for _ in range(8)]) for _ in range(6)]
+    out = [olt.descramble(onu.scramble(b)) for b in blocks]
+    assert out[1:] == blocks[1:]
+
+
+def test_block_decoding():
+    lanes, control = lc.decode_block(lc.terminate_block([1, 2, 3]))
+    assert lanes == [1, 2, 3, 0xFD, 7, 7, 7, 7] and control == [0, 0, 0, 1, 1, 1, 1, 1]
+    lanes, control = lc.decode_block(lc.start_lane4_block([0x55, 0xD5, 0x55]))
+    assert lanes == [7, 7, 7, 7, 0xFB, 0x55, 0xD5, 0x55] and control == [1] * 5 + [0] * 3
+    assert lc.decode_block(lc.idle_block()) == lc.idle_lanes()
+    assert lc.decode_block(lc.error_control_block()) == lc.error_lanes()
+
+
+def test_gate_frame_and_local_time():
+    frame = mpcp.gate_frame([0, 1, 2, 3, 4, 5], 0x12345678, [(0x1000, 0x40, 3)])
+    assert len(frame) == 64 and frame[20] == 0x31
+    assert mpcp.fcs_bytes(frame[:60]) == frame[60:]
+    assert [mpcp.local_time(c) for c in range(7)] == [0, 1, 2, 3, 4, 4, 5]
+
+
+def run_all():
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_"):
+            function()
+            print("pass", name)
+
+
+if __name__ == "__main__":
+    run_all()
