@@ -62,7 +62,8 @@ Local time
 
 The local time is a 32-bit counter of 16 ns time quanta (TQ).
 It is cleared by the core reset and advances by one at the end of four of every five ``clk`` cycles, so five clocks (64 ns) make four TQ.
-After ``rst_n`` is released, the first cycle has local time 0 and phase 0.
+The first cycle after the reset ends is the cycle after the first rising edge that samples ``rst_n`` high, which is also the first cycle in which the ports accept transfers.
+That cycle has local time 0 and phase 0.
 The phase counts 0, 1, 2, 3, 4, 0 and so on, and the local time advances at the end of every cycle whose phase is not 4.
 The register ``LOCAL_TIME`` reads the local time.
 
@@ -182,7 +183,7 @@ Upstream pipeline
 -----------------
 
 The burst aligner registers ``brx_data`` each clock, searches ``BD`` at every bit offset, and holds the offset found until the end of the burst.
-It stamps each aligned word with the low 16 bits of the local time in the cycle in which the word's block 0 started to arrive.
+It stamps each aligned word with the low 16 bits of the local time of the cycle in which ``brx_data`` carries the first bit of the aligned word's block 0.
 The stamp travels with the word through the codeword buffer to MPCP receive.
 
 Each aligned word is written into the codeword buffer as it arrives, and the syndrome unit accumulates the 32 syndromes over 16 or 17 byte lanes per clock.

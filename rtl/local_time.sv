@@ -8,8 +8,10 @@ module local_time (
   logic [2:0] phase;
 
   always_ff @(posedge clk) begin
+    // Starting at phase 4 holds the time at 0 through the first cycle after
+    // the reset ends, so that it matches the first cycle the ports accept.
     if (!rst_n) begin
-      phase <= 3'd0;
+      phase <= 3'd4;
       local_time <= 32'd0;
     end else begin
       if (phase == 3'd4) begin
