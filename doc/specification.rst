@@ -357,7 +357,7 @@ DBA grants enter over ``dba_grant_valid`` and ``dba_grant_ready``.
 The grant queue holds two grants for each of the LLIDs 0 to 255, one 64-bit grant at address ``{LLID[7:0], slot}`` across the two ``grant_queue`` macros.
 The grants of one LLID are served in arrival order.
 A grant for an LLID above 255, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
-Every grant taken is counted in ``GRANTS``.
+Every grant stored in the queue is counted in ``GRANTS``, and a dropped grant only in ``GRANTS_DROPPED``.
 
 GATE builder
 ~~~~~~~~~~~~
@@ -366,6 +366,8 @@ While ``GATE_CONTROL.gate_enable`` is 1, the GATE builder serves the LLIDs with 
 A GATE carries every grant pending for its LLID at the time the builder reads them (one or two).
 For each grant the start time sent is the grant's start time minus the LLID's round-trip time, modulo 2^32.
 The round-trip time of an LLID whose valid bit is clear is taken as 0.
+A GATE whose grants have left the queue is completed and sent even if ``gate_enable`` is cleared meanwhile.
+Only one GATE is built at a time, and the builder chooses the next LLID after the previous GATE has been sent.
 
 The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
 
@@ -377,7 +379,7 @@ The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
    * - 0 to 5
      - destination address 01-80-C2-00-00-01
    * - 6 to 11
-     - source address from ``MAC_ADDRESS_HIGH`` and ``MAC_ADDRESS_LOW``
+     - source address from ``MAC_ADDRESS_HIGH`` and ``MAC_ADDRESS_LOW`` when the builder chose the LLID
    * - 12, 13
      - length/type 8808h
    * - 14, 15
@@ -406,7 +408,7 @@ Insertion mux and LLID preamble
 The MAC sends 16 lanes per word on ``mac_tx``, with every frame's start character in lane 0 and its own inter-frame gaps.
 A word is taken in a cycle with ``mac_tx_valid`` and ``mac_tx_ready`` both high.
 When the block takes no word it sends an idle word (07h in every lane, control bits set).
-A GATE waits for the next frame boundary, which is a word taken with a terminate character or a word taken with no frame in progress.
+A GATE waits for the next frame boundary, which is a word taken with a terminate character, a word taken with no frame in progress, or a cycle in which no word is taken and no frame is in progress.
 The mux then holds ``mac_tx_ready`` low from the next cycle and sends seven words: an idle word, the five words of the GATE with its preamble and terminate character, and an idle word.
 It raises ``mac_tx_ready`` again in the cycle after the last of them.
 

@@ -642,6 +642,10 @@ module mpcp_tb;
     source = {gate_bytes[13], gate_bytes[14], gate_bytes[15], gate_bytes[16], gate_bytes[17], gate_bytes[18]};
     old_source = {old_mac_high[15:0], old_mac_low};
     config_window = (gate_g0_cycle <= cfg_changed + 80);
+    // The builder takes the source address when it chooses the LLID, which
+    // can be long before the GATE leaves behind a jumbo frame.
+    if (llid < 256 && pending[llid].size() > 0 && int'(pending[llid][0].taken) <= cfg_changed)
+      config_window = 1'b1;
     if (source != {cfg_mac_high[15:0], cfg_mac_low} && !(config_window && source == old_source))
       fail($sformatf("GATE source address %h, expected %h", source, {cfg_mac_high[15:0], cfg_mac_low}));
     if ({gate_bytes[19], gate_bytes[20]} != 16'h8808 || {gate_bytes[21], gate_bytes[22]} != 16'h0002)
