@@ -457,8 +457,10 @@ module fec_decoder #(
   always_comb begin
     placed = '0;
     for (int u = 0; u < EVAL_UNITS; u++) begin
-      if (error_valid[u]) begin
-        placed[8*error_lane[u]+:8] = placed[8*error_lane[u]+:8] | error_value[u];
+      for (int lane = 0; lane < 17; lane++) begin
+        if (error_valid[u] && error_lane[u] == 5'(lane)) begin
+          placed[8*lane+:8] = placed[8*lane+:8] | error_value[u];
+        end
       end
     end
   end
