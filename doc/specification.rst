@@ -302,9 +302,10 @@ A frame is acted on only if all of the following hold:
 * its FCS checks (CRC-32 of IEEE 802.3 over the destination address up to the end of the payload)
 * its preamble CRC-8 checks
 * its length/type field is 8808h and its opcode is 0003h (REPORT) or 0004h (REGISTER_REQ)
+* it is 64 bytes long from the destination address to the end of the FCS
 
 Other frames are ignored.
-A 64-byte frame whose length/type and opcode read as a REPORT or REGISTER_REQ but that fails the FCS, CRC-8 or error-character test is counted in ``FRAMES_DISCARDED``.
+A 64-byte frame whose length/type and opcode read as a REPORT or REGISTER_REQ but that fails the FCS, CRC-8 or error-character test is counted in ``FRAMES_DISCARDED``, and so is such a frame whose 64th byte is followed by an error character in place of the terminate.
 A start character always restarts the parser, and any control character other than the terminate inside a frame ends it without action.
 
 The preamble CRC-8 has the polynomial x^8 + x^2 + x + 1 and initial value 00h, and is taken over the five bytes from D5h to ``LLID[7:0]``.

@@ -54,6 +54,14 @@ def error_control_block():
     return (value << 2) | CONTROL_HEADER
 
 
+def control_codes_block(codes):
+    """Type 1Eh with the eight 7-bit control codes given, lane 0 first."""
+    value = 0x1E
+    for lane, code in enumerate(codes):
+        value |= (code & 0x7F) << (8 + 7 * lane)
+    return (value << 2) | CONTROL_HEADER
+
+
 def start_block(data):
     """Type 78h: start in lane 0 and seven data bytes."""
     return from_bytes([0x78] + list(data), True)

@@ -89,6 +89,11 @@ def test_block_decoding():
     assert lanes == [7, 7, 7, 7, 0xFB, 0x55, 0xD5, 0x55] and control == [1] * 5 + [0] * 3
     assert lc.decode_block(lc.idle_block()) == lc.idle_lanes()
     assert lc.decode_block(lc.error_control_block()) == lc.error_lanes()
+    assert lc.control_codes_block([0x00] * 8) == lc.idle_block()
+    assert lc.control_codes_block([0x1E] * 8) == lc.error_control_block()
+    lanes, control = lc.decode_block(lc.control_codes_block([0x1E, 0x00] * 4))
+    assert lanes == [0xFE, 0x07] * 4 and control == [1] * 8
+    assert lc.decode_block(lc.control_codes_block([0x00] * 7 + [0x2D])) == lc.error_lanes()
 
 
 def test_gate_frame_and_local_time():

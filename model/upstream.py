@@ -15,8 +15,8 @@ FIRST_FLAGGED_BLOCK = 18
 class Frame:
     def __init__(self, kind, llid=0, rtt=0, length=64, lane4=False, bad=None,
                  bitmap=0, queues=None, source=None, flags=0, pending=0, queue_sets=1,
-                 extra_sets=(), tag=None):
-        self.kind = kind            # report, register, data
+                 extra_sets=(), tag=None, raw=()):
+        self.kind = kind            # report, register, data, raw
         self.llid = llid
         self.rtt = rtt
         self.length = length
@@ -30,6 +30,7 @@ class Frame:
         self.queue_sets = queue_sets
         self.extra_sets = extra_sets
         self.tag = tag
+        self.raw = list(raw)        # 66b blocks sent as they are
         self.first_block = None
         self.blocks = 0
 
@@ -60,7 +61,9 @@ class Burst:
     def add(self, frame, gap=1):
         frame.first_block = self.next_block + (gap if self.next_block > 1 else 0)
         stream = 7 + len(self.frame_bytes_estimate(frame))
-        if frame.lane4:
+        if frame.kind == "raw":
+            frame.blocks = len(frame.raw)
+        elif frame.lane4:
             frame.blocks = 1 + (stream - 3) // 8 + 1
         else:
             frame.blocks = 1 + (stream - 7) // 8 + 1
@@ -131,6 +134,9 @@ class Upstream:
     def build_data(self, burst):
         blocks = [lc.idle_block() for _ in range(burst.data_blocks)]
         for frame in burst.frames:
+            if frame.kind == "raw":
+                blocks[frame.first_block:frame.first_block + frame.blocks] = frame.raw
+                continue
             if frame.kind in ("report", "register"):
                 p = burst.position(frame.first_block)
                 timestamp = (self.local_time(burst.block_cycle(2 * (p // 2))) - frame.rtt) & 0xFFFFFFFF
@@ -351,8 +357,10 @@ class Upstream:
                     out_cycle = max(out_cycle, previous_output[0] + 1)
                 delivered_index = len(delivered)
                 if outcome == "fewer_roots":
-                    if m != 27 or queued or delivered_index % 2 or index != len(received) - 1:
-                        raise ValueError("fewer-roots codeword must be a full, free, even, last codeword")
+                    # A sweep of 15 windows, as for a full codeword, ends at the same block.
+                    windows = (255 - rs.leading_zero_bytes(m) + 16) // 17
+                    if windows != 15 or queued or delivered_index % 2 or index != len(received) - 1:
+                        raise ValueError("fewer-roots codeword must have 15 windows and be free, even and last")
                     flagged_from = FIRST_FLAGGED_BLOCK
                 if outcome == "overrun" and index != len(received) - 1:
                     raise ValueError("an overrun codeword must end its burst")

@@ -829,6 +829,8 @@ module mpcp_tb;
   logic axi_do_read;
   logic [11:0] axi_req_waddr;
   logic [11:0] axi_req_raddr;
+  logic axi_two_reads;       // a second read address follows the first at once
+  logic [11:0] axi_req_raddr2;
   logic [31:0] axi_req_wdata;
   logic [3:0] axi_req_wstrb;
   int axi_req_order;         // 0 together, 1 address first, 2 data first
@@ -837,9 +839,13 @@ module mpcp_tb;
   logic b_done;
   logic ar_done;
   logic r_done;
+  logic ar2_done;
+  logic r2_done;
   logic [1:0] axi_got_bresp;
   logic [1:0] axi_got_rresp;
   logic [31:0] axi_got_rdata;
+  logic [31:0] axi_got_rdata2;
+  logic [1:0] axi_got_rresp2;
   int axi_ar_cycle;
   int axi_r_cycle;
   int axi_wait;
@@ -878,7 +884,8 @@ module mpcp_tb;
     if (held_bvalid && (!axi_bvalid || axi_bresp != held_bresp))
       fail("AXI write response changed before it was taken");
     if (axi_bvalid && !(axi_busy && axi_do_write && aw_done && w_done && !b_done)) fail("axi_bvalid without a write");
-    if (axi_rvalid && !(axi_busy && axi_do_read && ar_done && !r_done)) fail("axi_rvalid without a read");
+    if (axi_rvalid && !(axi_busy && axi_do_read && ((ar_done && !r_done) || (ar2_done && !r2_done))))
+      fail("axi_rvalid without a read");
     if (!axi_busy) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
@@ -932,19 +939,27 @@ module mpcp_tb;
     end
     if (axi_do_read) begin
       logic offer_ar;
-      offer_ar = !ar_done;
+      offer_ar = !ar_done || (axi_two_reads && !ar2_done);
       axi_arvalid <= offer_ar;
-      axi_araddr <= offer_ar ? axi_req_raddr : 12'($urandom);
+      axi_araddr <= !offer_ar ? 12'($urandom) : ar_done ? axi_req_raddr2 : axi_req_raddr;
       if (offer_ar && axi_arready) begin
-        ar_done = 1'b1;
-        axi_ar_cycle = cycle;
+        if (ar_done) begin
+          ar2_done = 1'b1;
+        end else begin
+          ar_done = 1'b1;
+          axi_ar_cycle = cycle;
+        end
       end
       rready = (cycle >= axi_hold_until) && (($urandom % 4) != 0);
       axi_rready <= rready;
       held_rvalid = axi_rvalid && !rready;
       held_rdata = axi_rdata;
       held_rresp = axi_rresp;
-      if (axi_rvalid && rready) begin
+      if (axi_rvalid && rready && r_done) begin
+        axi_got_rdata2 = axi_rdata;
+        axi_got_rresp2 = axi_rresp;
+        r2_done = 1'b1;
+      end else if (axi_rvalid && rready) begin
         axi_got_rdata = axi_rdata;
         axi_got_rresp = axi_rresp;
         axi_r_cycle = cycle;
@@ -954,7 +969,7 @@ module mpcp_tb;
       axi_arvalid <= 1'b0;
       axi_rready <= 1'b0;
     end
-    if ((!axi_do_write || b_done) && (!axi_do_read || r_done)) axi_busy = 1'b0;
+    if ((!axi_do_write || b_done) && (!axi_do_read || (r_done && (!axi_two_reads || r2_done)))) axi_busy = 1'b0;
   endtask
 
   task automatic axi_start(input logic do_write, input logic [11:0] waddr, input logic [31:0] wdata,
@@ -968,11 +983,14 @@ module mpcp_tb;
     axi_req_wstrb = wstrb;
     axi_req_raddr = raddr;
     axi_req_order = order;
+    axi_two_reads = 1'b0;
     aw_done = 1'b0;
     w_done = 1'b0;
     b_done = 1'b0;
     ar_done = 1'b0;
     r_done = 1'b0;
+    ar2_done = 1'b0;
+    r2_done = 1'b0;
     axi_wait = 0;
     axi_busy = 1'b1;
   endtask
@@ -995,6 +1013,20 @@ module mpcp_tb;
     data = axi_got_rdata;
     if (axi_got_rresp != want_resp)
       fail($sformatf("read %h: response %0d, expected %0d", address, axi_got_rresp, want_resp));
+  endtask
+
+  // Two reads with the second address offered in the cycle after the first is
+  // taken; each accepted address must get its own response, in order.
+  task automatic axi_read_pair(input logic [11:0] first, input logic [31:0] first_want,
+                               input logic [11:0] second, input logic [31:0] second_want);
+    axi_start(1'b0, 12'd0, 32'd0, 4'd0, 1'b1, first, 0);
+    axi_two_reads = 1'b1;
+    axi_req_raddr2 = second;
+    axi_finish();
+    if (axi_got_rdata != first_want || axi_got_rresp != 2'b00)
+      fail($sformatf("first of two reads %h returned %h, response %0d", first, axi_got_rdata, axi_got_rresp));
+    if (axi_got_rdata2 != second_want || axi_got_rresp2 != 2'b00)
+      fail($sformatf("second of two reads %h returned %h, response %0d", second, axi_got_rdata2, axi_got_rresp2));
   endtask
 
   task automatic axi_expect(input logic [11:0] address, input logic [31:0] want);
@@ -1088,6 +1120,8 @@ module mpcp_tb;
   int watchdog_limit;
   logic sample_rst_n;
   logic sample_axi_aresetn;
+  logic core_reset_taken;    // a clk edge has sampled rst_n low since power-on
+  logic axi_reset_taken;     // an axi_aclk edge has sampled axi_aresetn low
 
   always @(negedge clk) begin
     // the design has taken the reset at the last rising edge
@@ -1097,13 +1131,17 @@ module mpcp_tb;
     grants_taken_at[cycle % 1024] = grants_taken;
     if (cycle == origin && (!mac_tx_ready || !dba_grant_ready))
       fail("mac_tx_ready or dba_grant_ready low in the first cycle after the core reset");
-    check_mac_rx(mac_rx_valid, mac_rx_data, mac_rx_ctrl);
-    check_dba_report();
-    check_denc();
+    // The design may start in any state, so outputs are judged only once the
+    // power-on reset has reached them.
+    if (core_reset_taken) begin
+      check_mac_rx(mac_rx_valid, mac_rx_data, mac_rx_ctrl);
+      check_dba_report();
+      check_denc();
+    end
     drive_mac_tx();
     drive_grants();
-    if (in_core_reset && dba_grant_ready) fail("dba_grant_ready high during core reset");
-    if (cycle % 2 == 1) drive_axi();
+    if (core_reset_taken && in_core_reset && dba_grant_ready) fail("dba_grant_ready high during core reset");
+    if (cycle % 2 == 1 && axi_reset_taken) drive_axi();
     drive_brx();
     // reset requests take effect at the next rising edge
     if (rst_n && !core_reset_drive) begin
@@ -1136,6 +1174,8 @@ module mpcp_tb;
   // resets as the design sees them
   always @(posedge clk) sample_rst_n <= rst_n;
   always @(posedge axi_aclk) sample_axi_aresetn <= axi_aresetn;
+  always @(posedge clk) if (!rst_n) core_reset_taken <= 1'b1;
+  always @(posedge axi_aclk) if (!axi_aresetn) axi_reset_taken <= 1'b1;
 
   int pair_resync_target;
   int report_resync_target;
@@ -1600,6 +1640,9 @@ module mpcp_tb;
     axi_start(1'b1, A_ADJUST, 32'hCAFE0001, 4'hF, 1'b1, A_ADJUST, 0);
     axi_finish();
     if (axi_got_rdata != 32'hCAFE0001) fail($sformatf("read offered with a write returned %h", axi_got_rdata));
+    // back-to-back read addresses
+    axi_read_pair(A_ID, 32'h4D504350, A_REVISION, 32'h0000000A);
+    axi_read_pair(A_ADJUST, 32'hCAFE0001, A_MAC_LOW, 32'hA5C33C5A);
     // read-only registers ignore writes
     axi_write(A_ID, 32'h0, 4'hF, 2'b00);
     axi_write(A_REVISION, 32'h0, 4'hF, 2'b00);
@@ -1687,6 +1730,8 @@ module mpcp_tb;
     sample_axi_aresetn = 1'b0;
     in_core_reset = 1'b1;
     in_axi_reset = 1'b1;
+    core_reset_taken = 1'b0;
+    axi_reset_taken = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'd0;
     brx_valid = 1'b0;
@@ -1732,6 +1777,9 @@ module mpcp_tb;
     grants_dropped = 0;
     grant_drop_seen = 1'b0;
     axi_busy = 1'b0;
+    axi_two_reads = 1'b0;
+    ar2_done = 1'b0;
+    r2_done = 1'b0;
     axi_first_accept_check = 1'b0;
     axi_hold_until = 0;
     held_rvalid = 1'b0;

@@ -6,6 +6,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
+from model import line_code as lc  # noqa: E402
 from model import reed_solomon as rs  # noqa: E402
 from model import upstream as up  # noqa: E402
 
@@ -57,6 +58,40 @@ def fewer_roots(rng, m, inside, count=18):
             return errors
 
 
+def pad_bytes_by_lane():
+    """(m, message byte) of a pad byte that the Chien search meets in each of its 17 lanes.
+
+    Only codewords swept in 15 windows, like a full one, are used, because
+    their late failure flags the same blocks.
+    """
+    choices = {}
+    for m in (27, 26, 25):
+        s = rs.leading_zero_bytes(m)
+        first, last = rs.data_byte_range(m)
+        for k in list(range(last + 1, rs.MESSAGE_BYTES)) + list(range(first)):
+            position = k - s if k >= s else 255 - s + k
+            choices.setdefault(position % 17, (m, k))
+    return [choices[lane] for lane in range(17)]
+
+
+def pad_root(rng, m, pad_byte, count=6):
+    """Raw errors at data bytes whose locator also has a root at a pad byte.
+
+    The pad byte's error is moved onto the parity by adding the codeword that
+    holds it alone, so the line carries only data and parity errors.
+    """
+    safe = [p for p in up.safe_positions(m) if p >= rs.PARITY_BYTES]
+    while True:
+        errors = [(p, rng.randrange(1, 256)) for p in rng.sample(safe, count)]
+        message = [0] * rs.MESSAGE_BYTES
+        message[pad_byte] = rng.randrange(1, 256)
+        parity = rs.encode(message)
+        errors += [(31 - q, value) for q, value in enumerate(parity) if value]
+        outcome, degree, _, roots = up.pattern_outcome(errors, m)
+        if outcome == rs.Outcome.ROOTS and degree == count + 1 and len(roots) == count:
+            return errors
+
+
 def block_bytes(m, first_block, last_block):
     """Message bytes wholly inside data blocks first_block..last_block."""
     s = rs.leading_zero_bytes(m)
@@ -81,6 +116,19 @@ def register(llid, rtt, rng):
 
 def data(length):
     return up.Frame("data", length=length)
+
+
+def control_codes():
+    """Type 1Eh blocks: every single-bit 7-bit code in every lane, on both blocks of a pair, then mixes."""
+    singles = []
+    for lane in range(8):
+        for bit in range(7):
+            singles.append(lc.control_codes_block([1 << bit if i == lane else 0 for i in range(8)]))
+    mixes = [[0x1E, 0x00] * 4, [0x00, 0x1E] * 4, [0x1E] * 8, [0x00] * 7 + [0x7F]]
+    for lane, code in enumerate([0x2D, 0x33, 0x4B, 0x55, 0x66, 0x78, 0x06, 0x1F]):
+        mixes.append([code if i == lane else 0x00 for i in range(8)])
+    blocks = singles + [lc.idle_block()] + singles + [lc.control_codes_block(codes) for codes in mixes]
+    return up.Frame("raw", raw=blocks)
 
 
 def single_report_burst(start, llid, rtt, rng, errors=False, lane4=False, seed=None):
@@ -266,7 +314,20 @@ def uncorrectable():
     burst.add(data(80))
     burst.add(report(0x26, 0x005A, rng))
     burst.errors = {0: spread(rng, 27), 1: spread(rng, 9)}
-    emit("uncorrectable", model, {"CORRECT_OFF": 430, "CORRECT_ON": 590}, 800)
+    # a root at a pad byte is not a transmitted root, so the codeword fails late
+    start = 660
+    for lane, (m, pad_byte) in enumerate(pad_bytes_by_lane()):
+        burst = model.add(up.Burst(start, [m], offset=rng.randrange(132), sync_blocks=1, seed=46 + lane))
+        if lane % 4 == 0:
+            burst.add(report(0x27, 0x005B, rng))
+        # Keep the late REPORT's length/type in the flagged blocks. A frame whose
+        # terminate is flagged has no defined end, so its discard count is open.
+        if lane % 4 == 0 and m >= 26:
+            burst.next_block = m - 10
+            burst.add(report(0x28, 0x005C, rng), gap=0)
+        burst.errors = {0: pad_root(rng, m, pad_byte)}
+        start += 24
+    emit("uncorrectable", model, {"CORRECT_OFF": 430, "CORRECT_ON": 590}, start + 160)
 
 
 def shortened():
@@ -369,7 +430,13 @@ def round_trip():
     start = burst.end_cycle() + 1
     for i in range(4):
         model.add(single_report_burst(start + 16 * i, onu, rtt, rng, errors=i == 1))
-    emit("round_trip", model, {"LLID_A": onu}, start + 16 * 4 + 300)
+    start += 16 * 4 + 20
+    # control codes other than idle and error decode to error characters
+    burst = model.add(up.Burst(start, [27] * 5 + [14], offset=58, seed=84))
+    burst.add(control_codes())
+    burst.add(report(onu, rtt, rng))
+    burst.errors = {1: spread(rng, 27), 3: spread(rng, 27)}
+    emit("round_trip", model, {"LLID_A": onu}, burst.end_cycle() + 300)
 
 
 def collisions():
@@ -393,12 +460,12 @@ def collisions():
 def registers():
     rng = random.Random(909)
     model = up.Upstream([ORIGIN])
-    model.count_from = 980
-    burst = model.add(up.Burst(1000, [27], offset=80, seed=95))
+    model.count_from = 1180
+    burst = model.add(up.Burst(1200, [27], offset=80, seed=95))
     burst.add(report(0x70, 0x0300, rng))
-    burst.truncate_cycle = 1008
-    model.add(single_report_burst(1040, 0x71, 0x0301, rng, errors=True))
-    emit("registers", model, {"COUNT_FROM": 980}, 1300)
+    burst.truncate_cycle = 1208
+    model.add(single_report_burst(1240, 0x71, 0x0301, rng, errors=True))
+    emit("registers", model, {"COUNT_FROM": 1180}, 1500)
 
 
 RUNS = [workload, core_reset, axi_reset, uncorrectable, shortened, gate_timing, round_trip, collisions, registers]

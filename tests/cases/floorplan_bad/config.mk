@@ -1,0 +1,2 @@
+export MIN_ROUTING_LAYER = li1
+export MAX_ROUTING_LAYER = met5
