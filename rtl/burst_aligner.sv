@@ -49,41 +49,91 @@ module burst_aligner (
 
   assign window = {word, previous_word};
 
-  // BD SEARCH
-  // match[e]: a BD ends at bit e of the current word
+  // DELIMITER SEARCH
+  // bd_end[e] and ebd_end[e]: the pattern ends at bit e of the current word.
+  // The bits on which BD and EBD agree are compared once for both.
+  localparam logic [65:0] DIFFER = BD ^ EBD;
+
+  logic [131:0] agree_end;
+  logic [131:0] bd_end;
+  logic [131:0] ebd_end;
   logic [131:0] match;
 
   for (genvar e = 0; e < 132; e++) begin : g_match
+    assign agree_end[e] = &(~(window[e+132 -: 66] ^ BD) | DIFFER);
+    assign bd_end[e] = agree_end[e] && &(~(window[e+132 -: 66] ^ BD) | ~DIFFER);
+    assign ebd_end[e] = agree_end[e] && &(~(window[e+132 -: 66] ^ EBD) | ~DIFFER);
     if (e >= 65) begin : g_current
-      assign match[e] = word_valid && window[e+132 -: 66] == BD;
+      assign match[e] = word_valid && bd_end[e];
     end else begin : g_straddle
-      assign match[e] = word_valid && previous_valid && window[e+132 -: 66] == BD;
+      assign match[e] = word_valid && previous_valid && bd_end[e];
     end
   end
 
+  // An EBD that ends inside the previous word was found one clock earlier.
+  // Keeping those results saves a second row of compares on previous_word.
+  logic [131:66] previous_ebd;
+
+  always_ff @(posedge clk) begin
+    previous_ebd <= ebd_end[131:66];
+  end
+
+  // ebd_at[p]: an EBD ends at window bit p
+  logic [263:66] ebd_at;
+
+  assign ebd_at = {ebd_end, previous_ebd};
+
+  // SHIFT
+  // Block 0 starts at window bit shift + 1, so the first block after a BD
+  // ending at bit e of the current word needs shift = e in the next clock.
+  // The binary shift drives only the shifter. The control decisions select
+  // their window bits with a one-hot copy instead, held as two one-hot
+  // halves (shift / 16 and shift % 16), so that they pass neither the shifter
+  // nor the shifter's fanout tree.
+  logic [8:0]   shift_high;        // one-hot shift / 16
+  logic [15:0]  shift_low;         // one-hot shift % 16
+  logic [7:0]   shift;
+  logic [131:0] shift_select;      // one-hot shift
+  logic         shift_last;        // shift is 131
+
+  for (genvar s = 0; s < 132; s++) begin : g_select
+    assign shift_select[s] = shift_high[s/16] && shift_low[s%16];
+  end
+
+  assign shift_last = shift_select[131];
+
   // BD and EBD overlap neither themselves nor each other, so two matches in
-  // one word cannot come from a real burst and a plain OR encoder is enough.
-  logic       found;
-  logic [7:0] found_end;
+  // one word cannot come from a real burst and plain OR encoders are enough.
+  logic        found;
+  logic        found_after;        // a BD ends behind an EBD in block 0
+  logic [8:0]  found_high;
+  logic [15:0] found_low;
+  logic [7:0]  found_end;
 
   assign found = |match;
 
+  // A BD ending before bit shift of the word would overlap an EBD in block 0.
+  // The two patterns share one bit at most, which happens only for a BD
+  // ending at bit 0 with shift 131, so that case is the only one excluded.
+  assign found_after = found && !(match[0] && shift_last);
+
   always_comb begin
+    found_high = 9'd0;
+    found_low = 16'd0;
     found_end = 8'd0;
     for (int e = 0; e < 132; e++) begin
+      found_high[e/16] = found_high[e/16] | match[e];
+      found_low[e%16] = found_low[e%16] | match[e];
       found_end = found_end | ({8{match[e]}} & 8'(e));
     end
   end
 
   // ALIGNMENT
-  // Block 0 starts at window bit shift + 1, so the first block after a BD
-  // ending at bit e of the current word needs shift = e in the next clock.
-  logic [7:0]   shift;
+  // Most significant stage first, each stage only as wide as the shifts below it need
   logic [262:0] level [0:8];
 
   assign level[8] = window[263:1];
 
-  // Most significant stage first, each stage only as wide as the shifts below it need
   for (genvar k = 7; k >= 0; k--) begin : g_shift
     for (genvar i = 0; i < 263; i++) begin : g_bit
       if (i < 132 + (1 << k) - 1) begin : g_used
@@ -98,16 +148,36 @@ module burst_aligner (
     end
   end
 
-  logic [1:0] header0;
-  logic [1:0] header1;
+  // ALIGNED HEADERS AND EBD
+  // parity_header[p]: window bits p + 1 and p carry sync header 00
+  logic [199:1] parity_header;
 
-  assign header0 = level[0][1:0];
-  assign header1 = level[0][67:66];
+  for (genvar p = 1; p < 200; p++) begin : g_header
+    assign parity_header[p] = window[p+1:p] == 2'b00;
+  end
+
+  logic parity0;                   // block 0 has sync header 00
+  logic parity1;
+  logic ebd0_aligned;              // block 0 is EBD
+  logic ebd1_aligned;
+
+  always_comb begin
+    parity0 = 1'b0;
+    parity1 = 1'b0;
+    ebd0_aligned = 1'b0;
+    ebd1_aligned = 1'b0;
+    for (int s = 0; s < 132; s++) begin
+      parity0 = parity0 | (shift_select[s] & parity_header[s+1]);
+      parity1 = parity1 | (shift_select[s] & parity_header[s+67]);
+      ebd0_aligned = ebd0_aligned | (shift_select[s] & ebd_at[s+66]);
+      ebd1_aligned = ebd1_aligned | (shift_select[s] & ebd_at[s+132]);
+    end
+  end
 
   // CODEWORD STRUCTURE
   // position of a block: 0 to 26 data, 27 to 30 parity P0 to P3
-  function automatic logic [4:0] step_position(input logic [4:0] position, input logic [1:0] header);
-    if (position >= 5'd1 && position <= 5'd26 && header == 2'b00) begin
+  function automatic logic [4:0] step_position(input logic [4:0] position, input logic parity);
+    if (position >= 5'd1 && position <= 5'd26 && parity) begin
       step_position = 5'd28;
     end else if (position == 5'd30) begin
       step_position = 5'd0;
@@ -120,30 +190,22 @@ module burst_aligner (
   logic [4:0] block1_position;
   logic [4:0] following_position;
 
-  assign block1_position = step_position(position, header0);
-  assign following_position = step_position(block1_position, header1);
+  assign block1_position = step_position(position, parity0);
+  assign following_position = step_position(block1_position, parity1);
 
   // END OF BURST
-  // EBD can only follow P3, so its slot comes from the registered position.
-  // Both candidates of the last shift stage are compared to keep the compare
-  // beside that stage instead of behind it.
+  // EBD can only follow P3, so its slot comes from the registered position
+  logic shift_early;               // block 0 lies in the previous word
   logic block0_ready;
   logic block1_ready;
-  logic ebd0_low;
-  logic ebd0_high;
-  logic ebd1_low;
-  logic ebd1_high;
   logic ebd0;
   logic ebd1;
 
-  assign block0_ready = word_valid || shift <= 8'd65;
+  assign shift_early = |shift_high[3:0] || (shift_high[4] && (shift_low[0] || shift_low[1]));
+  assign block0_ready = word_valid || shift_early;
   assign block1_ready = word_valid;
-  assign ebd0_low = level[1][65:0] == EBD;
-  assign ebd0_high = level[1][66:1] == EBD;
-  assign ebd1_low = level[1][131:66] == EBD;
-  assign ebd1_high = level[1][132:67] == EBD;
-  assign ebd0 = block0_ready && position == 5'd0 && (shift[0] ? ebd0_high : ebd0_low);
-  assign ebd1 = block1_ready && position == 5'd30 && (shift[0] ? ebd1_high : ebd1_low);
+  assign ebd0 = block0_ready && position == 5'd0 && ebd0_aligned;
+  assign ebd1 = block1_ready && position == 5'd30 && ebd1_aligned;
 
   // CONTROL
   logic locked;
@@ -151,22 +213,26 @@ module burst_aligner (
   logic end_pending;
   logic end_truncated;
 
-  logic       next_locked;
-  logic [7:0] next_shift;
-  logic [4:0] next_position;
-  logic       next_first_word;
-  logic       next_end_pending;
-  logic       next_end_truncated;
-  logic       out_valid;
-  logic [1:0] out_block_valid;
-  logic       out_start;
-  logic       out_end;
-  logic       out_truncated;
-  logic       out_burst;
-  logic       out_cut;
+  logic        next_locked;
+  logic [8:0]  next_shift_high;
+  logic [15:0] next_shift_low;
+  logic [7:0]  next_shift;
+  logic [4:0]  next_position;
+  logic        next_first_word;
+  logic        next_end_pending;
+  logic        next_end_truncated;
+  logic        out_valid;
+  logic [1:0]  out_block_valid;
+  logic        out_start;
+  logic        out_end;
+  logic        out_truncated;
+  logic        out_burst;
+  logic        out_cut;
 
   always_comb begin
     next_locked = locked;
+    next_shift_high = shift_high;
+    next_shift_low = shift_low;
     next_shift = shift;
     next_position = position;
     next_first_word = first_word;
@@ -185,6 +251,8 @@ module burst_aligner (
       out_truncated = end_truncated;
       if (found) begin
         next_locked = 1'b1;
+        next_shift_high = found_high;
+        next_shift_low = found_low;
         next_shift = found_end;
         next_position = 5'd0;
         next_first_word = 1'b1;
@@ -194,8 +262,10 @@ module burst_aligner (
       out_end = 1'b1;
       next_locked = 1'b0;
       // A BD that starts right behind this EBD can end in the same word
-      if (found && found_end >= shift) begin
+      if (found_after) begin
         next_locked = 1'b1;
+        next_shift_high = found_high;
+        next_shift_low = found_low;
         next_shift = found_end;
         next_position = 5'd0;
         next_first_word = 1'b1;
@@ -232,6 +302,8 @@ module burst_aligner (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
+      shift_high <= 9'd1;
+      shift_low <= 16'd1;
       shift <= 8'd0;
       position <= 5'd0;
       first_word <= 1'b0;
@@ -239,6 +311,8 @@ module burst_aligner (
       end_truncated <= 1'b0;
     end else begin
       locked <= next_locked;
+      shift_high <= next_shift_high;
+      shift_low <= next_shift_low;
       shift <= next_shift;
       position <= next_position;
       first_word <= next_first_word;
@@ -250,7 +324,7 @@ module burst_aligner (
   // ALIGNED STREAM REGISTERS
   always_ff @(posedge clk) begin
     aligned_blocks <= level[0][131:0];
-    if (shift == 8'd131) begin
+    if (shift_last) begin
       aligned_stamp <= word_stamp;
     end else begin
       aligned_stamp <= previous_stamp;
