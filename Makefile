@@ -1,0 +1,89 @@
+# BUILD SETTINGS
+SHELL      := /bin/bash
+FLOW_DIR   ?= build/flow
+NUM_CORES  ?= 8
+export WORK_HOME := $(abspath $(FLOW_DIR))
+export VIEWS_DIR := $(abspath build/views)
+export TMPDIR    := /tmp
+
+RESULTS    = $(WORK_HOME)/results/sky130hd/mpcp/base
+REPORTS    = $(WORK_HOME)/reports/sky130hd/mpcp/base
+ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             NUM_CORES=$(NUM_CORES) WORK_HOME=$(WORK_HOME) \
+             LIB_FILES="$(SS_LIB) $(SRAM_LIBS)" $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+SRAM_DIR     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
+SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow
+
+# SRAM VIEWS
+# The LEF copies give every input pin an antenna gate area, which the kit's
+# abstracts lack, so that the flow protects nets into the macros. The Liberty
+# copies drop the 0.04 ns transition limit on address and mask pins, which no
+# cell meets; signoff/mpcp.toml lists those pins.
+views: $(SRAM_LEFS) $(SRAM_LIBS)
+
+$(VIEWS_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(VIEWS_DIR)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/NAMESCASESENSITIVE/d' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(VIEWS_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
+	mkdir -p $(VIEWS_DIR)
+	sed -e '/max_transition *: *0.04;/d' $< > $@
+
+# FLOW STAGES
+# Each stage saves its database in $(RESULTS) and a later stage starts from
+# it, so the clock tree, routing and GDS stages follow the same pattern.
+synth: views
+	$(ORFS) synth
+	ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/cells_by_unit.txt
+
+outline: synth
+	ODB=$(RESULTS)/1_synth.odb OUTLINE=$(WORK_HOME)/outline.mk $(OPENROAD) scripts/outline.tcl
+
+floorplan: outline
+	$(ORFS) floorplan
+
+gp: floorplan
+	$(ORFS) 3_3_place_gp
+
+place: floorplan
+	$(ORFS) place
+
+# The feed points in signoff/mpcp.toml follow the outline, so they are
+# written from the floorplan; the [power] table stays last in that file.
+power-sources: $(RESULTS)/2_floorplan.odb
+	ODB=$(RESULTS)/2_floorplan.odb OUT=$(WORK_HOME)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	sed -i '/^\[power\]/,$$d' signoff/mpcp.toml
+	cat $(WORK_HOME)/power_sources.toml >> signoff/mpcp.toml
+
+# CI CHECKS
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/mpcp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/mpcp.early.ci -j $(NUM_CORES)
+
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(RESULTS)/3_3_place_gp.odb --synth $(RESULTS)/1_synth.odb \
+	  --outline $(WORK_HOME)/outline.mk --config flow/config.mk --global-placement
+
+test-check-floorplan:
+	RESULTS=$(RESULTS) bash tests/check_floorplan_test.sh
+
+test-flow-checks: views
+	ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) tests/flow_checks_test.tcl
+
+# The timing-driven placer repairs the whole netlist twice, about an hour a
+# pass at 230,000 cells. The CI checks judge constraints, floorplan, pins and
+# supplies, which do not depend on it, so CI places without that loop.
+ci-flow:
+	$(MAKE) --no-print-directory gp GPL_TIMING_DRIVEN=0
+	$(MAKE) --no-print-directory early check-floorplan test-check-floorplan test-flow-checks
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,92 @@
+# DESIGN
+export DESIGN_NAME     = mpcp
+export DESIGN_NICKNAME = mpcp
+export PLATFORM        = sky130hd
+
+# Files come from design.json once it exists, else from rtl/filelist.
+export MPCP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VERILOG_FILES ?= $(shell cd $(MPCP_ROOT) && python3 scripts/design_files.py)
+export VERILOG_FILES
+export SDC_FILE  = $(MPCP_ROOT)/constraints/mpcp.sdc
+export MPCP_SDC  = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+# The GF(2^8) helper functions unroll far past slang's default limit.
+export SYNTH_SLANG_ARGS   = --unroll-limit=1000000
+
+# SRAM VIEWS
+# Run-time copies made by the project Makefile: the LEFs with antenna gate
+# area on inputs, the Liberty files without the 0.04 ns address slew limit.
+VIEWS_DIR ?= $(MPCP_ROOT)/build/views
+export SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+# CORNERS
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(MPCP_ROOT)/flow/layer_rc.tcl
+export RCX_RULES       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# SYNTHESIS
+# Hierarchical mapping for delay keeps the solver cells apart and keeps the
+# unit names for the cell report. Constants still cross module boundaries
+# (SYNTH_OPT_HIER), which shrank the timestamp CRC from 13,952 cells to 937.
+# The platform adder map gives ripple chains.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_OPT_HIER          = 1
+export ABC_AREA                = 1
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 12800
+# The Chien offsets and limits and the GF tables are constant arrays that
+# Yosys reads as ROMs (32 x 1017 bits the largest). The flow's memory guard
+# counts them although they map to logic.
+export SYNTH_MEMORY_MAX_BITS   = 65536
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from scripts/outline.tcl, which sizes the
+# outline from the synthesized netlist.
+-include $(WORK_HOME)/outline.mk
+export KEEPOUT_SIZE        = 250
+export FOOTPRINT_TCL       = $(MPCP_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(MPCP_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(MPCP_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(MPCP_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(MPCP_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(MPCP_ROOT)/flow/post_pdn.tcl
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met5
+
+# REPORTS
+# The flow's own metrics reports took minutes a stage at this size; the hooks
+# write the timing reports that the run records use.
+export SKIP_REPORT_METRICS = 1
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
+export POST_GLOBAL_PLACE_TCL  = $(MPCP_ROOT)/flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(MPCP_ROOT)/flow/detail_place.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+# At 46 % the block is far from congested; the routability loop doubled the
+# placer's time and its inflation is left to global routing's own settings.
+export GPL_ROUTABILITY_DRIVEN = 0
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 0.15
+export SETUP_SLACK_MARGIN     = 0.0
+
+# CLOCK TREE
+# Timing repair after the tree runs in POST_CTS_TCL, once the SDC has been
+# read again with the built tree so that port budgets follow it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/padding.tcl
+export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(MPCP_ROOT)/flow/padding.tcl

@@ -1,0 +1,58 @@
+Run records
+===========
+
+Each run that decided something has a row here and a short record beside
+this file. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with
+the SDC's 5 % derates (10 % on the SRAMs) and placement parasitics from wire
+RC scaled to the kit's max rules at the slow corner and min rules at the fast
+one. Clocks are ideal before the tree. The SRAMs have a typical view only,
+so every slack that touches them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Core (mm2)
+   * - `synth_first <synth_first.rst>`_
+     - synthesis
+     - 741,555
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not sized
+   * - `synth_constants <synth_constants.rst>`_
+     - synthesis
+     - 224,074
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not sized
+   * - `place_first <place_first.rst>`_
+     - detailed placement
+     - 230,036 synthesized, 301,298 placed
+     - -11.30
+     - -14,476
+     - +0.102
+     - 245,036 (side global route)
+     - not routed
+     - 6.61
+   * - `ci_first <ci_first.rst>`_
+     - global placement
+     - 221,888
+     - not repaired
+     - not repaired
+     - +0.102
+     - not routed
+     - not routed
+     - 6.55
