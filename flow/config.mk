@@ -31,21 +31,14 @@ export LAYER_PARASITICS_FILE = $(MPCP_ROOT)/flow/layer_rc.tcl
 export RCX_RULES       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # SYNTHESIS
-# Hierarchical mapping for delay keeps the solver cells apart and keeps the
-# unit names for the cell report. Constants still cross module boundaries
-# (SYNTH_OPT_HIER), which shrank the timestamp CRC from 13,952 cells to 937.
-# The platform adder map gives ripple chains.
+# The project's synthesis script keeps the units apart for the cell report and
+# maps with Yosys's own ABC script (see flow/synth.tcl). The platform adder
+# map gives ripple chains, so adders use the Kogge-Stone map instead.
+export SYNTH_SCRIPT            = $(MPCP_ROOT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
-export SYNTH_OPT_HIER          = 1
-export ABC_AREA                = 1
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 12800
-# The Chien offsets and limits and the GF tables are constant arrays that
-# Yosys reads as ROMs (32 x 1017 bits the largest). The flow's memory guard
-# counts them although they map to logic.
-export SYNTH_MEMORY_MAX_BITS   = 65536
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA come from scripts/outline.tcl, which sizes the
