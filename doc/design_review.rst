@@ -18,7 +18,7 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - The ONU computes RS parity over scrambled blocks. Descrambling ahead of the decoder turns a clean codeword into about 200 byte errors, so every codeword fails and no REPORT reaches the DBA engine.
      - blocking
      - The aligner only locks and aligns. The descrambler runs on corrected payloads after the corrector, with its state carried across parity gaps.
-     - bench run ``workload`` (bursts built as scramble-then-encode, clean and with errors at capability, every block checked at ``mac_rx``)
+     - every bench run (the model scrambles and then encodes); ``workload`` carries clean codewords and codewords with 16 symbol errors, and every block is checked at ``mac_rx``
    * - R2
      - A GATE stamped before the mux waits for a frame boundary leaves up to 96 clocks (77 TQ) late behind a 1518-byte frame, so the ONU's clock and every shifted grant jitter with traffic.
      - blocking
@@ -28,22 +28,22 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - A shortened last codeword of one data block ends 2.5 clocks after the full codeword before it while the solver is busy for 15. Its first block leaves 38.5 clocks after its last block, and REPORT bursts 16 clocks apart stay delayed until the wait drains.
      - serious
      - Two-entry syndrome queue. An overrun passes the codeword uncorrected, flagged and counted. The bounds are stated in the specification, ``queued_latency_clocks`` is reported apart from ``latency_clocks``, and the queued cases are listed as misses of the 27-clock wording.
-     - bench run ``queue`` (28-data-block burst then single-REPORT bursts at 16 clocks; repeated very short last codewords that overrun the queue)
+     - bench run ``shortened`` (a 28-data-block burst then single-REPORT bursts; one- and two-block bursts 8 clocks apart that overrun the queue); ``workload`` reports ``queued_latency_clocks``
    * - R4
      - Codewords 15 clocks apart with 16 roots in the first one's last data window and 16 in the second one's first window meet in the evaluation queue. At N = 4 the second codeword's first word is one clock late and leaves uncorrected, and parity roots in the queue make it worse.
      - serious
      - Only data-position roots are queued and parity roots are counted. The worst case at N = 4 is exactly 27 clocks, and N rises to 5 if a stage is added on this path.
-     - bench run ``queue`` (that pair of codewords, and a noise burst across a codeword boundary that covers parity; both corrected)
+     - bench run ``shortened`` (that pair of codewords, and a noise burst over one codeword's parity and the next one's head; both corrected)
    * - R5
      - Arrival time taken after the decoder moved one ONU's round-trip time by 8.5 clocks (7 TQ) between a REPORT in a full codeword and one in a short burst, and by 12 clocks when queued.
      - serious
      - The aligner stamps each word with the local time at which it was sampled, and the stamp travels in the buffer's tag bits to MPCP receive.
-     - bench run ``queue`` (one ONU's REPORTs in full codewords, short bursts and queued codewords give one round-trip time)
+     - bench run ``round_trip`` (one ONU's REPORTs in full codewords, short bursts and queued codewords give one round-trip time)
    * - R6
      - Synchronous resets in gated units see no clock edge while their gates are closed, so queue pointers and valid bits keep random values after power-on or a reset between bursts.
      - serious
      - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
-     - bench runs ``reset_core`` and ``reset_axi``; gate-level simulation from random starts (sign-off ``gatesim``); the four-state reset simulation
+     - bench runs ``core_reset`` and ``axi_reset``; gate-level simulation from random starts (sign-off ``gatesim``, not yet run); the four-state reset simulation (not yet written)
    * - R7
      - More than 16 errors with L at most 16 and fewer roots than L: the failure is known only at the end of the Chien sweep, after 9 of 14 output words have left with attempted corrections.
      - serious
@@ -53,17 +53,17 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - With Liberty figures for scan flops (0.81 ns clock to output, 0.44 ns setup) the solver loop has +0.08 ns before a reset gate (-0.34 ns) and the load select (-1.2 ns).
      - blocking
      - Datapath registers carry no reset. Late-operand multipliers, the load select off the loop and the broadcast from the array's centre, each cycle-exact.
-     - placed timing at ss of the loop before and after each restructuring, each proved equivalent cycle for cycle (restructuring record in runs/)
+     - placed timing at ss of the loop before and after each restructuring, each proved equivalent cycle for cycle (runs/solver_loop.rst)
    * - R9
      - The plan's 77,000 cells, more with delay-driven mapping, against the requirements' 40,000 and sign-off's size bar of 1.5 times the planned size.
      - serious
      - The first synthesis reports cells by unit and the planned size is corrected from the measurement. Sign-off's size check stays pending until then.
-     - first synthesis with per-unit counts (runs/)
+     - first synthesis with per-unit counts (runs/synth_first.rst and later records)
    * - R10
      - Most of a codeword buffer's read-address pins are on its right and bottom edges, and port 0's address and controls on its left edge, not on the port's face.
      - minor
      - The floorplan states the real pin sides, keeps side channels, and registers the shared read address there.
-     - trial placement and global route with the congestion map (runs/)
+     - first placement and a side global route with the congestion map (runs/place_first.rst)
    * - R11
      - The 46% utilization had three readings (the flow's option, the plan, sign-off), up to 1.6 points apart.
      - minor
