@@ -3,10 +3,12 @@ module fec_chien (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             load,             // solver done for a codeword that is swept
+  input  logic             first_window,     // solver done, window 0 is formed from its outputs
   input  logic [135:0]     locator,
   input  logic [127:0]     evaluator,
   input  logic [5:0]       locator_degree,
   input  logic [4:0]       data_blocks,
+  input  logic [16:1][7:0] locator_offsets,  // registered before load
   output logic             active,
   output logic             record_valid,     // a window is live in this cycle
   output logic             record_first,
@@ -23,26 +25,26 @@ module fec_chien (
   // OFFSET TABLES
   // The first transmitted position of a codeword with m data blocks is
   // 254 - s, so lane l of window w evaluates at alpha^(s + 1 + 17w + l).
-  function automatic logic [31:0][16:1][7:0] build_locator_offsets();
-    logic [31:0][16:1][7:0] table_value;
+  // The evaluator offsets are kept as eight shifted copies, so the solver's
+  // outputs only pass the AND and XOR levels of the multiply.
+  function automatic logic [31:0][15:0][7:0][7:0] build_evaluator_offsets();
+    logic [31:0][15:0][7:0][7:0] table_value;
     table_value = '0;
     for (int blocks = 1; blocks < 28; blocks++) begin
-      for (int j = 1; j < 17; j++) begin
-        table_value[blocks][j] = alpha_power(j * (leading_zeros(blocks) + 1));
+      for (int i = 0; i < 16; i++) begin
+        table_value[blocks][i] = multiplier_columns((i + 32) * (leading_zeros(blocks) + 1));
       end
     end
     return table_value;
   endfunction
 
-  function automatic logic [31:0][15:0][7:0] build_evaluator_offsets();
-    logic [31:0][15:0][7:0] table_value;
-    table_value = '0;
-    for (int blocks = 1; blocks < 28; blocks++) begin
-      for (int i = 0; i < 16; i++) begin
-        table_value[blocks][i] = alpha_power((i + 32) * (leading_zeros(blocks) + 1));
-      end
+  function automatic logic [7:0] column_product(input logic [7:0] value, input logic [7:0][7:0] columns);
+    logic [7:0] product;
+    product = 8'h00;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      product = product ^ (columns[bit_index] & {8{value[bit_index]}});
     end
-    return table_value;
+    return product;
   endfunction
 
   function automatic logic [31:0][23:0] build_limits();
@@ -56,8 +58,7 @@ module fec_chien (
     return table_value;
   endfunction
 
-  localparam logic [31:0][16:1][7:0] LOCATOR_OFFSET = build_locator_offsets();
-  localparam logic [31:0][15:0][7:0] EVALUATOR_OFFSET = build_evaluator_offsets();
+  localparam logic [31:0][15:0][7:0][7:0] EVALUATOR_OFFSET = build_evaluator_offsets();
   localparam logic [31:0][23:0] LIMITS = build_limits();
 
   function automatic logic [31:0][3:0] build_shortfall();
@@ -117,13 +118,9 @@ module fec_chien (
   logic [7:0]       constant_term;
 
   for (genvar j = 1; j < 17; j++) begin : g_offset
-    gf_mul locator_offset (
-      .a       (locator[8*j+:8]),
-      .b       (LOCATOR_OFFSET[data_blocks][j]),
-      .product (offset_product[j])
-    );
+    assign offset_product[j] = multiply(locator[8*j+:8], locator_offsets[j]);
 
-    assign coefficient[j] = load ? offset_product[j] : next_coefficient[j];
+    assign coefficient[j] = first_window ? offset_product[j] : next_coefficient[j];
 
     always_ff @(posedge clk) begin
       if (evaluating) begin
@@ -140,14 +137,17 @@ module fec_chien (
     end
   end
 
-  assign constant_term = load ? locator[7:0] : held_constant;
+  assign constant_term = first_window ? locator[7:0] : held_constant;
 
   // LANES
+  // The window 0 selects take the solver's done flag rather than load, which
+  // waits for the degree checks. They differ only in clocks where nothing is
+  // evaluated, because a sweep ends before the solver's next done.
   logic [16:0][7:0] odd_sum;
   logic [16:0]      root;
   logic [7:0]       first_byte;
 
-  assign first_byte = load ? 8'd0 : window_base;
+  assign first_byte = first_window ? 8'd0 : window_base;
 
   for (genvar l = 0; l < 17; l++) begin : g_lane
     logic [7:0] even_sum;
@@ -170,9 +170,9 @@ module fec_chien (
 
     assign root[l] = (odd_sum[l] ^ even_sum) == 8'h00;
     assign position = first_byte + 8'(l);
-    assign lane_data_limit = load ? LIMITS[data_blocks][7:0] : data_limit;
-    assign lane_parity_start = load ? LIMITS[data_blocks][15:8] : parity_start;
-    assign lane_byte_limit = load ? LIMITS[data_blocks][23:16] : byte_limit;
+    assign lane_data_limit = first_window ? LIMITS[data_blocks][7:0] : data_limit;
+    assign lane_parity_start = first_window ? LIMITS[data_blocks][15:8] : parity_start;
+    assign lane_byte_limit = first_window ? LIMITS[data_blocks][23:16] : byte_limit;
 
     always_ff @(posedge clk) begin
       if (evaluating) begin
@@ -197,11 +197,7 @@ module fec_chien (
   logic [15:0][7:0] evaluator_product;
 
   for (genvar i = 0; i < 16; i++) begin : g_evaluator
-    gf_mul evaluator_offset (
-      .a       (evaluator[8*i+:8]),
-      .b       (EVALUATOR_OFFSET[data_blocks][i]),
-      .product (evaluator_product[i])
-    );
+    assign evaluator_product[i] = column_product(evaluator[8*i+:8], EVALUATOR_OFFSET[data_blocks][i]);
 
     always_ff @(posedge clk) begin
       if (load) begin

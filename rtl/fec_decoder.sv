@@ -55,6 +55,7 @@ module fec_decoder #(
   endfunction
 
   localparam logic [31:0] LONG_PAD = build_long_pad();
+  localparam logic [31:0][16:1][7:0] LOCATOR_OFFSET = build_locator_offsets();
 
   logic [7:0] now;                 // free-running clock count, also the write address
 
@@ -307,13 +308,14 @@ module fec_decoder #(
   );
 
   // The solver takes the next codeword one clock before it reports the last,
-  // so the codeword that is done is the older one after a start in the clock
-  // before done.
+  // so the codeword that is done is the one the solver held in the clock
+  // before done. Registering that copy keeps the start select off the sweep.
   logic       restarted;
-  logic [3:0] older_index;
-  logic [4:0] older_blocks;
+  logic       solver_enable;
   logic [3:0] done_index;
   logic [4:0] done_data_blocks;
+  logic       done_enable;
+  logic [16:1][7:0] done_offsets;  // locator offsets, looked up ahead of the sweep
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,13 +331,16 @@ module fec_decoder #(
     if (solver_start) begin
       solver_index <= queue_index[0];
       solver_blocks <= queue_blocks[0];
-      older_index <= solver_index;
-      older_blocks <= solver_blocks;
+      solver_enable <= entry_enable[queue_index[0]];
     end
   end
 
-  assign done_index = restarted ? older_index : solver_index;
-  assign done_data_blocks = restarted ? older_blocks : solver_blocks;
+  always_ff @(posedge clk) begin
+    done_index <= solver_index;
+    done_data_blocks <= solver_blocks;
+    done_enable <= solver_enable;
+    done_offsets <= LOCATOR_OFFSET[solver_blocks];
+  end
 
   // CHIEN SEARCH AND EVALUATION
   logic       sweep;              // codeword is corrected, so its roots are searched
@@ -348,7 +353,7 @@ module fec_decoder #(
   logic       window_zero_enable;
 
   assign too_many = locator_degree > 6'd16;
-  assign sweep = solver_done && entry_enable[done_index] && !too_many && locator_degree != 6'd0;
+  assign sweep = solver_done && done_enable && !too_many && locator_degree != 6'd0;
 
   logic             record_valid;
   logic             record_first;
@@ -362,8 +367,8 @@ module fec_decoder #(
   logic             roots_pending;
   logic [EVAL_UNITS-1:0]      issue;
   logic [EVAL_UNITS-1:0][4:0] issue_lane;
+  logic [EVAL_UNITS-1:0][7:0] issue_numerator;
   logic [EVAL_UNITS-1:0][7:0] issue_odd;
-  logic [15:0][7:0]           issue_evaluator;
   logic [3:0]                 issue_slot;
   logic [EVAL_UNITS-1:0]      error_valid;
   logic [EVAL_UNITS-1:0][4:0] error_lane;
@@ -382,10 +387,12 @@ module fec_decoder #(
     .clk              (chien_clock),
     .rst_n            (rst_n),
     .load             (sweep),
+    .first_window     (solver_done),
     .locator          (locator),
     .evaluator        (evaluator),
     .locator_degree   (locator_degree),
     .data_blocks      (done_data_blocks),
+    .locator_offsets  (done_offsets),
     .active           (chien_active),
     .record_valid     (record_valid),
     .record_first     (record_first),
@@ -411,24 +418,24 @@ module fec_decoder #(
     .pending         (roots_pending),
     .issue           (issue),
     .issue_lane      (issue_lane),
+    .issue_numerator (issue_numerator),
     .issue_odd       (issue_odd),
-    .issue_evaluator (issue_evaluator),
     .issue_slot      (issue_slot)
   );
 
   for (genvar u = 0; u < EVAL_UNITS; u++) begin : g_unit
     fec_evaluator unit (
-      .clk              (chien_clock),
-      .rst_n            (rst_n),
-      .issue            (issue[u]),
-      .lane             (issue_lane[u]),
-      .odd_sum          (issue_odd[u]),
-      .window_evaluator (issue_evaluator),
-      .slot             (issue_slot),
-      .error_valid      (error_valid[u]),
-      .error_lane       (error_lane[u]),
-      .error_slot       (error_slot[u]),
-      .error_value      (error_value[u])
+      .clk         (chien_clock),
+      .rst_n       (rst_n),
+      .issue       (issue[u]),
+      .lane        (issue_lane[u]),
+      .numerator   (issue_numerator[u]),
+      .odd_sum     (issue_odd[u]),
+      .slot        (issue_slot),
+      .error_valid (error_valid[u]),
+      .error_lane  (error_lane[u]),
+      .error_slot  (error_slot[u]),
+      .error_value (error_value[u])
     );
   end
 
@@ -444,7 +451,7 @@ module fec_decoder #(
     if (solver_done) begin
       chien_index <= done_index;
       window_zero_fail <= too_many;
-      window_zero_enable <= entry_enable[done_index];
+      window_zero_enable <= done_enable;
     end
   end
 

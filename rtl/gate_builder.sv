@@ -174,7 +174,7 @@ module gate_builder (
   assign gate_fcs = ~checksum_state;
 
   // Over a 32-bit word the CRC update depends only on state XOR data, so the
-  // helper gets that XOR as its state and a zero word, which halves its taps.
+  // CRC module gets that XOR as its state and a zero word, which halves its taps.
   crc32_update #(
     .BYTES (4)
   ) checksum (
