@@ -231,11 +231,11 @@ Latency is counted in clock edges from the edge that samples a codeword's last p
      - descrambled and decoded, first block on ``mac_rx``
 
 With ``N = EVAL_UNITS`` = 4 a codeword alone takes 26 clocks.
-The figures for other values of N hold for a codeword alone; two codewords whose roots meet in the evaluation queue cost up to two more clocks at N = 3 and five at N = 2.
-The read schedule of this implementation is fixed for N of 4 and more, so N = 5 leaves the worst case at 27 clocks and cannot absorb an extra pipeline stage on this path.
 Codewords can be 15 clocks apart, so the roots of one codeword's last data window and the next codeword's first window can meet in the evaluation queue.
 With N = 4 that costs one more clock, so the requirement's bound of 27 clocks is met exactly.
-N = 5 and 6 give 26 and 25, and N = 2 and 3 give 30 and 28.
+By the schedule, N = 5 and 6 would give 26 and 25, and N = 2 and 3 give 30 and 28 for a codeword alone, plus up to two more clocks at N = 3 and five at N = 2 when roots meet.
+The read schedule of this implementation is fixed for N of 4 and more, so N = 5 still gives 27 clocks and cannot absorb an extra pipeline stage on this path.
+N = 4 is therefore both the smallest count that meets the latency and the one that gives the fewest cells.
 
 Two cases cannot meet 27 clocks on any pipeline with one solver:
 
