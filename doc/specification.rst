@@ -556,6 +556,8 @@ It is closed by cycle-exact restructuring with no multicycle path or extra clock
 * the broadcast is driven from the array's centre
 
 Each step is proved equivalent cycle for cycle to its predecessor and recorded with the loop's placed slack before and after.
+So far the load select is off the loop (the array registers load the initializer state a clock early).
+The late-operand multipliers were proved equivalent but gained nothing once synthesis had mapped them, so they are not in the RTL, and the broadcast from the centre is left to the solver's placement region.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ module fec_solver (
 
   // SEQUENCING
   logic [3:0] step;      // clock of the codeword in the array, 0 when idle
-  logic       running;   // array iterates on its own state
   logic [3:0] next_step;
+  logic       next_load; // array takes the initializer state at this edge
 
   always_comb begin
     if (start) begin
@@ -37,12 +37,10 @@ module fec_solver (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= 4'd0;
-      running <= 1'b0;
       done <= 1'b0;
       ready <= 1'b1;
     end else begin
       step <= next_step;
-      running <= next_step >= 4'd2;
       done <= step == 4'd15;
       ready <= next_step == 4'd0 || next_step == 4'd15;
     end
@@ -53,29 +51,35 @@ module fec_solver (
   logic [48:0][7:0] init_theta;
   logic [7:0]       init_gamma;
   logic [6:0]       init_k;
+  logic [48:0][7:0] init_next_delta;
+  logic [48:0][7:0] init_next_theta;
+  logic [7:0]       init_next_gamma;
+  logic [6:0]       init_next_k;
 
   fec_solver_init initializer (
-    .clk       (clk),
-    .start     (start),
-    .syndromes (syndromes),
-    .delta     (init_delta),
-    .theta     (init_theta),
-    .gamma     (init_gamma),
-    .k         (init_k)
+    .clk        (clk),
+    .start      (start),
+    .syndromes  (syndromes),
+    .delta      (init_delta),
+    .theta      (init_theta),
+    .gamma      (init_gamma),
+    .k          (init_k),
+    .next_delta (init_next_delta),
+    .next_theta (init_next_theta),
+    .next_gamma (init_next_gamma),
+    .next_k     (init_next_k)
   );
 
-  // The array takes the initializer register whenever it is not iterating.
-  // That register holds still between codewords, so the array stops toggling,
-  // but the outputs change in the clock after done.
-  logic load;
-
-  assign load = !running;
+  // The array registers take the initializer state at every edge after
+  // which the array is not iterating, and during reset. The select is
+  // decided a clock ahead, so it sits on no path from the array back to
+  // itself. The initializer holds still between codewords, so the array
+  // stops toggling, but the outputs change in the clock after done.
+  assign next_load = !rst_n || next_step < 4'd2;
 
   // DISCREPANCY AND LENGTH
-  logic [7:0] gamma;
-  logic [6:0] k;         // riBM k = r - 2L, two's complement
   logic [7:0] start_gamma;
-  logic [6:0] start_k;
+  logic [6:0] start_k;   // riBM k = r - 2L, two's complement
   logic [7:0] start_discrepancy;
   logic       first_update;
   logic [7:0] middle_gamma;
@@ -85,9 +89,6 @@ module fec_solver (
   logic [7:0] next_gamma;
   logic [6:0] next_k;
 
-  assign start_gamma = load ? init_gamma : gamma;
-  assign start_k = load ? init_k : k;
-
   assign first_update = |start_discrepancy && !start_k[6];
   assign middle_gamma = first_update ? start_discrepancy : start_gamma;
   assign middle_k = first_update ? ~start_k : start_k + 7'd1;
@@ -96,9 +97,21 @@ module fec_solver (
   assign next_gamma = second_update ? middle_discrepancy : middle_gamma;
   assign next_k = second_update ? ~middle_k : middle_k + 7'd1;
 
+  // Start is tested ahead of the load select, and not merged with it into
+  // one select of the initializer's next state. A shared select would keep
+  // synthesis from turning the initializer into enable flops and from
+  // removing its constant bits.
   always_ff @(posedge clk) begin
-    gamma <= next_gamma;
-    k <= next_k;
+    if (start) begin
+      start_gamma <= init_next_gamma;
+      start_k <= init_next_k;
+    end else if (next_load) begin
+      start_gamma <= init_gamma;
+      start_k <= init_k;
+    end else begin
+      start_gamma <= next_gamma;
+      start_k <= next_k;
+    end
   end
 
   // L = 16 - k / 2, with k even after iteration 32
@@ -119,9 +132,12 @@ module fec_solver (
   for (genvar i = 0; i < 49; i++) begin : g_cell
     fec_solver_cell element (
       .clk                (clk),
-      .load               (load),
+      .start              (start),
+      .next_load          (next_load),
       .init_delta         (init_delta[i]),
       .init_theta         (init_theta[i]),
+      .init_next_delta    (init_next_delta[i]),
+      .init_next_theta    (init_next_theta[i]),
       .upper_start_delta  (start_delta[i+1]),
       .upper_middle_delta (middle_delta[i+1]),
       .start_gamma        (start_gamma),

@@ -1,9 +1,12 @@
 // One riBM processing element running two iterations per clock.
 module fec_solver_cell (
   input  logic       clk,
-  input  logic       load,                 // start from the initializer state
+  input  logic       start,                // take the initializer's next state
+  input  logic       next_load,            // take the initializer state at this edge
   input  logic [7:0] init_delta,
   input  logic [7:0] init_theta,
+  input  logic [7:0] init_next_delta,
+  input  logic [7:0] init_next_theta,
   input  logic [7:0] upper_start_delta,    // next cell, entering the clock
   input  logic [7:0] upper_middle_delta,   // next cell, after the first iteration
   input  logic [7:0] start_gamma,
@@ -17,13 +20,7 @@ module fec_solver_cell (
   output logic [7:0] delta
 );
 
-  logic [7:0] theta;
-
-  // LOAD SELECT
   logic [7:0] start_theta;
-
-  assign start_delta = load ? init_delta : delta;
-  assign start_theta = load ? init_theta : theta;
 
   // FIRST ITERATION
   logic [7:0] first_shifted;
@@ -61,9 +58,30 @@ module fec_solver_cell (
     .product (second_corrected)
   );
 
+  // STATE REGISTERS
+  logic [7:0] next_delta;
+  logic [7:0] load_theta;
+  logic [7:0] updated_theta;
+  logic [7:0] kept_theta;
+
+  assign next_delta = second_shifted ^ second_corrected;
+
+  // Both theta candidates take the load select first, so the late second
+  // update passes a single mux.
+  assign load_theta = start ? init_next_theta : init_theta;
+  assign updated_theta = next_load ? load_theta : upper_middle_delta;
+  assign kept_theta = next_load ? load_theta : middle_theta;
+
   always_ff @(posedge clk) begin
-    delta <= second_shifted ^ second_corrected;
-    theta <= second_update ? upper_middle_delta : middle_theta;
+    if (start) begin
+      start_delta <= init_next_delta;
+    end else if (next_load) begin
+      start_delta <= init_delta;
+    end else begin
+      start_delta <= next_delta;
+    end
+    start_theta <= second_update ? updated_theta : kept_theta;
+    delta <= next_delta;
   end
 
 endmodule

@@ -6,7 +6,11 @@ module fec_solver_init (
   output logic [48:0][7:0]  delta,
   output logic [48:0][7:0]  theta,
   output logic [7:0]        gamma,
-  output logic [6:0]        k
+  output logic [6:0]        k,
+  output logic [48:0][7:0]  next_delta,   // state taken when start is asserted
+  output logic [48:0][7:0]  next_theta,
+  output logic [7:0]        next_gamma,
+  output logic [6:0]        next_k
 );
 
   // The closed forms below follow from the riBM recursion with delta(0) = theta(0)
@@ -30,8 +34,6 @@ module fec_solver_init (
 
   // SCALE AND K
   logic [7:0] scale;
-  logic [7:0] next_gamma;
-  logic [6:0] next_k;
 
   assign scale = first_nonzero ? extended[0] : 8'h01;
 
@@ -49,9 +51,6 @@ module fec_solver_init (
   end
 
   // DELTA AND THETA
-  logic [48:0][7:0] next_delta;
-  logic [48:0][7:0] next_theta;
-
   for (genvar i = 0; i < 49; i++) begin : g_position
     logic [7:0] paired;
     logic [7:0] shifted_term;
