@@ -609,6 +609,8 @@ Cell estimate
      - 77,000
 
 This is almost twice the requirements' estimate of 40,000 cells.
+The synthesized block measures 143,116 cells (flow run place_second): the solver 46,409, the syndromes 15,226, the FEC control, corrector and syndrome queue 16,221, the aligner 13,238, the Chien search 12,763, the root queue 8,256, the four evaluation units 2,577 and all other units 28,426.
+The solver's two GF(2^8) multiply-adds per cell and iteration, the aligner's delimiter compares at every offset and the syndrome and Chien constant multipliers over 17 lanes are what the estimate underrated.
 The number of evaluation units is the only sizing parameter, and the 27-clock latency bounds it below at 4.
 The first synthesis reports cells by unit, and the planned size is corrected from the measurement rather than by cutting function.
 

@@ -56,3 +56,21 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - 6.55
+   * - `place_second <place_second.rst>`_
+     - detailed placement
+     - 143,116 synthesized
+     - -10.62 (-8.46 after a side repair)
+     - -14,873
+     - +0.102
+     - not routed
+     - not routed
+     - 6.31
+   * - `solver_loop <solver_loop.rst>`_
+     - solver placed alone
+     - 41,939 (solver)
+     - +0.004 (loop)
+     - not recorded
+     - not run
+     - not routed
+     - not routed
+     - not sized
