@@ -59,7 +59,7 @@ so every slack that touches them is an estimate.
    * - `place_second <place_second.rst>`_
      - detailed placement
      - 143,116 synthesized
-     - -10.62 (-8.46 after a side repair)
+     - -10.62 (-7.35 after a side repair)
      - -14,873
      - +0.102
      - not routed

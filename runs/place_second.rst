@@ -89,14 +89,20 @@ derates, placement parasitics, ideal clocks:
      - -12,852
      - not run
      - 3
+   * - side session: ``repair_timing -repair_tns 100`` on the placed database
+     - -7.35
+     - -12,899
+     - not run
+     - 17
 
 The flow repairs setup timing only after the clock tree, so the placed
-figures are after buffering and sizing but before timing repair. The side
-session repaired only the worst endpoint's paths. A full repair was started
-after this record and is not in it.
+figures are after buffering and sizing but before timing repair. The first
+side session repaired only the worst endpoint's paths; the second took all
+7,855 failing endpoints (336 buffers inserted, 1,821 cells upsized) and still
+ended with ``RSZ-0062 Unable to repair all setup violations``.
 
-Worst setup slack by unit after the side repair, with the platform's layer
-RC:
+Worst setup slack by unit after the first side repair, with the platform's
+layer RC:
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +145,16 @@ ns). In the AXI domain the worst paths start at ``rst_n``: its 6.4 ns input
 budget leaves half a ``clk`` period for a buffer tree of 12 stages and the
 read logic of ``u_registers`` (-1.81 ns). The round-trip table and the
 insertion mux fail on the same reset fan-out in the ``clk`` domain.
+
+After the full side repair, with every path from ``rst_n`` set aside in a
+scratch session to separate the two causes, the FEC units stay where they
+were (FEC control -7.35 ns, evaluation units -6.18, solver -6.17, syndromes
+-5.43, Chien search -4.30), and every other unit comes within -2.0 ns
+(aligner -1.99, insertion mux -1.32, block decoder -1.28, the rest above
+-0.9). The round-trip table's and most of the counters' misses are the reset
+alone. The solver, which closed at +0.004 ns placed alone
+(runs/solver_loop.rst), loses about 6 ns in the block, where its cells are
+spread under congestion.
 
 What blocks closure, and what comes next
 ----------------------------------------
