@@ -19,7 +19,10 @@ SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow
+.PHONY: all views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow
+
+# Detailed placement is the last stage built so far.
+all: place
 
 # SRAM VIEWS
 # The LEF copies give every input pin an antenna gate area, which the kit's
