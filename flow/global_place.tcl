@@ -1,6 +1,9 @@
 source $::env(MPCP_ROOT)/flow/checks.tcl
 source $::env(MPCP_ROOT)/flow/timing_report.tcl
 
+# SCAN
+source $::env(MPCP_ROOT)/flow/scan_chains.tcl
+
 # Port and repair buffers added here join the supplies before the check.
 global_connect
 

@@ -20,6 +20,8 @@ GRID_LAYERS = ["met1", "met4", "met5"]
 SMALL_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 LARGE_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 GLOBAL_PLACEMENT_MARGIN_UM = 10.0
+CLK_CHAINS = 7
+CHAIN_CLOCKS = ["clk"] * CLK_CHAINS + ["axi_aclk"]
 SOUTH_PORTS = ["clk", "rst_n", "axi_aclk", "axi_aresetn", "scan_en", "scan_in", "scan_out"]
 
 failures = []
@@ -301,6 +303,105 @@ def check_scan(block):
     report("scan flops", problems)
 
 
+def clock_port(iterm):
+    """The input port that clocks a pin, through clock gates and buffers."""
+    net = iterm.getNet()
+    for _ in range(32):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+def next_scan_flops(net, seen_buffers):
+    """Scan flops whose scan input the net reaches, through buffers."""
+    found = []
+    for term in net.getITerms():
+        inst = term.getInst()
+        name = term.getMTerm().getName()
+        if name == "SCD":
+            found.append(inst)
+        elif name == "A" and inst.findITerm("X") is not None and inst.getName() not in seen_buffers:
+            seen_buffers.add(inst.getName())
+            output = inst.findITerm("X").getNet()
+            if output is not None:
+                found.extend(next_scan_flops(output, seen_buffers))
+    return found
+
+
+def reaches_port(net, port, seen_buffers):
+    for bterm in net.getBTerms():
+        if bterm.getName() == port:
+            return True
+    for term in net.getITerms():
+        inst = term.getInst()
+        if term.getMTerm().getName() == "A" and inst.findITerm("X") is not None and inst.getName() not in seen_buffers:
+            seen_buffers.add(inst.getName())
+            output = inst.findITerm("X").getNet()
+            if output is not None and reaches_port(output, port, seen_buffers):
+                return True
+    return False
+
+
+def check_chains(block):
+    problems = []
+    flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None
+             and inst.getMaster().isSequential()}
+    chained = {}
+    lengths = []
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        start = block.findBTerm(f"scan_in[{index}]")
+        if start is None or start.getNet() is None:
+            problems.append(f"scan_in[{index}] drives nothing")
+            lengths.append(0)
+            continue
+        net = start.getNet()
+        length = 0
+        buffers = set()
+        while True:
+            following = next_scan_flops(net, buffers)
+            if not following:
+                break
+            if len(following) > 1:
+                problems.append(f"chain {index} forks after {length} flops")
+                break
+            inst = following[0]
+            if inst.getName() in chained:
+                problems.append(f"chain {index} reaches {inst.getName()} of chain {chained[inst.getName()]}")
+                break
+            chained[inst.getName()] = index
+            length += 1
+            port = clock_port(inst.findITerm("CLK"))
+            if port != clock:
+                problems.append(f"chain {index} holds {inst.getName()} clocked from {port}, not {clock}")
+            output = inst.findITerm("Q") or inst.findITerm("Q_N")
+            net = output.getNet() if output is not None else None
+            if net is None:
+                problems.append(f"chain {index} stops at {inst.getName()} with an open output")
+                break
+        if not reaches_port(net, f"scan_out[{index}]", set()):
+            problems.append(f"chain {index} does not end at scan_out[{index}]")
+        lengths.append(length)
+    missing = flops - set(chained)
+    if missing:
+        problems.append(f"{len(missing)} scan flops are in no chain, e.g. {sorted(missing)[0]}")
+    clk_lengths = lengths[:CLK_CHAINS]
+    if clk_lengths and max(clk_lengths) - min(clk_lengths) > 1:
+        problems.append(f"clk chains are unbalanced: lengths {clk_lengths}")
+    print(f"info chains: lengths {lengths}")
+    report("scan chains", problems)
+
+
 def check_layers(block, config):
     problems = []
     if config.get("MIN_ROUTING_LAYER") != "met1":
@@ -348,6 +449,7 @@ def main():
         lambda: check_supply_pins(block, dbu, box_um(block.getDieArea(), dbu)),
         lambda: check_macros(block, dbu, box_um(block.getCoreArea(), dbu)),
         lambda: check_scan(block),
+        lambda: check_chains(block),
         lambda: check_layers(block, config),
     ]
     for check in checks:

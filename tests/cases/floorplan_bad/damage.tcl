@@ -40,4 +40,14 @@ set flop [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__d
 $flop setLocation [expr {1000 * $dbu}] [expr {1000 * $dbu}]
 $flop setPlacementStatus PLACED
 
+# Chain 2 cut after its first flop, whose output now drives chain 2's end
+set first [lindex [[[$block findBTerm {scan_in[2]}] getNet] getITerms] 0]
+foreach term [[$block findInst [[$first getInst] getName]] getITerms] {
+  if {[[$term getMTerm] getName] eq "Q"} {
+    set bterm [$block findBTerm {scan_out[2]}]
+    $bterm disconnect
+    $bterm connect [$term getNet]
+  }
+}
+
 write_db $::env(ODB_OUT)
