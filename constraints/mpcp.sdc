@@ -8,6 +8,15 @@ create_clock -name axi_aclk -period 25.6 -waveform {0 12.8} [get_ports axi_aclk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clocks enter at separate ports, and the chip may deliver them up to
+# 0.15 ns apart (integration notes, Clocks). Block timing sees both ports at
+# once, so paths between the clocks carry that skew on top, in both
+# directions.
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+  set_clock_uncertainty -setup 0.55 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.20 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
