@@ -19,10 +19,9 @@ SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: all views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow
+.PHONY: all views synth outline floorplan place gp cts grt route finish power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow signoff
 
-# Detailed placement is the last stage built so far.
-all: place
+all: finish
 
 # SRAM VIEWS
 # The LEF copies give every input pin an antenna gate area, which the kit's
@@ -58,6 +57,23 @@ gp: floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# SIGN-OFF
+# The whole sign-off run on the finished layout, in its own folder.
+signoff: finish
+	signoff run signoff/mpcp.toml --out build/signoff/mpcp -j $(NUM_CORES)
 
 # The feed points in signoff/mpcp.toml follow the outline, so they are
 # written from the floorplan; the [power] table stays last in that file.

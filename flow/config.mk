@@ -78,8 +78,16 @@ export SETUP_SLACK_MARGIN     = 0.0
 # Timing repair after the tree runs in POST_CTS_TCL, once the SDC has been
 # read again with the built tree so that port budgets follow it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(MPCP_ROOT)/flow/padding.tcl
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin. The
+# repair after global routing is a switch, because at the present slack it
+# costs hours and changes no verdict.
+export PRE_GLOBAL_ROUTE_TCL    = $(MPCP_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(MPCP_ROOT)/flow/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_ANTENNA_REPAIR     = 1
+export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
+export DETAILED_ROUTE_END_ITERATION = 64

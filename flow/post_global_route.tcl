@@ -1,0 +1,14 @@
+source $::env(MPCP_ROOT)/flow/timing_report.tcl
+
+# ANTENNAS
+# The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
+# nets into the macros are repaired too. A 30 % ratio margin leaves room for
+# the detailed router's own wiring.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/mpcp_grt_antennas.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+mpcp_timing_report 5_1_global_route
