@@ -4,6 +4,7 @@ from model import gf
 from model import line_code as lc
 from model import mpcp
 from model import reed_solomon as rs
+from model import upstream as up
 
 
 def test_field():
@@ -101,6 +102,37 @@ def test_gate_frame_and_local_time():
     assert len(frame) == 64 and frame[20] == 0x31
     assert mpcp.fcs_bytes(frame[:60]) == frame[60:]
     assert [mpcp.local_time(c) for c in range(7)] == [0, 1, 2, 3, 4, 4, 5]
+
+
+def burst_headers(sizes, control):
+    headers = []
+    for m in sizes:
+        headers += [lc.CONTROL_HEADER if control(len(headers) + j) else lc.DATA_HEADER for j in range(m)]
+        headers += [0b00, 0b11, 0b11, 0b00]
+    return headers
+
+
+def test_parity_start_single_header_errors():
+    rng = random.Random(8)
+    for sizes in ([27], [1], [2], [26], [27, 5], [3, 27, 1], [13, 14]):
+        headers = burst_headers(sizes, lambda p: rng.random() < 0.3)
+        assert up.codeword_sizes(headers) == sizes
+        for p in range(len(headers)):
+            for bit in (1, 2):
+                hit = list(headers)
+                hit[p] ^= bit
+                assert up.codeword_sizes(hit) == sizes, (sizes, p, bit)
+
+
+def test_parity_start_needs_two_blocks_ahead():
+    headers = burst_headers([5], lambda p: False)
+    assert up.codeword_sizes(headers[:7]) == []
+    assert up.codeword_sizes(headers) == [5]
+    # two data headers hit next to each other look like P1 and P2
+    hit = list(headers)
+    hit[2] ^= 1
+    hit[3] ^= 1
+    assert up.codeword_sizes(hit) != [5]
 
 
 def run_all():

@@ -8,8 +8,10 @@ WORD_BITS = 132
 BLOCK_BITS = 66
 SYNC_BLOCK = 0x1_9C3A_5E27_B4D1_8F62
 LATENCY_ALONE = 26
+QUEUE_WRITE = 3             # edges from a codeword's last parity block to its syndrome queue entry
 SOLVER_PERIOD = 15
-FIRST_FLAGGED_BLOCK = 18
+FIRST_FLAGGED_BLOCK = 20
+PARITY_HEADERS = (0b00, 0b11, 0b11)
 
 
 class Frame:
@@ -54,6 +56,7 @@ class Burst:
         self.expected = expected
         self.frames = []
         self.errors = {}
+        self.header_errors = {}     # burst block position: sync header bits to invert (1, 2 or 3)
         self.next_block = 1
         self.data_blocks = sum(self.sizes)
         self.total_blocks = self.data_blocks + 4 * len(self.sizes)
@@ -108,6 +111,35 @@ class Burst:
                 return index
             count += m
         raise IndexError(data_index)
+
+
+def parity_start(headers):
+    """Sync headers of blocks k, k+1 and k+2 start the parity of a shortened codeword."""
+    wrong = sum(bin(h ^ want).count("1") for h, want in zip(headers, PARITY_HEADERS))
+    return wrong <= 1
+
+
+def codeword_sizes(headers):
+    """Data blocks of each complete codeword found in a burst's received blocks.
+
+    headers lists the sync header of every block that arrived, from the first
+    block after BD. A block at data position 1 to 26 starts the parity when it
+    and the next two blocks pass parity_start; position 27 always does.
+    """
+    sizes = []
+    position = 0
+    p = 0
+    while p < len(headers):
+        window = headers[p:p + 3]
+        if position == rs.DATA_BLOCKS or (position > 0 and len(window) == 3 and parity_start(window)):
+            if p + rs.PARITY_BLOCKS <= len(headers):
+                sizes.append(position)
+            p += rs.PARITY_BLOCKS
+            position = 0
+            continue
+        position += 1
+        p += 1
+    return sizes
 
 
 class Upstream:
@@ -181,8 +213,13 @@ class Upstream:
 
     # ERRORS
     @staticmethod
-    def allowed_mask(sent_blocks, m, position):
-        """Bits of a symbol that can be hit on the line."""
+    def allowed_mask(m, position, first, header_hits):
+        """Bits of a symbol that can be hit on the line.
+
+        A symbol error may hit the sync header bit 0 of a data block only if no
+        other header bit within two blocks is hit, because two header errors
+        in three consecutive blocks can move a parity start.
+        """
         if position < rs.PARITY_BYTES:
             return 0xFF
         s = rs.leading_zero_bytes(m)
@@ -193,10 +230,24 @@ class Upstream:
             if bit < 0 or bit >= rs.FORM_BITS * m:
                 continue
             block, form_bit = divmod(bit, rs.FORM_BITS)
-            if form_bit == 0 and lc.is_control(sent_blocks[block]):
+            if form_bit == 0 and any(abs(first + block - p) <= 2 for p in header_hits):
                 continue
             mask |= 1 << i
         return mask
+
+    @staticmethod
+    def header_hits_of(m, position, value, first):
+        """Burst positions of the data blocks whose sync header the symbol error hits."""
+        if position < rs.PARITY_BYTES:
+            return []
+        s = rs.leading_zero_bytes(m)
+        k = 254 - position
+        hits = []
+        for i in range(8):
+            block, form_bit = divmod(8 * k + i - 8 * s, rs.FORM_BITS)
+            if value >> i & 1 and form_bit == 0:
+                hits.append(first + block)
+        return hits
 
     @staticmethod
     def apply_errors(forms, parity_blocks_sent, m, errors):
@@ -254,6 +305,7 @@ class Upstream:
             line_blocks = []
             received = []
             data_index = 0
+            header_hits = set(burst.header_errors)
             for index, m in enumerate(burst.sizes):
                 cw_sent = scrambled[data_index:data_index + m]
                 forms = [lc.form(b) for b in cw_sent]
@@ -261,18 +313,23 @@ class Upstream:
                 parity = rs.encode(message)
                 parity_sent = rs.parity_blocks(parity)
                 errors = []
+                first = len(line_blocks)
                 for position, value in burst.errors.get(index, []):
-                    mask = self.allowed_mask(cw_sent, m, position)
+                    mask = self.allowed_mask(m, position, first, header_hits)
                     if mask and not value & mask:
                         value = mask & -mask
                     if value & mask:
                         errors.append((position, value & mask))
+                        header_hits.update(self.header_hits_of(m, position, value & mask, first))
                 rx_forms, rx_parity, rx_parity_blocks = self.apply_errors(forms, parity_sent, m, errors)
                 for j, form_value in enumerate(rx_forms):
-                    # Sync header bit 1 is outside the code, so it keeps its sent value.
-                    block = lc.block_from_form(form_value)
-                    line_blocks.append((block & ~0b10) | (cw_sent[j] & 0b10))
-                line_blocks.extend(rx_parity_blocks)
+                    # Header bit 0 of a data block is a codeword bit, and bit 1 is outside the code.
+                    hit = burst.header_errors.get(first + j, 0)
+                    rx_forms[j] = form_value ^ (hit & 1)
+                    block = lc.block_from_form(rx_forms[j])
+                    line_blocks.append((block & ~0b10) | ((cw_sent[j] ^ hit) & 0b10))
+                for b, block in enumerate(rx_parity_blocks):
+                    line_blocks.append(block ^ burst.header_errors.get(first + m + b, 0))
                 r = rs.symbols(rs.message_from_forms(rx_forms), rx_parity)
                 received.append((m, rx_forms, r, errors, forms))
                 data_index += m
@@ -304,6 +361,20 @@ class Upstream:
                     words[cycle] = (bits >> (WORD_BITS * w)) & ((1 << WORD_BITS) - 1)
             self.check_delimiters(bits, nbits, burst)
 
+            # The decoder finds the codewords from the received sync headers
+            arrived = [b for p, b in enumerate(line_blocks)
+                       if burst.truncate_cycle is None or burst.block_end_cycle(p) < burst.truncate_cycle]
+            found = codeword_sizes([lc.header(b) for b in arrived])
+            complete_sizes = []
+            p = 0
+            for m in burst.sizes:
+                p += m + rs.PARITY_BLOCKS
+                if burst.truncate_cycle is None or burst.block_end_cycle(p - 1) < burst.truncate_cycle:
+                    complete_sizes.append(m)
+            if found != complete_sizes:
+                raise ValueError("burst at cycle %d: header errors move a parity start (found %s, sent %s)"
+                                 % (burst.start_cycle, found, complete_sizes))
+
             # decode each complete codeword
             delivered = []
             truncated = burst.truncate_cycle is not None
@@ -321,16 +392,17 @@ class Upstream:
                 if not complete:
                     break
                 edge = burst.block_end_cycle(last_parity) + 1
-                waiting = [t for t in solver_starts if t > edge + 2]
-                waiting_early = [t for t in solver_starts if t > edge]
-                waiting_late = [t for t in solver_starts if t > edge + 4]
+                write = edge + QUEUE_WRITE
+                waiting = [t for t in solver_starts if t > write]
+                waiting_early = [t for t in solver_starts if t > write - 2]
+                waiting_late = [t for t in solver_starts if t > write + 2]
                 overrun = len(waiting) >= 2
                 if (len(waiting_early) >= 2) != overrun or (len(waiting_late) >= 2) != overrun:
                     raise ValueError("queue decision too close to call at edge %d" % edge)
                 if overrun:
                     start = None
                 else:
-                    start = max([edge + 3] + [t + SOLVER_PERIOD for t in solver_starts[-1:]])
+                    start = max([write + 1] + [t + SOLVER_PERIOD for t in solver_starts[-1:]])
                     solver_starts.append(start)
                 if not burst.correct_enable:
                     outcome, degree, corrections = "disabled", 0, {}
@@ -349,9 +421,9 @@ class Upstream:
                 out_forms = rs.forms_from_message(message, m)
                 if outcome == "corrected":
                     assert out_forms == sent_forms, "miscorrection where a correction was expected"
-                queued = start is not None and start > edge + 3
+                queued = start is not None and start > write + 1
                 natural = edge + LATENCY_ALONE
-                out_cycle = (start + LATENCY_ALONE - 3) if start is not None else natural
+                out_cycle = (start + natural - write - 1) if start is not None else natural
                 if previous_output is not None and previous_output[0] >= out_cycle:
                     queued = True
                     out_cycle = max(out_cycle, previous_output[0] + 1)

@@ -322,9 +322,9 @@ def uncorrectable():
             burst.add(report(0x27, 0x005B, rng))
         # Keep the late REPORT's length/type in the flagged blocks. A frame whose
         # terminate is flagged has no defined end, so its discard count is open.
-        if lane % 4 == 0 and m >= 26:
+        if lane % 4 == 0 and m == 27:
             burst.next_block = m - 10
-            burst.add(report(0x28, 0x005C, rng), gap=0)
+            burst.add(report(0x28, 0x005C, rng, lane4=True), gap=0)
         burst.errors = {0: pad_root(rng, m, pad_byte)}
         start += 24
     emit("uncorrectable", model, {"CORRECT_OFF": 430, "CORRECT_ON": 590}, start + 160)
@@ -385,7 +385,29 @@ def shortened():
     burst.add(report(0x65, 0x0205, rng))
     burst.truncate_cycle = burst.end_cycle()
     start = burst.end_cycle() + 10
-    model.add(single_report_burst(start, 0x66, 0x0206, rng, errors=True))
+    burst = model.add(single_report_burst(start, 0x66, 0x0206, rng, errors=True))
+    start = burst.end_cycle() + 10
+    # one sync header bit error at each bit around a parity start: the data
+    # block before P0, P0 to P2 (the look-ahead), and P3
+    hits = [(offset, bit) for offset in (-1, 0, 1, 2, 3) for bit in (1, 2)]
+    for i, (offset, bit) in enumerate(hits):
+        m = [1, 8, 26, 13, 2][i % 5]
+        if m == 1 and offset == -1:
+            m = 3
+        burst = model.add(up.Burst(start, [m], offset=rng.randrange(132), sync_blocks=1,
+                                   seed=rng.randrange(1 << 30)))
+        if m >= 11:
+            burst.add(report(0x68, 0x0208, rng))
+        burst.header_errors = {m + offset: bit}
+        if i % 2:
+            burst.errors[0] = spread(rng, m, 8)
+        start = burst.end_cycle() + 16
+    # a full codeword's parity headers, and a shortened one after it in the same burst
+    burst = model.add(up.Burst(start, [27, 6], offset=rng.randrange(132), seed=75))
+    burst.add(report(0x69, 0x0209, rng))
+    burst.header_errors = {27: 1, 30: 2, 33: 2, 35: 1}
+    burst.errors = {0: spread(rng, 27, 12)}
+    start = burst.end_cycle() + 10
     emit("shortened", model, {}, start + 160)
 
 
