@@ -12,6 +12,8 @@ module burst_aligner (
   output logic [15:0]  aligned_stamp,
   output logic         aligned_end,
   output logic         aligned_truncated,
+  output logic [1:0][4:0] aligned_position,
+  output logic [4:0]   aligned_data_blocks,
   output logic         event_burst,
   output logic         event_truncated
 );
@@ -149,67 +151,41 @@ module burst_aligner (
   end
 
   // ALIGNED HEADERS AND EBD
-  // parity_header[p]: window bits p + 1 and p carry sync header 00
-  logic [199:1] parity_header;
-
-  for (genvar p = 1; p < 200; p++) begin : g_header
-    assign parity_header[p] = window[p+1:p] == 2'b00;
-  end
-
-  logic parity0;                   // block 0 has sync header 00
-  logic parity1;
-  logic ebd0_aligned;              // block 0 is EBD
-  logic ebd1_aligned;
+  logic [1:0][1:0] header;         // sync headers of the blocks aligned in this clock
+  logic            ebd0_aligned;   // block 0 is EBD
+  logic            ebd1_aligned;
 
   always_comb begin
-    parity0 = 1'b0;
-    parity1 = 1'b0;
+    header = '0;
     ebd0_aligned = 1'b0;
     ebd1_aligned = 1'b0;
     for (int s = 0; s < 132; s++) begin
-      parity0 = parity0 | (shift_select[s] & parity_header[s+1]);
-      parity1 = parity1 | (shift_select[s] & parity_header[s+67]);
+      header[0] = header[0] | ({2{shift_select[s]}} & window[s+1+:2]);
+      header[1] = header[1] | ({2{shift_select[s]}} & window[s+67+:2]);
       ebd0_aligned = ebd0_aligned | (shift_select[s] & ebd_at[s+66]);
       ebd1_aligned = ebd1_aligned | (shift_select[s] & ebd_at[s+132]);
     end
   end
 
-  // CODEWORD STRUCTURE
-  // position of a block: 0 to 26 data, 27 to 30 parity P0 to P3
-  function automatic logic [4:0] step_position(input logic [4:0] position, input logic parity);
-    if (position >= 5'd1 && position <= 5'd26 && parity) begin
-      step_position = 5'd28;
-    end else if (position == 5'd30) begin
-      step_position = 5'd0;
-    end else begin
-      step_position = position + 5'd1;
-    end
-  endfunction
-
-  logic [4:0] position;            // of block 0 in this clock
-  logic [4:0] block1_position;
-  logic [4:0] following_position;
-
-  assign block1_position = step_position(position, parity0);
-  assign following_position = step_position(block1_position, parity1);
-
   // END OF BURST
-  // EBD can only follow P3, so its slot comes from the registered position
-  logic shift_early;               // block 0 lies in the previous word
-  logic block0_ready;
-  logic block1_ready;
-  logic ebd0;
-  logic ebd1;
+  // EBD can only follow P3. The held word's positions were settled a clock
+  // ago, so EBD's slot comes from the held position alone.
+  logic [4:0] position;            // of held block 0, taken as data
+  logic       first_word;          // block 0 is the first block after BD
+  logic       shift_early;         // block 0 lies in the previous word
+  logic       block0_ready;
+  logic       block1_ready;
+  logic       ebd0;
+  logic       ebd1;
 
   assign shift_early = |shift_high[3:0] || (shift_high[4] && (shift_low[0] || shift_low[1]));
   assign block0_ready = word_valid || shift_early;
   assign block1_ready = word_valid;
-  assign ebd0 = block0_ready && position == 5'd0 && ebd0_aligned;
-  assign ebd1 = block1_ready && position == 5'd30 && ebd1_aligned;
+  assign ebd0 = block0_ready && (first_word || position == 5'd29) && ebd0_aligned;
+  assign ebd1 = block1_ready && !first_word && position == 5'd28 && ebd1_aligned;
 
   // CONTROL
   logic locked;
-  logic first_word;                // block 0 is the first block after BD
   logic end_pending;
   logic end_truncated;
 
@@ -217,7 +193,6 @@ module burst_aligner (
   logic [8:0]  next_shift_high;
   logic [15:0] next_shift_low;
   logic [7:0]  next_shift;
-  logic [4:0]  next_position;
   logic        next_first_word;
   logic        next_end_pending;
   logic        next_end_truncated;
@@ -234,7 +209,6 @@ module burst_aligner (
     next_shift_high = shift_high;
     next_shift_low = shift_low;
     next_shift = shift;
-    next_position = position;
     next_first_word = first_word;
     next_end_pending = 1'b0;
     next_end_truncated = 1'b0;
@@ -254,7 +228,6 @@ module burst_aligner (
         next_shift_high = found_high;
         next_shift_low = found_low;
         next_shift = found_end;
-        next_position = 5'd0;
         next_first_word = 1'b1;
         out_burst = 1'b1;
       end
@@ -267,7 +240,6 @@ module burst_aligner (
         next_shift_high = found_high;
         next_shift_low = found_low;
         next_shift = found_end;
-        next_position = 5'd0;
         next_first_word = 1'b1;
         out_burst = 1'b1;
       end
@@ -295,7 +267,6 @@ module burst_aligner (
       out_block_valid = 2'b11;
       out_start = first_word;
       next_first_word = 1'b0;
-      next_position = following_position;
     end
   end
 
@@ -305,7 +276,6 @@ module burst_aligner (
       shift_high <= 9'd1;
       shift_low <= 16'd1;
       shift <= 8'd0;
-      position <= 5'd0;
       first_word <= 1'b0;
       end_pending <= 1'b0;
       end_truncated <= 1'b0;
@@ -314,21 +284,100 @@ module burst_aligner (
       shift_high <= next_shift_high;
       shift_low <= next_shift_low;
       shift <= next_shift;
-      position <= next_position;
       first_word <= next_first_word;
       end_pending <= next_end_pending;
       end_truncated <= next_end_truncated;
     end
   end
 
-  // ALIGNED STREAM REGISTERS
+  // HELD WORD
+  // Each aligned word is held for one clock, until the headers of the next
+  // word show whether one of its blocks starts the parity.
+  logic [131:0]    held_blocks;
+  logic [15:0]     held_stamp;
+  logic [1:0][1:0] held_header;
+  logic            held_valid;
+  logic [1:0]      held_block_valid;
+  logic            held_start;
+  logic            held_end;
+  logic            held_truncated;
+
   always_ff @(posedge clk) begin
-    aligned_blocks <= level[0][131:0];
+    held_blocks <= level[0][131:0];
+    held_header <= header;
     if (shift_last) begin
-      aligned_stamp <= word_stamp;
+      held_stamp <= word_stamp;
     end else begin
-      aligned_stamp <= previous_stamp;
+      held_stamp <= previous_stamp;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_block_valid <= 2'b00;
+      held_start <= 1'b0;
+      held_end <= 1'b0;
+      held_truncated <= 1'b0;
+      event_burst <= 1'b0;
+      event_truncated <= 1'b0;
+    end else begin
+      held_valid <= out_valid;
+      held_block_valid <= out_block_valid;
+      held_start <= out_start;
+      held_end <= out_end;
+      held_truncated <= out_truncated;
+      event_burst <= out_burst;
+      event_truncated <= out_cut;
+    end
+  end
+
+  // PARITY START
+  // A held block at data position 1 to 26 starts the parity when its header
+  // and the next two differ from 00, 11, 11 in at most one bit. The blocks
+  // after it must be in the same burst, so a block missing at the end of a
+  // burst counts as a data header.
+  function automatic logic parity_start(input logic [1:0] first, input logic [1:0] second, input logic [1:0] third);
+    logic [5:0] wrong;
+    wrong = {first, ~second, ~third};
+    parity_start = (wrong & (wrong - 6'd1)) == 6'd0;
+  endfunction
+
+  function automatic logic [4:0] step_position(input logic [4:0] value);
+    step_position = (value == 5'd30) ? 5'd0 : value + 5'd1;
+  endfunction
+
+  logic [1:0] ahead;               // aligned blocks that follow the held word in its burst
+  logic       start0;              // held block 0 is P0 of a shortened codeword
+  logic       start1;
+  logic [4:0] position1;           // of held block 1
+  logic [4:0] next_position;
+
+  assign ahead = {locked && block1_ready, locked && block0_ready} & {2{!first_word}};
+
+  assign start0 = (&held_block_valid) && ahead[0] && position >= 5'd1 && position <= 5'd26
+                  && parity_start(held_header[0], held_header[1], header[0]);
+  assign position1 = start0 ? 5'd28 : step_position(position);
+  assign start1 = held_block_valid[1] && (&ahead) && !start0 && position <= 5'd25
+                  && parity_start(held_header[1], header[0], header[1]);
+  assign next_position = first_word ? 5'd0 : start1 ? 5'd28 : step_position(position1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 5'd0;
+    end else if (out_valid) begin
+      position <= next_position;
+    end
+  end
+
+  // ALIGNED STREAM REGISTERS
+  // Positions 0 to 26 are data blocks and 27 to 30 the parity blocks P0 to P3.
+  always_ff @(posedge clk) begin
+    aligned_blocks <= held_blocks;
+    aligned_stamp <= held_stamp;
+    aligned_position[0] <= start0 ? 5'd27 : position;
+    aligned_position[1] <= start1 ? 5'd27 : position1;
+    aligned_data_blocks <= (position1 == 5'd28) ? position : position1;
   end
 
   always_ff @(posedge clk) begin
@@ -338,16 +387,12 @@ module burst_aligner (
       aligned_start <= 1'b0;
       aligned_end <= 1'b0;
       aligned_truncated <= 1'b0;
-      event_burst <= 1'b0;
-      event_truncated <= 1'b0;
     end else begin
-      aligned_valid <= out_valid;
-      aligned_block_valid <= out_block_valid;
-      aligned_start <= out_start;
-      aligned_end <= out_end;
-      aligned_truncated <= out_truncated;
-      event_burst <= out_burst;
-      event_truncated <= out_cut;
+      aligned_valid <= held_valid;
+      aligned_block_valid <= held_block_valid;
+      aligned_start <= held_start;
+      aligned_end <= held_end;
+      aligned_truncated <= held_truncated;
     end
   end
 

@@ -1,6 +1,6 @@
 // Upstream RS(255,223) decoder between the burst aligner and the block decoder.
 module fec_decoder #(
-  parameter int EVAL_UNITS = 4
+  parameter int EVAL_UNITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,6 +12,8 @@ module fec_decoder #(
   input  logic [15:0]  aligned_stamp,
   input  logic         aligned_end,
   input  logic         aligned_truncated,
+  input  logic [1:0][4:0] aligned_position,
+  input  logic [4:0]   aligned_data_blocks,
   input  logic         correct_enable,
   output logic         corrected_valid,
   output logic [131:0] corrected_blocks,
@@ -67,10 +69,9 @@ module fec_decoder #(
     end
   end
 
-  // CODEWORD PARSER
-  logic [4:0] data_count;          // data blocks of the open codeword so far
-  logic       in_parity;
-  logic [1:0] parity_next;
+  // CODEWORD STRUCTURE
+  // The aligner gives every block its codeword position, so the syndrome
+  // steps decode from registers alone.
   logic [4:0] parity_blocks;       // m of the open codeword, from P0 on
   logic       open_first;          // open codeword starts its burst
   logic [7:0] open_address;
@@ -82,82 +83,41 @@ module fec_decoder #(
   logic [1:0]      block_data;
   logic [1:0][2:0] block_phase;
   logic [1:0][2:0] block_step;
+  logic [1:0]      block_parity_start;
   logic [1:0]      block_last;
   logic [1:0]      block_start;    // first data block of a codeword
-  logic [2:0][4:0] state_count;
-  logic [2:0]      state_parity;
-  logic [2:0][1:0] state_next;
-  logic [2:0][4:0] state_blocks;
 
   assign block_present = aligned_block_valid & {2{aligned_valid}};
 
   always_comb begin
-    state_count[0] = aligned_start ? 5'd0 : data_count;
-    state_parity[0] = aligned_start ? 1'b0 : in_parity;
-    state_next[0] = aligned_start ? 2'd0 : parity_next;
-    state_blocks[0] = parity_blocks;
     for (int b = 0; b < 2; b++) begin
-      logic header_zero;
-      header_zero = aligned_blocks[66*b+:2] == 2'b00;
-      state_count[b+1] = state_count[b];
-      state_parity[b+1] = state_parity[b];
-      state_next[b+1] = state_next[b];
-      state_blocks[b+1] = state_blocks[b];
-      block_data[b] = 1'b0;
-      block_phase[b] = state_count[b][2:0];
-      block_step[b] = STEP_HOLD;
-      block_last[b] = 1'b0;
-      block_start[b] = 1'b0;
-      if (block_present[b]) begin
-        if (state_parity[b]) begin
-          block_step[b] = STEP_8;
-          state_next[b+1] = state_next[b] + 2'd1;
-          if (state_next[b] == 2'd3) begin
-            block_last[b] = 1'b1;
-            state_parity[b+1] = 1'b0;
-            state_count[b+1] = 5'd0;
-          end
-        end else if (state_count[b] == 5'd27 || (state_count[b] != 5'd0 && header_zero)) begin
-          block_step[b] = LONG_PAD[state_count[b]] ? STEP_12 : STEP_11;
-          state_parity[b+1] = 1'b1;
-          state_next[b+1] = 2'd1;
-          state_blocks[b+1] = state_count[b];
-        end else begin
-          block_data[b] = 1'b1;
-          block_start[b] = state_count[b] == 5'd0;
-          if (state_count[b] == 5'd0) begin
-            block_step[b] = STEP_START;
-          end else if (state_count[b][2:0] == 3'd0) begin
-            block_step[b] = STEP_9;
-          end else begin
-            block_step[b] = STEP_8;
-          end
-          state_count[b+1] = state_count[b] + 5'd1;
-        end
+      block_data[b] = block_present[b] && aligned_position[b] < 5'd27;
+      block_phase[b] = aligned_position[b][2:0];
+      block_parity_start[b] = block_present[b] && aligned_position[b] == 5'd27;
+      block_last[b] = block_present[b] && aligned_position[b] == 5'd30;
+      block_start[b] = block_present[b] && aligned_position[b] == 5'd0;
+      if (!block_present[b]) begin
+        block_step[b] = STEP_HOLD;
+      end else if (aligned_position[b] == 5'd0) begin
+        block_step[b] = STEP_START;
+      end else if (aligned_position[b] == 5'd27) begin
+        block_step[b] = LONG_PAD[aligned_data_blocks] ? STEP_12 : STEP_11;
+      end else if (aligned_position[b] < 5'd27 && aligned_position[b][2:0] == 3'd0) begin
+        block_step[b] = STEP_9;
+      end else begin
+        block_step[b] = STEP_8;
       end
     end
   end
 
   logic codeword_done;             // P3 in this word
-  logic incomplete_end;
 
   assign codeword_done = |block_last;
-  assign incomplete_end = aligned_end && (data_count != 5'd0 || in_parity);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || aligned_end) begin
-      data_count <= 5'd0;
-      in_parity <= 1'b0;
-      parity_next <= 2'd0;
-    end else begin
-      data_count <= state_count[2];
-      in_parity <= state_parity[2];
-      parity_next <= state_next[2];
+    if (|block_parity_start) begin
+      parity_blocks <= aligned_data_blocks;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    parity_blocks <= state_blocks[2];
   end
 
   always_ff @(posedge clk) begin
@@ -229,8 +189,9 @@ module fec_decoder #(
   logic [7:0] done_address;
   logic       done_first;
 
-  assign done_blocks = block_last[0] ? state_blocks[1] : state_blocks[2];
-  assign done_lane = (block_start[0] && !block_last[0]) ? 1'b0 : open_lane;
+  // P3 comes at least one word after its P0 and its codeword's first block
+  assign done_blocks = parity_blocks;
+  assign done_lane = open_lane;
   assign done_address = open_address;
   assign done_first = open_first;
 

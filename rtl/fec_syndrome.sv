@@ -42,27 +42,33 @@ module fec_syndrome (
   end
 
   // BLOCK STAGES
+  // When block 0 is P3, block 1 holds in the chain, so the final syndromes
+  // are always the last stage. The accumulator then takes block 1 alone,
+  // which is either the next codeword's first block or no block at all.
+  logic [1:0][2:0]   chain_step;
   logic [2:0][255:0] stage;      // stage 0 is the accumulator
+  logic [1:0][255:0] tree;
 
+  assign chain_step[0] = step[0];
+  assign chain_step[1] = last_parity[0] ? STEP_HOLD : step[1];
   assign stage[0] = accumulator;
 
   for (genvar b = 0; b < 2; b++) begin : g_stage
     for (genvar i = 0; i < 32; i++) begin : g_syndrome
       logic [7:0] previous;
-      logic [7:0] tree;
       logic [7:0] advanced;
 
       assign previous = stage[b][8*i+7:8*i];
 
       always_comb begin
-        tree = 8'h00;
+        tree[b][8*i+:8] = 8'h00;
         for (int q = 0; q < 9; q++) begin
-          tree = tree ^ constant_multiply(lanes[b][8*q+:8], i * (8 - q));
+          tree[b][8*i+:8] = tree[b][8*i+:8] ^ constant_multiply(lanes[b][8*q+:8], i * (8 - q));
         end
       end
 
       always_comb begin
-        case (step[b])
+        case (chain_step[b])
           STEP_8:  advanced = constant_multiply(previous, 8 * i);
           STEP_9:  advanced = constant_multiply(previous, 9 * i);
           STEP_11: advanced = constant_multiply(previous, 11 * i);
@@ -71,16 +77,20 @@ module fec_syndrome (
         endcase
       end
 
-      assign stage[b+1][8*i+7:8*i] = (step[b] == STEP_HOLD) ? previous : advanced ^ tree;
+      assign stage[b+1][8*i+7:8*i] = (chain_step[b] == STEP_HOLD) ? previous : advanced ^ tree[b][8*i+:8];
     end
   end
 
   // FINAL VALUES
   assign final_valid = |last_parity;
-  assign final_syndromes = last_parity[0] ? stage[1] : stage[2];
+  assign final_syndromes = stage[2];
 
   always_ff @(posedge clk) begin
-    accumulator <= stage[2];
+    if (last_parity[0]) begin
+      accumulator <= tree[1];
+    end else begin
+      accumulator <= stage[2];
+    end
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // 10G-EPON OLT multipoint control and reconciliation port.
 module mpcp #(
-  parameter int EVAL_UNITS = 4
+  parameter int EVAL_UNITS = 6
 ) (
   // CLOCKS, RESETS AND SCAN
   input  logic         clk,
@@ -99,6 +99,8 @@ module mpcp #(
   logic [15:0]  aligned_stamp;
   logic         aligned_end;
   logic         aligned_truncated;
+  logic [1:0][4:0] aligned_position;
+  logic [4:0]   aligned_data_blocks;
 
   logic         corrected_valid;
   logic [131:0] corrected_blocks;
@@ -173,6 +175,8 @@ module mpcp #(
     .aligned_stamp       (aligned_stamp),
     .aligned_end         (aligned_end),
     .aligned_truncated   (aligned_truncated),
+    .aligned_position    (aligned_position),
+    .aligned_data_blocks (aligned_data_blocks),
     .event_burst         (event_burst),
     .event_truncated     (event_truncated)
   );
@@ -190,6 +194,8 @@ module mpcp #(
     .aligned_stamp           (aligned_stamp),
     .aligned_end             (aligned_end),
     .aligned_truncated       (aligned_truncated),
+    .aligned_position        (aligned_position),
+    .aligned_data_blocks     (aligned_data_blocks),
     .correct_enable          (correct_enable),
     .corrected_valid         (corrected_valid),
     .corrected_blocks        (corrected_blocks),
