@@ -69,5 +69,10 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - minor
      - One definition, computed by the project's outline script, which sets the die and core areas and is what the CI floorplan check measures.
      - the CI floorplan check
+   * - R12
+     - Second review. A shortened codeword's P0 was the first block with header 00 at data position 1 to 26. One header bit error in P0 makes the parity look like data, or one in a control block (10 to 00) makes data look like parity, and the whole codeword is lost although the code would correct that bit.
+     - serious
+     - The parity start is decided from the headers of three blocks, at most one of six bits off 00, 11, 11, with one clock of look-ahead in the aligner. Six evaluation units win the clock back. Two header errors within three blocks can still move a parity start.
+     - bench run ``shortened`` (one header bit error at each bit from the block before P0 to P3, and at a full codeword's parity headers)
 
 The outline, the macro area, the pin pitch per edge, the port budgets, the SRAM half-cycle read path (about 4.5 ns of slack with the typical view plus 10%) and the IR drop with edge-fed met5 straps were found within budget and not changed.

@@ -102,11 +102,19 @@ A codeword holds 27 data blocks followed by 4 parity blocks.
 The last codeword of a burst may be shortened to ``m`` data blocks, 1 to 27.
 Data blocks carry the sync header 01 (data) or 10 (control), written as bit 0 then bit 1.
 The parity blocks P0 to P3 carry the sync headers 00, 11, 11 and 00.
-A block with sync header 00 at data position 1 to 26 of a codeword is the first parity block of a shortened codeword.
+A full codeword's parity starts at position 27 whatever the headers.
+A block at data position ``k`` (1 to 26) starts the parity of a shortened codeword when the sync headers of blocks ``k``, ``k+1`` and ``k+2`` differ from 00, 11, 11 in at most one of their six bits.
+The three blocks after P0 are P1 to P3 whatever their headers.
+If the burst ends (``EBD`` or ``brx_valid`` falling) before block ``k+2`` arrives, block ``k`` is not a parity start, and the burst is truncated as above.
+
+The parity start and any run of data blocks differ in at least three of these six bits, so a single header bit error in or next to the parity leaves the decision right.
+Two header errors within three consecutive blocks can move it, for example two data blocks whose header 01 is hit to 11 right after another data block.
+That codeword, and the next one if the true P0 was missed, is then lost, and the following parity start is found again from its headers.
 Sync header errors at parity positions are not corrected.
 
 The 65-bit form of a data block drops sync header bit 1.
 Its bit 0 is sync header bit 0 and its bits 64 to 1 are the payload.
+A header error in bit 0 of a data block is therefore corrected like any other codeword bit.
 At the output the header is rebuilt from bit 0 of the corrected 65-bit form.
 
 Scrambling
@@ -176,7 +184,7 @@ The outcome of each codeword is one of the following.
      - ``CODEWORDS``
 
 A flagged block reaches the MAC as error control characters in all eight lanes.
-For a codeword that leaves at the minimum latency, the sweep ends while data block 17 leaves, so data blocks 18 to 26 are flagged.
+For a codeword that leaves at the minimum latency, the sweep ends while data block 19 leaves, so data blocks 20 to 26 are flagged.
 Roots at parity positions are counted for the root check but not corrected.
 
 Upstream pipeline
@@ -185,6 +193,8 @@ Upstream pipeline
 The burst aligner registers ``brx_data`` each clock, searches ``BD`` at every bit offset, and holds the offset found until the end of the burst.
 It stamps each aligned word with the low 16 bits of the local time of the cycle in which ``brx_data`` carries the first bit of the aligned word's block 0.
 The stamp travels with the word through the codeword buffer to MPCP receive.
+The aligner holds each aligned word for one clock, until the headers of the next word settle whether one of its blocks starts the parity, and then hands it on with the codeword position of each block.
+The FEC decoder takes the syndrome steps from these registered positions.
 
 Each aligned word is written into the codeword buffer as it arrives, and the syndrome unit accumulates the 32 syndromes over 16 or 17 byte lanes per clock.
 A two-entry syndrome queue feeds the key-equation solver.
@@ -212,30 +222,32 @@ Latency is counted in clock edges from the edge that samples a codeword's last p
    * - 0
      - input register
    * - 1
-     - aligned and stamped
+     - aligned and stamped, held for the look-ahead
    * - 2
-     - syndromes final, last word written
+     - parity start settled, aligned word and block positions registered
    * - 3
+     - syndromes final, last word written
+   * - 4
      - solver state after iterations 1 and 2
-   * - 4 to 18
+   * - 5 to 19
      - iterations 3 to 32
-   * - 19
+   * - 20
      - Chien window 0, roots flagged
-   * - 20, 21
+   * - 21, 22
      - first ``EVAL_UNITS`` error values
-   * - 20 + ceil(16 / N)
-     - last error value of window 0, worst case
    * - 21 + ceil(16 / N)
-     - corrected word registered
+     - last error value of window 0, worst case
    * - 22 + ceil(16 / N)
+     - corrected word registered
+   * - 23 + ceil(16 / N)
      - descrambled and decoded, first block on ``mac_rx``
 
-With ``N = EVAL_UNITS`` = 4 a codeword alone takes 26 clocks.
-Codewords can be 15 clocks apart, so the roots of one codeword's last data window and the next codeword's first window can meet in the evaluation queue.
-With N = 4 that costs one more clock, so the requirement's bound of 27 clocks is met exactly.
-By the schedule, N = 5 and 6 would give 26 and 25, and N = 2 and 3 give 30 and 28 for a codeword alone, plus up to two more clocks at N = 3 and five at N = 2 when roots meet.
-The read schedule of this implementation is fixed for N of 4 and more, so N = 5 still gives 27 clocks and cannot absorb an extra pipeline stage on this path.
-N = 4 is therefore both the smallest count that meets the latency and the one that gives the fewest cells.
+With ``N = EVAL_UNITS`` = 6 a codeword alone takes 26 clocks.
+Codewords can be 15 clocks apart, so the roots of one codeword's last data windows and the next codeword's first window can meet in the evaluation queue.
+At N = 6 a window takes at most three clocks and the data windows of one codeword leave at most one clock of backlog, so the meeting costs one more clock and the requirement's bound of 27 clocks is met exactly.
+The corrector's read follows ceil(16 / N), so N = 4 and 5 give 27 clocks for a codeword alone and 28 when roots meet, and N = 3 and 2 give 29 and 31 alone, plus up to two more clocks at N = 3 and five at N = 2.
+The look-ahead of the parity start costs one clock, and N = 6 is the only count in the accepted range of 2 to 6 that wins it back.
+We chose it over folding the alignment shift into the input register, which would also move the ``BD`` search and the header selects onto ``brx_data``'s 5.8 ns input budget.
 
 Two cases cannot meet 27 clocks on any pipeline with one solver:
 
@@ -257,7 +269,7 @@ Late decoder failure
 
 A decoder failure is decided at two points.
 ``L`` above 16 is known when the solver ends, before the codeword leaves.
-A root count below ``L`` is known only when the Chien sweep ends, about eight clocks after the first blocks have left with the attempted correction.
+A root count below ``L`` is known only when the Chien sweep ends, about nine clocks after the first blocks have left with the attempted correction.
 The remaining blocks are then flagged and the codeword counted.
 Detecting this before the output would take three Chien windows per clock (about 12,000 more cells).
 MPCP receive therefore acts only on frames whose FCS checks and that carry no error character, and the MAC's own FCS check catches the rest.
@@ -461,7 +473,7 @@ The flow's outline script computes the core from this definition and the synthes
 The CI floorplan check measures the same figure.
 Sign-off's utilization also counts taps and reads about one point higher.
 The macros take 1.713 mm2 (six 479.78 x 397.5 um and two 683.1 x 416.54 um).
-With the planned 77,000 cells of about 10 um2 the core is about 2560 x 2130 um.
+With the planned 82,000 cells of about 10 um2 the core is about 2590 x 2150 um.
 The outline is fixed at RTL freeze from the measured netlist.
 
 The southwest keep-out is 250 x 250 um from the outline's corner, for the chip's process and temperature monitor.
@@ -593,8 +605,8 @@ Cell estimate
      - 24,000
    * - Chien search
      - 6,000
-   * - evaluation units, 4 of about 2,500
-     - 10,000
+   * - evaluation units, 6 of about 2,500
+     - 15,000
    * - syndrome queue, two entries
      - 1,000
    * - corrector and block decoder
@@ -606,12 +618,12 @@ Cell estimate
    * - AXI slave, registers, counters, local time
      - 3,000
    * - total
-     - 77,000
+     - 82,000
 
-This is almost twice the requirements' estimate of 40,000 cells.
+This is about twice the requirements' estimate of 40,000 cells.
 The synthesized block measures 143,116 cells (flow run place_second): the solver 46,409, the syndromes 15,226, the FEC control, corrector and syndrome queue 16,221, the aligner 13,238, the Chien search 12,763, the root queue 8,256, the four evaluation units 2,577 and all other units 28,426.
 The solver's two GF(2^8) multiply-adds per cell and iteration, the aligner's delimiter compares at every offset and the syndrome and Chien constant multipliers over 17 lanes are what the estimate underrated.
-The number of evaluation units is the only sizing parameter, and the 27-clock latency bounds it below at 4.
+The number of evaluation units is the only sizing parameter, and the 27-clock latency with the parity look-ahead sets it to 6.
 The first synthesis reports cells by unit, and the planned size is corrected from the measurement rather than by cutting function.
 
 Revision B
@@ -669,7 +681,7 @@ Units
 Aligned stream
 ~~~~~~~~~~~~~~
 
-The aligner hands the FEC decoder one word per clock.
+The aligner hands the FEC decoder one word per clock, one clock after it has aligned the word.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +710,12 @@ The aligner hands the FEC decoder one word per clock.
    * - ``aligned_truncated``
      - 1
      - with ``aligned_end``: the burst ended before ``EBD``
+   * - ``aligned_position``
+     - 10
+     - codeword position of each block, block 0 in bits 4 to 0: data blocks 0 to 26, parity blocks P0 to P3 27 to 30
+   * - ``aligned_data_blocks``
+     - 5
+     - ``m`` of the codeword whose P0 is in the word
 
 Corrected stream
 ~~~~~~~~~~~~~~~~
