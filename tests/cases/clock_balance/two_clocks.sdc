@@ -1,0 +1,6 @@
+create_clock -name clk -period 12.8 [get_ports clk]
+create_clock -name axi_aclk -period 25.6 -waveform {0 12.8} [get_ports axi_aclk]
+set_input_delay -clock clk 2.0 [get_ports core_in*]
+set_input_delay -clock axi_aclk 2.0 [get_ports axi_in*]
+set_output_delay -clock clk 2.0 [get_ports core_out*]
+set_output_delay -clock axi_aclk 2.0 [get_ports axi_out*]
