@@ -19,7 +19,8 @@ SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: all views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow
+.PHONY: all views synth outline floorplan place gp power-sources early check-floorplan test-check-floorplan test-flow-checks ci-flow clean-flow \
+        reset-xcheck scan-shift clock-balance test-scripts
 
 # Detailed placement is the last stage built so far.
 all: place
@@ -90,3 +91,35 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# OWN CHECKS
+# The checks that sign-off does not make. Each fails when its input is
+# missing. NETLIST runs the reset check on a netlist in place of the RTL.
+NETLIST      ?=
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
+CTS_ODB      ?= $(RESULTS)/4_cts.odb
+CTS_SPEF     ?=
+FUNC_SDC      = constraints/mpcp.sdc constraints/func.sdc
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh $(if $(NETLIST),--netlist $(NETLIST) --out build/reset_xcheck_netlist)
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --threads 4
+
+# One OpenROAD session for each corner, so that each loads one library.
+clock-balance: views
+	set -o pipefail; status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  ODB=$(CTS_ODB) CORNER=$$corner SDC="$(FUNC_SDC)" EXTRA_LIBS="$(SRAM_LIBS)" SPEF="$(CTS_SPEF)" \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/clock_balance.tcl | grep -v '^\[INFO' || status=1; \
+	done; \
+	exit $$status
+
+test-scripts:
+	status=0; \
+	for test in reset_xcheck scan_shift clock_balance; do \
+	  bash tests/$${test}_test.sh || status=1; \
+	done; \
+	exit $$status
