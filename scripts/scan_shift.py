@@ -71,32 +71,45 @@ def read_chains(path):
 
 
 def read_netlist(path, top):
+    # Instances of a hierarchical netlist are named by their path, joined
+    # with "/" as OpenROAD names them.
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    match = re.search(r"\bmodule\s+\\?" + re.escape(top) + r"\b.*?\bendmodule\b", text, flags=re.S)
-    if not match:
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    modules = {}
+    for name, body in re.findall(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, flags=re.S):
+        instances = []
+        for cell, instance in re.findall(r"(?:^|;)\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(",
+                                         body, flags=re.M):
+            if cell not in ("module", "assign", "input", "output", "inout", "wire", "reg"):
+                instances.append((cell.lstrip("\\"), instance.lstrip("\\")))
+        modules[name.lstrip("\\")] = (body, instances)
+    if top not in modules:
         raise CheckError(f"module {top} not found in {path}")
-    body = match.group(0)
 
     ports = []
     for direction, msb, lsb, names in re.findall(
-            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);", body, flags=re.M):
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);",
+            modules[top][0], flags=re.M):
         for name in names.split(","):
             name = name.strip()
             if name:
-                width = abs(int(msb) - int(lsb)) + 1 if msb else 1
-                ports.append((direction, name, width, int(msb) if msb else None, int(lsb) if lsb else None))
+                ports.append((direction, name, int(msb) if msb else None, int(lsb) if lsb else None))
     if not ports:
         raise CheckError(f"no port declarations found in module {top} of {path}")
 
-    instances = {}
-    for cell, name in re.findall(r"(?:^|;)\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, flags=re.M):
-        if cell in ("module", "assign", "input", "output", "inout", "wire", "reg"):
-            continue
-        instances[name.lstrip("\\")] = cell
-    return ports, instances
+    leaves = {}
+    pending = [("", top)]
+    while pending:
+        prefix, module = pending.pop()
+        for cell, instance in modules[module][1]:
+            if cell in modules:
+                pending.append((prefix + instance + "/", cell))
+            else:
+                leaves[prefix + instance] = cell
+    return ports, leaves
 
 
 def check_chains(chains, instances, flops):
@@ -134,13 +147,13 @@ def check_chains(chains, instances, flops):
 
 
 def write_bench(path, ports):
-    names = {name for _, name, _, _, _ in ports}
+    names = {name for _, name, _, _ in ports}
     for needed in ["clk", "axi_aclk", "rst_n", "axi_aresetn", "scan_en", "scan_in", "scan_out"]:
         if needed not in names:
             raise CheckError(f"the netlist has no port {needed}")
 
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", ""]
-    for direction, name, width, msb, lsb in ports:
+    for direction, name, msb, lsb in ports:
         vector = f"[{msb}:{lsb}] " if msb is not None else ""
         lines.append(f"  logic {vector}{name};")
     lines += [
@@ -150,7 +163,7 @@ def write_bench(path, ports):
         "  int output_file;",
         "",
         f"  {TOP} dut (",
-        ",\n".join(f"    .{name}({name})" for _, name, _, _, _ in ports),
+        ",\n".join(f"    .{name}({name})" for _, name, _, _ in ports),
         "  );",
         "",
         "  // SHIFT MODE",
@@ -160,7 +173,7 @@ def write_bench(path, ports):
         "",
         "  initial begin",
     ]
-    for direction, name, width, _, _ in ports:
+    for direction, name, _, _ in ports:
         if direction == "input" and name not in ("clk", "axi_aclk"):
             value = {"rst_n": "1'b1", "axi_aresetn": "1'b1", "scan_en": "1'b1"}.get(name, "'0")
             lines.append(f"    {name} = {value};")
