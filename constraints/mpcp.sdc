@@ -59,9 +59,10 @@ set_output_delay {*}$axi_outside -max 9.0 [get_ports {axi_awready axi_wready axi
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi_irq}]
 
 # Resets and scan
-# The resets are synchronous and released by the chip's reset controller,
-# which leaves half a period for the reset tree. scan_en is timed here as an
-# ordinary input, so the flow closes shift paths too; sign-off modes hold it.
+# The resets are synchronous and released by the chip's reset controller.
+# Each drives only its reset register at the pin, which spreads the reset over
+# the block a clock later. scan_en is timed here as an ordinary input, so the
+# flow closes shift paths too; sign-off modes hold it.
 set_input_delay {*}$clk_outside -max 6.4 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$axi_outside -max 12.8 [get_ports {axi_aresetn scan_in[7]}]

@@ -196,10 +196,10 @@ Its ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wval
   Reads and writes that are offered together are served write first.
 * The response is OKAY (00) for a mapped address and SLVERR (10) for an unmapped one.
   An unmapped read returns 0 and an unmapped write changes nothing.
-* ``axi_awready`` and ``axi_arready`` are registers.
-  They fall at the first ``axi_aclk`` edge that samples ``rst_n`` low and rise one ``axi_aclk`` edge after the first edge that samples it high, so no access starts in between.
-  An address accepted at the edge that first samples ``rst_n`` low completes normally, and a read of ``ROUND_TRIP`` during a core reset returns 0.
-* While ``axi_aresetn`` is low, every AXI output is low.
+* ``axi_awready`` and ``axi_arready`` also follow the core reset.
+  They fall at the first ``axi_aclk`` edge after the first ``clk`` edge that samples ``rst_n`` low, and rise again, if the slave is idle, at the first ``axi_aclk`` edge after the first ``clk`` edge that samples ``rst_n`` high.
+  No access starts in between.
+  An address accepted at the edge at which they fall completes normally, and a read of ``ROUND_TRIP`` during a core reset returns 0.
 * A complete write (address and data) and a read held at the same edge are served write first.
   A read that is complete before the write's data arrives is served first.
 * ``axi_wstrb`` bit 0 also qualifies writes to ``IRQ_STATUS`` and ``COUNTER_CLEAR``.
@@ -374,12 +374,31 @@ Shared resources and their order
 Reset behaviour
 ---------------
 
+Each reset port is registered once by its own clock at the block's edge, and every unit takes its reset from that register.
+A reset therefore acts one clock after the port shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``rst_n``, counted in ``clk`` edges
+     - ``axi_aresetn``, counted in ``axi_aclk`` edges
+   * - the reset takes effect
+     - second edge that samples ``rst_n`` low
+     - second edge that samples ``axi_aresetn`` low
+   * - the reset ends
+     - second edge that samples ``rst_n`` high
+     - second edge that samples ``axi_aresetn`` high
+
+The outputs take the values below at the edge at which the reset takes effect and hold them until the reset ends.
+A word on ``mac_tx`` or a grant on ``dba_grant`` taken in the cycle before that edge is discarded and not counted.
+
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - During ``rst_n`` low
-     - During ``axi_aresetn`` low
+     - ``rst_n`` reset
+     - ``axi_aresetn`` reset
    * - ``mac_rx_valid``, ``dba_report_valid``
      - 0
      - unaffected
@@ -390,11 +409,12 @@ Reset behaviour
      - idle word
      - unaffected
    * - ``axi_awready``, ``axi_arready``
-     - 0
+     - 0 (see AXI4-Lite)
      - 0
    * - other AXI outputs, ``axi_irq``
      - unaffected
      - 0
 
-In the first cycle after ``rst_n`` is released every port accepts transfers.
-In the first cycle after ``axi_aresetn`` is released the AXI slave accepts an access, provided ``rst_n`` is high.
+The first cycle after a reset ends is the cycle that follows the edge at which it ends.
+In the first ``clk`` cycle after the core reset ends every port of the ``clk`` domain accepts transfers.
+In the first ``axi_aclk`` cycle after the AXI reset ends the AXI slave accepts an access, provided ``axi_awready`` and ``axi_arready`` are not held low by the core reset.

@@ -36,10 +36,13 @@ The two clock trees are built separately and their insertion delays at the cross
 
 Resets are synchronous and active low: ``rst_n`` for the ``clk`` domain and ``axi_aresetn`` for the ``axi_aclk`` domain.
 The chip's reset controller asserts each for at least 16 cycles of its clock and releases it synchronously.
+Each port drives a single register by its own clock, placed at the pin as a port register, and every unit takes its reset from that register.
+The reset tree to several thousand registers then has a whole clock period instead of the half period that the port's input budget would leave, and every reset acts one clock later than its port.
+The edges are given in the interface specification, section Reset behaviour.
 
 * A reset of the core domain alone clears the datapath control state, the tables' valid bits, the counters and the local time.
   It holds ``mac_tx_ready`` and ``dba_grant_ready`` low, ``mac_rx_valid`` and ``dba_report_valid`` low, and sends idle words on ``denc_data``.
-  While it is asserted the AXI slave holds ``axi_awready`` and ``axi_arready`` low, so no register access starts.
+  While it is in effect the AXI slave holds ``axi_awready`` and ``axi_arready`` low, so no register access starts.
   An access already accepted completes normally.
 * A reset of the AXI domain alone returns every configuration field and the interrupt status to its reset value, and holds every AXI output low.
   The datapath runs on with the reset values of the configuration.
@@ -52,7 +55,7 @@ Every flip-flop is a scan flip-flop.
 Control state takes the synchronous reset in its D logic, and datapath registers take none, so the solver loop carries no reset gate.
 Each unit with idle periods has its own ``sky130_fd_sc_hd__sdlclkp`` clock gate behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``.
 The wrapper also opens the gate while its domain's reset is asserted, so that gated control state is reset at power-on and by a reset between bursts.
-Port registers are never behind a clock gate.
+Port registers, the two reset registers among them, are never behind a clock gate.
 
 The RTL has the scan ports with ``scan_out`` tied low.
 Scan replacement and chain stitching are done in the physical flow.
@@ -62,8 +65,7 @@ Local time
 
 The local time is a 32-bit counter of 16 ns time quanta (TQ).
 It is cleared by the core reset and advances by one at the end of four of every five ``clk`` cycles, so five clocks (64 ns) make four TQ.
-The first cycle after the reset ends is the cycle after the first rising edge that samples ``rst_n`` high, which is also the first cycle in which the ports accept transfers.
-That cycle has local time 0 and phase 0.
+The first cycle after the core reset ends, which is also the first cycle in which the ports accept transfers, has local time 0 and phase 0.
 The phase counts 0, 1, 2, 3, 4, 0 and so on, and the local time advances at the end of every cycle whose phase is not 4.
 The register ``LOCAL_TIME`` reads the local time.
 

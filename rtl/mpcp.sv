@@ -152,17 +152,32 @@ module mpcp #(
   // Chains are stitched in the physical flow.
   assign scan_out = '0;
 
+  // RESET REGISTERS
+  // Each reset port reaches one register, and every unit takes its reset from
+  // that register, so the reset trees get a whole clock period. No clock gate
+  // sits in front of either.
+  logic core_reset_n;
+  logic axi_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge axi_aclk) begin
+    axi_reset_n <= axi_aresetn;
+  end
+
   // LOCAL TIME
   local_time u_local_time (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .local_time (local_time)
   );
 
   // UPSTREAM
   burst_aligner u_aligner (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_reset_n),
     .brx_data            (brx_data),
     .brx_valid           (brx_valid),
     .local_time          (local_time[15:0]),
@@ -181,7 +196,7 @@ module mpcp #(
     .EVAL_UNITS (EVAL_UNITS)
   ) u_fec (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_reset_n),
     .scan_en                 (scan_en),
     .aligned_valid           (aligned_valid),
     .aligned_blocks          (aligned_blocks),
@@ -207,7 +222,7 @@ module mpcp #(
 
   rx_block_decoder u_rx_decoder (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .corrected_valid       (corrected_valid),
     .corrected_blocks      (corrected_blocks),
     .corrected_block_valid (corrected_block_valid),
@@ -223,7 +238,7 @@ module mpcp #(
 
   mpcp_receive u_mpcp_receive (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .mac_rx_data           (mac_rx_data),
     .mac_rx_ctrl           (mac_rx_ctrl),
     .mac_rx_valid          (mac_rx_valid),
@@ -242,7 +257,7 @@ module mpcp #(
 
   report_fifo u_report_fifo (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_reset_n),
     .push_valid           (report_valid),
     .push_llid            (report_llid),
     .push_register        (report_register),
@@ -263,7 +278,7 @@ module mpcp #(
   // DOWNSTREAM
   round_trip_table u_round_trip (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .rtt_write_valid       (rtt_write_valid),
     .rtt_write_llid        (rtt_write_llid),
     .rtt_write_rtt         (rtt_write_rtt),
@@ -280,7 +295,7 @@ module mpcp #(
 
   grant_queue u_grant_queue (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_reset_n),
     .dba_grant_valid     (dba_grant_valid),
     .dba_grant_ready     (dba_grant_ready),
     .dba_grant_llid      (dba_grant_llid),
@@ -300,7 +315,7 @@ module mpcp #(
 
   gate_builder u_gate_builder (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .gate_enable           (gate_enable),
     .mac_address           (mac_address),
     .grant_pending         (grant_pending),
@@ -327,7 +342,7 @@ module mpcp #(
 
   tx_insert u_tx_insert (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .mac_tx_data        (mac_tx_data),
     .mac_tx_ctrl        (mac_tx_ctrl),
     .mac_tx_valid       (mac_tx_valid),
@@ -353,9 +368,9 @@ module mpcp #(
   // REGISTERS
   axi_registers u_registers (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_reset_n),
     .axi_aclk                (axi_aclk),
-    .axi_aresetn             (axi_aresetn),
+    .axi_aresetn             (axi_reset_n),
     .axi_awvalid             (axi_awvalid),
     .axi_awready             (axi_awready),
     .axi_awaddr              (axi_awaddr),
