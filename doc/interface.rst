@@ -199,7 +199,8 @@ Its ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wval
 * ``axi_awready`` and ``axi_arready`` also follow the core reset.
   They fall at the first ``axi_aclk`` edge after the first ``clk`` edge that samples ``rst_n`` low, and rise again, if the slave is idle, at the first ``axi_aclk`` edge after the first ``clk`` edge that samples ``rst_n`` high.
   No access starts in between.
-  An address accepted at the edge at which they fall completes normally, and a read of ``ROUND_TRIP`` during a core reset returns 0.
+  An address accepted at the edge at which they fall completes normally.
+  A ``ROUND_TRIP`` access waits for the core domain, so during a core reset a read of it returns 0 with OKAY, and a write of it completes with OKAY and is lost when the reset clears the table.
 * A complete write (address and data) and a read held at the same edge are served write first.
   A read that is complete before the write's data arrives is served first.
 * ``axi_wstrb`` bit 0 also qualifies writes to ``IRQ_STATUS`` and ``COUNTER_CLEAR``.
@@ -278,9 +279,9 @@ Registers
      - see below
    * - 400h to 7FCh
      - ``ROUND_TRIP[0..255]``
-     - RO
+     - RW
      - not reset
-     - bits 15 to 0: round-trip time of LLID ``(address - 400h) / 4``; bit 16: valid
+     - bits 15 to 0: round-trip time of LLID ``(address - 400h) / 4``; bit 16: valid, RO, cleared by the core reset and set by every write of the entry; bits 31 to 17 read as 0
 
 ``IRQ_STATUS`` bits: 0 uncorrectable codeword, 1 syndrome queue overrun, 2 report dropped, 3 grant dropped, 4 truncated burst.
 
@@ -344,10 +345,13 @@ Shared resources and their order
      - Requests that meet
      - Outcome
    * - round-trip table, port 0
-     - MPCP write, GATE read, AXI read in one cycle
-     - the MPCP write goes first, then the GATE read, then the AXI read; a losing request waits and is served in a later cycle
+     - MPCP write, AXI write, GATE read, AXI read in one cycle
+     - served in that order, one in each cycle; a losing request waits and is served in a later cycle
    * - round-trip table entry
-     - MPCP write and GATE read of the same LLID
+     - MPCP write and AXI write of the same LLID in one cycle
+     - the MPCP write is served first and the AXI write in a later cycle, so the AXI value stands
+   * - round-trip table entry
+     - MPCP or AXI write and GATE read of the same LLID
      - the GATE uses the old value if its read was served first, else the new one
    * - round-trip table entry
      - MPCP write and AXI read of the same LLID

@@ -347,6 +347,8 @@ For each frame acted on, MPCP receive pushes one entry into the report FIFO (dep
      - round-trip time
 
 A REPORT from LLID 0 to 255 also writes its round-trip time into the round-trip table and sets that LLID's valid bit.
+A REGISTER_REQ, and a REPORT from any other LLID, never writes the table.
+Software loads the entry of a newly registered LLID through ``ROUND_TRIP`` from the REGISTER_REQ's round-trip time.
 A frame that finds the FIFO full is dropped and counted in ``REPORTS_DROPPED``, and every pushed entry is counted in ``REPORTS``.
 The FIFO counts as full with four entries even when one leaves in the same cycle.
 A REPORT writes the round-trip table even when its FIFO entry is dropped.
@@ -359,17 +361,20 @@ Grant queue
 
 DBA grants enter over ``dba_grant_valid`` and ``dba_grant_ready``.
 The grant queue holds two grants for each of the LLIDs 0 to 255, one 64-bit grant at address ``{LLID[7:0], slot}`` across the two ``grant_queue`` macros.
+Two more grants for the broadcast LLID 7FFEh are held in flip-flops beside them and follow the same rules.
 The grants of one LLID are served in arrival order.
-A grant for an LLID above 255, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
+A grant for an LLID above 255 other than 7FFEh, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
 Every grant stored in the queue is counted in ``GRANTS``, and a dropped grant only in ``GRANTS_DROPPED``.
 
 GATE builder
 ~~~~~~~~~~~~
 
 While ``GATE_CONTROL.gate_enable`` is 1, the GATE builder serves the LLIDs with pending grants in round-robin order, starting after the LLID served last.
+The order is LLID 0 to 255 and then 7FFEh, and after a core reset it starts at LLID 0.
 A GATE carries every grant pending for its LLID at the time the builder reads them (one or two).
 For each grant the start time sent is the grant's start time minus the LLID's round-trip time, modulo 2^32.
 The round-trip time of an LLID whose valid bit is clear is taken as 0.
+A grant whose discovery flag is set is sent unshifted, and so is every grant for 7FFEh, which has no entry in the round-trip table.
 A GATE whose grants have left the queue is completed and sent even if ``gate_enable`` is cleared meanwhile.
 Only one GATE is built at a time, and the builder chooses the next LLID after the previous GATE has been sent.
 
@@ -441,7 +446,7 @@ Memories
    * - ``round_trip_table``
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - one word per LLID, round-trip time in bits 15 to 0
-     - port 0, shared by MPCP writes, GATE reads and AXI reads
+     - port 0, shared by MPCP writes, AXI writes, GATE reads and AXI reads
 
 Each macro sits behind an ``sram_256x32`` or ``sram_512x32`` wrapper.
 Read data arrives after the falling edge, so every read lands in a register with at most one XOR in front of it.

@@ -51,9 +51,12 @@ module axi_registers (
   input  logic         event_gate,
 
   // ROUND-TRIP TABLE
-  output logic         table_read_request,
-  output logic [7:0]   table_read_llid,
-  input  logic         table_read_done,
+  output logic         table_request,
+  output logic         table_write,
+  output logic [7:0]   table_llid,
+  output logic [15:0]  table_write_time,
+  output logic [1:0]   table_write_strobe,
+  input  logic         table_done,
   input  logic [31:0]  table_read_data
 );
 
@@ -97,7 +100,7 @@ module axi_registers (
   typedef enum logic [1:0] {
     IDLE,
     WRITE_RESPONSE,
-    READ_TABLE,
+    TABLE,
     READ_RESPONSE
   } access_state_t;
 
@@ -115,7 +118,8 @@ module axi_registers (
   logic       ar_held_next;
   logic       write_execute;
   logic       read_execute;
-  logic       table_done;
+  logic       table_finish;
+  logic       table_answer;
   logic       table_abandon;
 
   logic [9:0]  write_word;
@@ -127,10 +131,11 @@ module axi_registers (
   assign w_fire = axi_wvalid & axi_wready;
   assign ar_fire = axi_arvalid & axi_arready;
 
-  // A table read that meets a core reset is closed with zero (valid bit clear),
-  // because the table does not answer while its domain is in reset.
-  assign table_done = state == READ_TABLE && table_read_done;
-  assign table_abandon = state == READ_TABLE && !table_read_done && !rst_n;
+  // A table access that meets a core reset is closed with OKAY, a read with
+  // zero, because the table does not answer while its domain is in reset.
+  assign table_answer = state == TABLE && table_done;
+  assign table_abandon = state == TABLE && !table_done && !rst_n;
+  assign table_finish = table_answer || table_abandon;
 
   // ACCESS SEQUENCING
   // A complete write goes ahead of a held read, so a write and a read
@@ -149,12 +154,16 @@ module axi_registers (
           write_execute = 1'b1;
           aw_held_next = 1'b0;
           w_held_next = 1'b0;
-          state_next = WRITE_RESPONSE;
+          if (is_table(write_word)) begin
+            state_next = TABLE;
+          end else begin
+            state_next = WRITE_RESPONSE;
+          end
         end else if (ar_held) begin
           read_execute = 1'b1;
           ar_held_next = 1'b0;
           if (is_table(read_word)) begin
-            state_next = READ_TABLE;
+            state_next = TABLE;
           end else begin
             state_next = READ_RESPONSE;
           end
@@ -165,8 +174,10 @@ module axi_registers (
           state_next = IDLE;
         end
       end
-      READ_TABLE: begin
-        if (table_done || table_abandon) begin
+      TABLE: begin
+        if (table_finish && table_write) begin
+          state_next = WRITE_RESPONSE;
+        end else if (table_finish) begin
           state_next = READ_RESPONSE;
         end
       end
@@ -354,9 +365,12 @@ module axi_registers (
       axi_rresp <= OKAY;
       axi_rdata <= '0;
     end else begin
-      if (write_execute) begin
+      if (write_execute && !is_table(write_word)) begin
         axi_bvalid <= 1'b1;
         axi_bresp <= is_mapped(write_word) ? OKAY : SLVERR;
+      end else if (table_finish && table_write) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp <= OKAY;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
@@ -365,11 +379,11 @@ module axi_registers (
         axi_rvalid <= 1'b1;
         axi_rresp <= is_mapped(read_word) ? OKAY : SLVERR;
         axi_rdata <= read_value;
-      end else if (table_done) begin
+      end else if (table_answer && !table_write) begin
         axi_rvalid <= 1'b1;
         axi_rresp <= OKAY;
         axi_rdata <= {15'd0, table_read_data[16:0]};
-      end else if (table_abandon) begin
+      end else if (table_abandon && !table_write) begin
         axi_rvalid <= 1'b1;
         axi_rresp <= OKAY;
         axi_rdata <= '0;
@@ -379,15 +393,25 @@ module axi_registers (
     end
   end
 
-  // ROUND-TRIP TABLE READ
+  // ROUND-TRIP TABLE ACCESS
   always_ff @(posedge axi_aclk) begin
     if (!axi_aresetn) begin
-      table_read_request <= 1'b0;
+      table_request <= 1'b0;
     end else begin
-      table_read_request <= state_next == READ_TABLE;
+      table_request <= state_next == TABLE;
     end
   end
 
-  assign table_read_llid = read_word[7:0];
+  always_ff @(posedge axi_aclk) begin
+    if (write_execute) begin
+      table_write <= 1'b1;
+    end else if (read_execute) begin
+      table_write <= 1'b0;
+    end
+  end
+
+  assign table_llid = table_write ? write_word[7:0] : read_word[7:0];
+  assign table_write_time = write_data[15:0];
+  assign table_write_strobe = write_strobe[1:0];
 
 endmodule

@@ -8,7 +8,7 @@ module gate_builder (
   input  logic [47:0]  mac_address,          // byte 0 in bits 47 to 40
 
   // GRANT QUEUE
-  input  logic [255:0] grant_pending,
+  input  logic [256:0] grant_pending,        // 256 is the broadcast LLID
   output logic         grant_read_start,
   input  logic [1:0]   grant_read_count,
   input  logic         grant_read_first,
@@ -23,7 +23,7 @@ module gate_builder (
 
   // INSERTION MUX
   output logic         gate_valid,
-  output logic [7:0]   gate_llid,            // also the LLID of both reads
+  output logic [8:0]   gate_llid,            // also the LLID of both reads, 256 for 7FFEh
   output logic [47:0]  gate_source,
   output logic [7:0]   gate_flags,           // frame byte 20
   output logic [31:0]  gate_first_start,
@@ -67,8 +67,10 @@ module gate_builder (
   // GROUP SEARCH
   // The first step picks the group. It is the last LLID's own group when that
   // group holds a pending LLID above the last one, else the next group round
-  // the ring with any pending LLID, which can be the last group again.
+  // the ring with any pending LLID, which can be the last group again. After
+  // the broadcast entry the search starts from LLID 0.
   logic [7:0]  last_llid;
+  logic        last_broadcast;
   logic [3:0]  last_group;
   logic [15:0] above_mask;
   logic [3:0]  search_group;
@@ -125,21 +127,36 @@ module gate_builder (
     end
   end
 
+  // BROADCAST TURN
+  // The broadcast entry comes after LLID 255, so it is taken when the search
+  // wraps past LLID 255 or finds nothing, and the turn after it starts again
+  // from LLID 0.
+  logic broadcast_pending;
+  logic search_wrapped;
+  logic broadcast_turn;
+
+  assign broadcast_pending = grant_pending[256];
+  assign search_wrapped = !search_above && search_group <= last_group;
+  assign broadcast_turn = broadcast_pending && (last_broadcast ? !index_found : (search_wrapped || !index_found));
+
   // COLLECTED FIELDS
   logic [1:0]  grant_count;
   logic        grants_collected;
   logic        round_trip_collected;
   logic [15:0] round_trip;
   logic        first_discovery;
+  logic        second_discovery;
   logic        first_force;
   logic        second_force;
+  logic [15:0] first_shift;
+  logic [15:0] second_shift;
 
   assign gate_flags = {1'b0, second_force, first_force, first_discovery, 2'b00, grant_count};
 
   // SUBTRACTION
   // Each start time is shifted in three steps (byte 0, byte 1, then the high
   // half) with the borrow kept in between, so no carry chain is longer than
-  // 16 half adders.
+  // 16 half adders. A discovery grant is sent unshifted.
   logic [8:0] first_low_difference;
   logic [8:0] first_middle_difference;
   logic [8:0] second_low_difference;
@@ -147,10 +164,12 @@ module gate_builder (
   logic       first_borrow;
   logic       second_borrow;
 
-  assign first_low_difference = {1'b0, gate_first_start[7:0]} - {1'b0, round_trip[7:0]};
-  assign first_middle_difference = {1'b0, gate_first_start[15:8]} - {1'b0, round_trip[15:8]} - {8'h00, first_borrow};
-  assign second_low_difference = {1'b0, gate_second_start[7:0]} - {1'b0, round_trip[7:0]};
-  assign second_middle_difference = {1'b0, gate_second_start[15:8]} - {1'b0, round_trip[15:8]} - {8'h00, second_borrow};
+  assign first_shift = first_discovery ? 16'h0000 : round_trip;
+  assign second_shift = second_discovery ? 16'h0000 : round_trip;
+  assign first_low_difference = {1'b0, gate_first_start[7:0]} - {1'b0, first_shift[7:0]};
+  assign first_middle_difference = {1'b0, gate_first_start[15:8]} - {1'b0, first_shift[15:8]} - {8'h00, first_borrow};
+  assign second_low_difference = {1'b0, gate_second_start[7:0]} - {1'b0, second_shift[7:0]};
+  assign second_middle_difference = {1'b0, gate_second_start[15:8]} - {1'b0, second_shift[15:8]} - {8'h00, second_borrow};
 
   // FRAME WITH A ZERO TIMESTAMP
   logic [479:0] frame;
@@ -188,6 +207,7 @@ module gate_builder (
     if (!rst_n) begin
       state <= IDLE;
       last_llid <= 8'hFF;
+      last_broadcast <= 1'b1;
       grant_read_start <= 1'b0;
       round_trip_read_start <= 1'b0;
       grants_collected <= 1'b0;
@@ -206,7 +226,7 @@ module gate_builder (
         end
 
         SEARCH_GROUP: begin
-          if (above_pending | group_found) begin
+          if (above_pending | group_found | broadcast_pending) begin
             state <= SEARCH_INDEX;
           end else begin
             state <= IDLE;
@@ -214,7 +234,13 @@ module gate_builder (
         end
 
         SEARCH_INDEX: begin
-          if (index_found) begin
+          if (broadcast_turn) begin
+            last_broadcast <= 1'b1;
+            last_llid <= 8'hFF;
+            grant_read_start <= 1'b1;
+            state <= READ;
+          end else if (index_found) begin
+            last_broadcast <= 1'b0;
             last_llid <= {search_group, search_index};
             grant_read_start <= 1'b1;
             round_trip_read_start <= 1'b1;
@@ -226,7 +252,7 @@ module gate_builder (
 
         READ: begin
           grants_collected <= 1'b0;
-          round_trip_collected <= 1'b0;
+          round_trip_collected <= gate_llid[8];
           state <= COLLECT;
         end
 
@@ -284,7 +310,7 @@ module gate_builder (
   // DATAPATH
   always_ff @(posedge clk) begin
     if (state == SEARCH_INDEX) begin
-      gate_llid <= {search_group, search_index};
+      gate_llid <= {broadcast_turn, broadcast_turn ? 8'hFF : {search_group, search_index}};
       gate_source <= mac_address;
     end
 
@@ -301,14 +327,19 @@ module gate_builder (
         gate_second_start <= grant_read_data[31:0];
         gate_second_length <= grant_read_data[47:32];
         second_force <= grant_read_data[48];
+        second_discovery <= grant_read_data[49];
       end else begin
         gate_second_start <= 32'h0000_0000;
         gate_second_length <= 16'h0000;
         second_force <= 1'b0;
+        second_discovery <= 1'b0;
       end
     end
 
-    if (round_trip_read_done) begin
+    // the broadcast entry has no round-trip time and is always unshifted
+    if (state == READ && gate_llid[8]) begin
+      round_trip <= 16'h0000;
+    end else if (round_trip_read_done) begin
       round_trip <= round_trip_read_valid ? round_trip_read_time : 16'h0000;
     end
 

@@ -12,9 +12,9 @@ module grant_queue (
   input  logic [7:0]   dba_grant_flags,
 
   // GATE BUILDER
-  output logic [255:0] grant_pending,        // LLID holds at least one grant
+  output logic [256:0] grant_pending,        // entry holds at least one grant, 256 is the broadcast LLID
   input  logic         grant_read_start,     // one-cycle request
-  input  logic [7:0]   grant_read_llid,      // held until the second slot is out
+  input  logic [8:0]   grant_read_llid,      // held until the second slot is out
   output logic [1:0]   grant_read_count,
   output logic         grant_read_first,
   output logic         grant_read_second,
@@ -25,9 +25,12 @@ module grant_queue (
   output logic         event_grant_dropped
 );
 
+  localparam logic [15:0] BROADCAST_LLID = 16'h7FFE;
+
   // INTAKE REGISTERS
   logic        intake_valid;
   logic        intake_in_range;    // LLID 0 to 255
+  logic        intake_broadcast;
   logic [31:0] intake_start;
   logic [15:0] intake_length;
   logic [1:0]  intake_flags;
@@ -42,6 +45,7 @@ module grant_queue (
 
   always_ff @(posedge clk) begin
     intake_in_range <= dba_grant_llid[15:8] == 8'h00;
+    intake_broadcast <= dba_grant_llid == BROADCAST_LLID;
     intake_start <= dba_grant_start;
     intake_length <= dba_grant_length;
     intake_flags <= dba_grant_flags[1:0];
@@ -54,9 +58,11 @@ module grant_queue (
   logic [1:0] read_step;
   logic       read_now;
   logic       read_clear;
+  logic       read_broadcast;
 
   assign read_now = read_step[1];
   assign read_clear = read_step == 2'd2;
+  assign read_broadcast = grant_read_llid[8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,24 +96,53 @@ module grant_queue (
     end
   end
 
-  assign grant_pending = first_valid;
   assign entry_first = first_valid[update_entry];
   assign entry_second = second_valid[update_entry];
 
+  // BROADCAST ENTRY
+  // Grants for LLID 7FFEh keep both slots in flip-flops, read out on the same
+  // steps as a macro entry.
+  logic        broadcast_first_valid;
+  logic        broadcast_second_valid;
+  logic [49:0] broadcast_slot [0:1];    // flags[1:0], length, start
+
+  assign grant_pending = {broadcast_first_valid, first_valid};
+
   // STORE OR DROP
   logic store;
+  logic broadcast_store;
   logic drop;
 
   assign store = intake_valid & intake_in_range & ~entry_second;
-  assign drop = intake_valid & ~store;
+  assign broadcast_store = intake_valid & intake_broadcast & ~broadcast_second_valid;
+  assign drop = intake_valid & ~store & ~broadcast_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_grant <= 1'b0;
       event_grant_dropped <= 1'b0;
     end else begin
-      event_grant <= store;
+      event_grant <= store | broadcast_store;
       event_grant_dropped <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      broadcast_first_valid <= 1'b0;
+      broadcast_second_valid <= 1'b0;
+    end else if (read_clear & read_broadcast) begin
+      broadcast_first_valid <= 1'b0;
+      broadcast_second_valid <= 1'b0;
+    end else if (broadcast_store) begin
+      broadcast_first_valid <= 1'b1;
+      broadcast_second_valid <= broadcast_first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (broadcast_store) begin
+      broadcast_slot[broadcast_first_valid] <= {intake_flags, intake_length, intake_start};
     end
   end
 
@@ -118,7 +153,7 @@ module grant_queue (
 
   for (genvar g = 0; g < 16; g++) begin : g_decode
     assign group_store[g] = store & (update_entry[7:4] == 4'(g));
-    assign group_clear[g] = read_clear & (update_entry[7:4] == 4'(g));
+    assign group_clear[g] = read_clear & ~read_broadcast & (update_entry[7:4] == 4'(g));
     assign index_hit[g] = update_entry[3:0] == 4'(g);
   end
 
@@ -140,6 +175,8 @@ module grant_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_read_count <= 2'd0;
+    end else if (read_clear & read_broadcast) begin
+      grant_read_count <= {broadcast_second_valid, broadcast_first_valid & ~broadcast_second_valid};
     end else if (read_clear) begin
       grant_read_count <= {entry_second, entry_first & ~entry_second};
     end
@@ -154,7 +191,7 @@ module grant_queue (
 
   sram_512x32 grant_queue_0 (
     .clk           (clk),
-    .p0_enable     (store | read_now),
+    .p0_enable     (store | (read_now & ~read_broadcast)),
     .p0_write      (store),
     .p0_byte_mask  (4'b1111),
     .p0_address    (port_address),
@@ -167,7 +204,7 @@ module grant_queue (
 
   sram_512x32 grant_queue_1 (
     .clk           (clk),
-    .p0_enable     (store | read_now),
+    .p0_enable     (store | (read_now & ~read_broadcast)),
     .p0_write      (store),
     .p0_byte_mask  (4'b1111),
     .p0_address    (port_address),
@@ -179,7 +216,8 @@ module grant_queue (
   );
 
   // READ DATA
-  logic [1:0] access_slot;    // SRAM read started, slot 0 or slot 1
+  logic [1:0]  access_slot;    // SRAM read started, slot 0 or slot 1
+  logic [49:0] broadcast_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,8 +231,18 @@ module grant_queue (
     end
   end
 
+  // The broadcast slots are read when the macros would start their read, so
+  // that the data arrives on the same cycle.
   always_ff @(posedge clk) begin
-    grant_read_data <= {length_read_data[17:0], start_read_data};
+    broadcast_read <= broadcast_slot[read_step[0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_broadcast) begin
+      grant_read_data <= broadcast_read;
+    end else begin
+      grant_read_data <= {length_read_data[17:0], start_read_data};
+    end
   end
 
 endmodule

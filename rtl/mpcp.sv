@@ -122,7 +122,7 @@ module mpcp #(
   logic [15:0]  rtt_write_rtt;
 
   // DOWNSTREAM
-  logic [255:0] grant_pending;
+  logic [256:0] grant_pending;
   logic         grant_read_start;
   logic [1:0]   grant_read_count;
   logic         grant_read_first;
@@ -133,7 +133,7 @@ module mpcp #(
   logic [15:0]  round_trip_read_time;
   logic         round_trip_read_valid;
   logic         gate_valid;
-  logic [7:0]   gate_llid;
+  logic [8:0]   gate_llid;
   logic [47:0]  gate_source;
   logic [7:0]   gate_flags;
   logic [31:0]  gate_first_start;
@@ -143,10 +143,13 @@ module mpcp #(
   logic [31:0]  gate_fcs;
   logic         gate_sent;
 
-  // REGISTER READS OF THE ROUND-TRIP TABLE
-  logic         table_read_request;
-  logic [7:0]   table_read_llid;
-  logic         table_read_done;
+  // REGISTER ACCESSES OF THE ROUND-TRIP TABLE
+  logic         table_request;
+  logic         table_write;
+  logic [7:0]   table_llid;
+  logic [15:0]  table_write_time;
+  logic [1:0]   table_write_strobe;
+  logic         table_done;
   logic [31:0]  table_read_data;
 
   // Chains are stitched in the physical flow.
@@ -283,13 +286,16 @@ module mpcp #(
     .rtt_write_llid        (rtt_write_llid),
     .rtt_write_rtt         (rtt_write_rtt),
     .round_trip_read_start (round_trip_read_start),
-    .round_trip_read_llid  (gate_llid),
+    .round_trip_read_llid  (gate_llid[7:0]),
     .round_trip_read_done  (round_trip_read_done),
     .round_trip_read_time  (round_trip_read_time),
     .round_trip_read_valid (round_trip_read_valid),
-    .table_read_request    (table_read_request),
-    .table_read_llid       (table_read_llid),
-    .table_read_done       (table_read_done),
+    .table_request         (table_request),
+    .table_write           (table_write),
+    .table_llid            (table_llid),
+    .table_write_time      (table_write_time),
+    .table_write_strobe    (table_write_strobe),
+    .table_done            (table_done),
     .table_read_data       (table_read_data)
   );
 
@@ -407,9 +413,12 @@ module mpcp #(
     .event_grant             (event_grant),
     .event_grant_dropped     (event_grant_dropped),
     .event_gate              (event_gate),
-    .table_read_request      (table_read_request),
-    .table_read_llid         (table_read_llid),
-    .table_read_done         (table_read_done),
+    .table_request           (table_request),
+    .table_write             (table_write),
+    .table_llid              (table_llid),
+    .table_write_time        (table_write_time),
+    .table_write_strobe      (table_write_strobe),
+    .table_done              (table_done),
     .table_read_data         (table_read_data)
   );
 

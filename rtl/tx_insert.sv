@@ -20,7 +20,7 @@ module tx_insert (
 
   // GATE BUILDER
   input  logic         gate_valid,
-  input  logic [7:0]   gate_llid,
+  input  logic [8:0]   gate_llid,            // 256 for the broadcast LLID 7FFEh
   input  logic [47:0]  gate_source,
   input  logic [7:0]   gate_flags,
   input  logic [31:0]  gate_first_start,
@@ -196,16 +196,19 @@ module tx_insert (
   end
 
   // GATE WORDS
+  logic [15:0]  gate_preamble_llid;
   logic [7:0]   gate_preamble_crc;
   logic [639:0] gate_lanes;
   logic [79:0]  gate_lane_ctrl;
 
+  assign gate_preamble_llid = gate_llid[8] ? 16'h7FFE : {8'h00, gate_llid[7:0]};
+
   preamble_crc8 gate_preamble (
-    .bytes ({gate_llid, 32'h00_55_55_D5}),
+    .bytes ({gate_preamble_llid[7:0], gate_preamble_llid[15:8], 24'h55_55_D5}),
     .crc   (gate_preamble_crc)
   );
 
-  assign gate_lanes[63:0] = {gate_preamble_crc, gate_llid, 8'h00, 32'h55_55_D5_55, 8'hFB};
+  assign gate_lanes[63:0] = {gate_preamble_crc, gate_preamble_llid[7:0], gate_preamble_llid[15:8], 32'h55_55_D5_55, 8'hFB};
   assign gate_lanes[111:64] = 48'h01_00_00_C2_80_01;
   assign gate_lanes[159:112] = {gate_source[7:0], gate_source[15:8], gate_source[23:16], gate_source[31:24], gate_source[39:32], gate_source[47:40]};
   assign gate_lanes[191:160] = 32'h02_00_08_88;
