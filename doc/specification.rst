@@ -376,7 +376,12 @@ For each grant the start time sent is the grant's start time minus the LLID's ro
 The round-trip time of an LLID whose valid bit is clear is taken as 0.
 A grant whose discovery flag is set is sent unshifted, and so is every grant for 7FFEh, which has no entry in the round-trip table.
 A GATE whose grants have left the queue is completed and sent even if ``gate_enable`` is cleared meanwhile.
-Only one GATE is built at a time, and the builder chooses the next LLID after the previous GATE has been sent.
+
+The builder holds up to two GATEs: one offered to the insertion mux, with its start times shifted, and one fetched behind it, whose grants and round-trip time have been read.
+The fetched GATE moves up, and is shifted on the way, when the offer is free, which is when the mux has loaded word 2 of the offered GATE.
+A read of the grant queue occupies the builder for six clocks, from its request to the second grant word, and the first grant word lands four clocks after the request.
+The builder therefore starts the next read while the mux is taking the offered GATE, up to three clocks before the fetched one moves up, and it can supply one GATE every six clocks, as fast as the mux sends them.
+The next LLID is searched again every two clocks until its read starts, so the order follows the grants pending about three clocks before the read.
 
 The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
 
@@ -388,7 +393,7 @@ The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
    * - 0 to 5
      - destination address 01-80-C2-00-00-01
    * - 6 to 11
-     - source address from ``MAC_ADDRESS_HIGH`` and ``MAC_ADDRESS_LOW`` when the builder chose the LLID
+     - source address from ``MAC_ADDRESS_HIGH`` and ``MAC_ADDRESS_LOW`` when the GATE is offered to the mux
    * - 12, 13
      - length/type 8808h
    * - 14, 15
@@ -408,8 +413,7 @@ The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
 
 Multi-byte fields are sent most significant byte first.
 The timestamp is the local time in the cycle in which the word that holds it leaves on ``denc_data``, plus ``TIMESTAMP_ADJUST``.
-The builder hands the frame to the insertion mux without its timestamp, with the CRC-32 of the frame as built, and the mux adds the timestamp's linear contribution to the FCS as the timestamp leaves.
-This keeps the timestamp exact however long the mux waits for a frame boundary.
+The mux computes the FCS over the words as they leave, so the timestamp is exact however long the GATE waits for a frame boundary.
 
 Insertion mux and LLID preamble
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,8 +422,27 @@ The MAC sends 16 lanes per word on ``mac_tx``, with every frame's start characte
 A word is taken in a cycle with ``mac_tx_valid`` and ``mac_tx_ready`` both high.
 When the block takes no word it sends an idle word (07h in every lane, control bits set).
 A GATE waits for the next frame boundary, which is a word taken with a terminate character, a word taken with no frame in progress, or a cycle in which no word is taken and no frame is in progress.
-The mux then holds ``mac_tx_ready`` low from the next cycle and sends seven words: an idle word, the five words of the GATE with its preamble and terminate character, and an idle word.
-It raises ``mac_tx_ready`` again in the cycle after the last of them.
+At a boundary the mux sends the offered GATE and then, back to back, every further GATE that the builder offers in time, for at most one round of the round robin.
+
+With the boundary in cycle ``b`` and ``n`` GATEs sent at it, the sequence is exact:
+
+* ``mac_tx_ready`` is low in cycles ``b + 1`` to ``b + 6n + 1`` and high again in cycle ``b + 6n + 2``.
+* A taken word is on ``denc_data`` two cycles after the cycle in which it is taken, so the boundary word (or an idle word if none was taken) is on ``denc_data`` in cycle ``b + 2``.
+  It is followed by ``n`` groups of six words, each an idle word and the five words of one GATE with its preamble and terminate character, and then by one more idle word.
+  Word ``w`` (0 to 4) of GATE ``j`` (1 to ``n``) is on ``denc_data`` in cycle ``b + 6j + w - 2``.
+* GATE ``j + 1`` follows only if the builder offers it in cycle ``b + 6j + 1``, one cycle before word 4 of GATE ``j`` is on ``denc_data``, and only if its LLID lies after that of GATE ``j`` and before that of GATE 1 in round-robin order, so no LLID is served twice at one boundary.
+  Otherwise it waits for the next boundary.
+
+The builder supplies a GATE every six clocks, so the burst at a boundary sends every GATE pending there, up to one per LLID with grants.
+The sustained rate is therefore one GATE every six clocks while GATEs are pending, and ``n`` GATEs cost ``6n + 1`` clocks of the MAC's stream.
+
+The worst case of the requirements is continuous 1518-byte frames downstream and a single-REPORT burst every 16 clocks upstream, each REPORT from a different LLID and answered by one grant.
+A 1518-byte frame with its preamble and the minimum inter-frame gap of 12 bytes takes 1538 bytes, which with every start in lane 0 spans 97 words, start to start.
+With ``n`` GATEs at each boundary one period lasts ``97 + 6n + 1`` clocks, in which ``(98 + 6n) / 16`` grants arrive.
+The GATEs keep up when ``n >= (98 + 6n) / 16``, that is ``n >= 9.8``.
+Grants that arrive in one period wait at most for the next boundary, where they are all sent, because they are for different LLIDs and so fit in one round.
+The period settles at about 157 clocks with 9 or 10 GATEs per boundary, the grants pending at a boundary stay at about 10, and none is dropped.
+With a single GATE per boundary the period would be 104 clocks, in which 6.5 grants arrive, and the backlog would grow by about five and a half grants per frame.
 
 LLID preamble insertion rewrites lanes 1 to 7 of every frame's first word with 55h, D5h, 55h, 55h, ``LLID[15:8]``, ``LLID[7:0]`` and the CRC-8.
 For MAC frames the LLID is ``mac_tx_llid`` in the cycle the start word is taken, and for GATEs it is the grant's LLID.

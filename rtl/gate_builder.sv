@@ -1,4 +1,4 @@
-// GATE frame builder: round-robin LLID choice, grant and round-trip reads, frame CRC.
+// GATE builder: round-robin LLID choice, grant and round-trip reads, shifted grant fields.
 module gate_builder (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,6 +10,7 @@ module gate_builder (
   // GRANT QUEUE
   input  logic [256:0] grant_pending,        // 256 is the broadcast LLID
   output logic         grant_read_start,
+  output logic [8:0]   grant_read_llid,      // also the LLID of the round-trip read
   input  logic [1:0]   grant_read_count,
   input  logic         grant_read_first,
   input  logic         grant_read_second,
@@ -23,46 +24,44 @@ module gate_builder (
 
   // INSERTION MUX
   output logic         gate_valid,
-  output logic [8:0]   gate_llid,            // also the LLID of both reads, 256 for 7FFEh
+  output logic [8:0]   gate_llid,            // 256 for 7FFEh
   output logic [47:0]  gate_source,
   output logic [7:0]   gate_flags,           // frame byte 20
   output logic [31:0]  gate_first_start,
   output logic [15:0]  gate_first_length,
   output logic [31:0]  gate_second_start,
   output logic [15:0]  gate_second_length,
-  output logic [31:0]  gate_fcs,             // with a zero timestamp
-  input  logic         gate_sent
+  input  logic         gate_taking,          // the mux sends this GATE, words up to 2
+  input  logic         gate_sent             // word 2 leaves, the fields are free
 );
 
-  localparam int CHECKSUM_STEPS = 15;    // four bytes of the 60 in each
-
-  typedef enum logic [3:0] {
-    IDLE,
-    SEARCH_GROUP,
-    SEARCH_INDEX,
-    READ,
-    COLLECT,
-    SUBTRACT_LOW,
-    SUBTRACT_MIDDLE,
-    SUBTRACT_HIGH,
-    CHECKSUM,
-    OFFER
-  } state_t;
-
-  state_t state;
+  // Two GATEs are in hand at once: the fetched one, whose grants and
+  // round-trip time have been read, and the offered one, shifted and held for
+  // the mux. A read starts up to three cycles before the fetched GATE moves
+  // on, because its first grant word lands four cycles after the start, so a
+  // GATE can be fetched every six cycles.
 
   // GROUP SUMMARY
+  // Taken straight from the slot bits, so a search three cycles after a read
+  // start already sees that LLID cleared.
   logic [15:0] group_pending;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_pending <= '0;
-    end else begin
-      for (int g = 0; g < 16; g++) begin
-        group_pending[g] <= |grant_pending[16*g +: 16];
-      end
-    end
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    assign group_pending[g] = |grant_pending[16*g +: 16];
   end
+
+  // SEARCH STATE
+  typedef enum logic [1:0] {
+    SEARCH_WAIT,
+    SEARCH_GROUP,
+    SEARCH_INDEX
+  } search_state_t;
+
+  search_state_t search_state;
+
+  logic [1:0] settle;             // cycles until the last read's slots are cleared
+  logic       next_valid;
+  logic [8:0] next_llid;
 
   // GROUP SEARCH
   // The first step picks the group. It is the last LLID's own group when that
@@ -85,7 +84,7 @@ module gate_builder (
 
   assign last_group = last_llid[7:4];
   assign above_mask = 16'hFFFE << last_llid[3:0];
-  assign selected_group = (state == SEARCH_INDEX) ? search_group : last_group;
+  assign selected_group = (search_state == SEARCH_INDEX) ? search_group : last_group;
   assign selected_pending = grant_pending[16*selected_group +: 16];
   assign above_pending = |(selected_pending & above_mask);
   assign doubled_pending = {group_pending, group_pending} >> (last_group + 4'd1);
@@ -103,7 +102,7 @@ module gate_builder (
   end
 
   always_ff @(posedge clk) begin
-    if (state == SEARCH_GROUP) begin
+    if (search_state == SEARCH_GROUP) begin
       search_group <= above_pending ? last_group : last_group + 4'd1 + group_offset;
       search_above <= above_pending;
     end
@@ -139,237 +138,183 @@ module gate_builder (
   assign search_wrapped = !search_above && search_group <= last_group;
   assign broadcast_turn = broadcast_pending && (last_broadcast ? !index_found : (search_wrapped || !index_found));
 
-  // COLLECTED FIELDS
-  logic [1:0]  grant_count;
+  // FETCH STATE
+  logic        reading;              // a read is in flight
   logic        grants_collected;
   logic        round_trip_collected;
-  logic [15:0] round_trip;
-  logic        first_discovery;
-  logic        second_discovery;
-  logic        first_force;
-  logic        second_force;
-  logic [15:0] first_shift;
-  logic [15:0] second_shift;
+  logic        fetch_full;           // the fetched GATE is complete
+  logic        fetch_complete_now;
+  logic        read_start;
+  logic        offer_load;
 
-  assign gate_flags = {1'b0, second_force, first_force, first_discovery, 2'b00, grant_count};
+  assign fetch_complete_now = reading
+                            && (grant_read_second || grants_collected)
+                            && (round_trip_read_done || round_trip_collected);
 
-  // SUBTRACTION
-  // Each start time is shifted in three steps (byte 0, byte 1, then the high
-  // half) with the borrow kept in between, so no carry chain is longer than
-  // 16 half adders. A discovery grant is sent unshifted.
-  logic [8:0] first_low_difference;
-  logic [8:0] first_middle_difference;
-  logic [8:0] second_low_difference;
-  logic [8:0] second_middle_difference;
-  logic       first_borrow;
-  logic       second_borrow;
+  // A new read may overwrite the fetched GATE only after it has moved on,
+  // which happens at the next edge when nothing is offered, or within three
+  // cycles while the mux is taking the offered GATE.
+  assign read_start = next_valid && gate_enable
+                    && (!reading || fetch_complete_now)
+                    && (!(fetch_full || fetch_complete_now) || !gate_valid || gate_taking);
 
-  assign first_shift = first_discovery ? 16'h0000 : round_trip;
-  assign second_shift = second_discovery ? 16'h0000 : round_trip;
-  assign first_low_difference = {1'b0, gate_first_start[7:0]} - {1'b0, first_shift[7:0]};
-  assign first_middle_difference = {1'b0, gate_first_start[15:8]} - {1'b0, first_shift[15:8]} - {8'h00, first_borrow};
-  assign second_low_difference = {1'b0, gate_second_start[7:0]} - {1'b0, second_shift[7:0]};
-  assign second_middle_difference = {1'b0, gate_second_start[15:8]} - {1'b0, second_shift[15:8]} - {8'h00, second_borrow};
+  assign offer_load = fetch_full && (!gate_valid || gate_sent);
 
-  // FRAME WITH A ZERO TIMESTAMP
-  logic [479:0] frame;
-
-  assign frame[47:0] = 48'h01_00_00_C2_80_01;
-  assign frame[95:48] = {gate_source[7:0], gate_source[15:8], gate_source[23:16], gate_source[31:24], gate_source[39:32], gate_source[47:40]};
-  assign frame[127:96] = 32'h02_00_08_88;
-  assign frame[159:128] = 32'h0000_0000;
-  assign frame[167:160] = gate_flags;
-  assign frame[215:168] = {gate_first_length[7:0], gate_first_length[15:8], gate_first_start[7:0], gate_first_start[15:8], gate_first_start[23:16], gate_first_start[31:24]};
-  assign frame[263:216] = {gate_second_length[7:0], gate_second_length[15:8], gate_second_start[7:0], gate_second_start[15:8], gate_second_start[23:16], gate_second_start[31:24]};
-  assign frame[479:264] = '0;
-
-  // CHECKSUM
-  logic [3:0]  checksum_step;
-  logic [31:0] checksum_state;
-  logic [31:0] checksum_next;
-  logic [31:0] checksum_data;
-
-  assign checksum_data = frame[32*checksum_step +: 32];
-  assign gate_fcs = ~checksum_state;
-
-  // Over a 32-bit word the CRC update depends only on state XOR data, so the
-  // CRC module gets that XOR as its state and a zero word, which halves its taps.
-  crc32_update #(
-    .BYTES (4)
-  ) checksum (
-    .state      (checksum_state ^ checksum_data),
-    .data       (32'h0000_0000),
-    .next_state (checksum_next)
-  );
-
-  // CONTROL
+  // SEARCH CONTROL
+  // The next LLID is searched again every two cycles until its read starts,
+  // so a grant that arrives meanwhile is not passed over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      search_state <= SEARCH_WAIT;
+      settle <= 2'd0;
+      next_valid <= 1'b0;
       last_llid <= 8'hFF;
       last_broadcast <= 1'b1;
-      grant_read_start <= 1'b0;
-      round_trip_read_start <= 1'b0;
-      grants_collected <= 1'b0;
-      round_trip_collected <= 1'b0;
-      checksum_step <= '0;
-      gate_valid <= 1'b0;
+    end else if (read_start) begin
+      search_state <= SEARCH_WAIT;
+      settle <= 2'd2;
+      next_valid <= 1'b0;
+      last_llid <= next_llid[7:0];
+      last_broadcast <= next_llid[8];
     end else begin
-      grant_read_start <= 1'b0;
-      round_trip_read_start <= 1'b0;
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
 
-      case (state)
-        IDLE: begin
-          if (gate_enable) begin
-            state <= SEARCH_GROUP;
+      case (search_state)
+        SEARCH_WAIT: begin
+          if (settle == 2'd0 && gate_enable) begin
+            search_state <= SEARCH_GROUP;
           end
         end
 
         SEARCH_GROUP: begin
           if (above_pending | group_found | broadcast_pending) begin
-            state <= SEARCH_INDEX;
+            search_state <= SEARCH_INDEX;
           end else begin
-            state <= IDLE;
-          end
-        end
-
-        SEARCH_INDEX: begin
-          if (broadcast_turn) begin
-            last_broadcast <= 1'b1;
-            last_llid <= 8'hFF;
-            grant_read_start <= 1'b1;
-            state <= READ;
-          end else if (index_found) begin
-            last_broadcast <= 1'b0;
-            last_llid <= {search_group, search_index};
-            grant_read_start <= 1'b1;
-            round_trip_read_start <= 1'b1;
-            state <= READ;
-          end else begin
-            state <= IDLE;
-          end
-        end
-
-        READ: begin
-          grants_collected <= 1'b0;
-          round_trip_collected <= gate_llid[8];
-          state <= COLLECT;
-        end
-
-        COLLECT: begin
-          if (grant_read_second) begin
-            grants_collected <= 1'b1;
-          end
-          if (round_trip_read_done) begin
-            round_trip_collected <= 1'b1;
-          end
-          if (grants_collected & round_trip_collected) begin
-            if (grant_count == 2'd0) begin
-              state <= IDLE;
-            end else begin
-              state <= SUBTRACT_LOW;
-            end
-          end
-        end
-
-        SUBTRACT_LOW: begin
-          state <= SUBTRACT_MIDDLE;
-        end
-
-        SUBTRACT_MIDDLE: begin
-          state <= SUBTRACT_HIGH;
-        end
-
-        SUBTRACT_HIGH: begin
-          checksum_step <= '0;
-          state <= CHECKSUM;
-        end
-
-        CHECKSUM: begin
-          checksum_step <= checksum_step + 4'd1;
-          if (checksum_step == 4'(CHECKSUM_STEPS - 1)) begin
-            gate_valid <= 1'b1;
-            state <= OFFER;
-          end
-        end
-
-        OFFER: begin
-          if (gate_sent) begin
-            gate_valid <= 1'b0;
-            state <= IDLE;
+            next_valid <= 1'b0;
+            search_state <= SEARCH_WAIT;
           end
         end
 
         default: begin
-          state <= IDLE;
+          next_valid <= broadcast_turn | index_found;
+          search_state <= SEARCH_GROUP;
         end
       endcase
     end
   end
 
-  // DATAPATH
   always_ff @(posedge clk) begin
-    if (state == SEARCH_INDEX) begin
-      gate_llid <= {broadcast_turn, broadcast_turn ? 8'hFF : {search_group, search_index}};
-      gate_source <= mac_address;
+    if (search_state == SEARCH_INDEX) begin
+      next_llid <= {broadcast_turn, broadcast_turn ? 8'hFF : {search_group, search_index}};
+    end
+  end
+
+  // READ CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_read_start <= 1'b0;
+      round_trip_read_start <= 1'b0;
+      reading <= 1'b0;
+      grants_collected <= 1'b0;
+      round_trip_collected <= 1'b0;
+      fetch_full <= 1'b0;
+    end else begin
+      grant_read_start <= read_start;
+      round_trip_read_start <= read_start && !next_llid[8];
+
+      if (read_start) begin
+        reading <= 1'b1;
+        grants_collected <= 1'b0;
+        round_trip_collected <= next_llid[8];
+      end else begin
+        if (fetch_complete_now) begin
+          reading <= 1'b0;
+        end
+        if (grant_read_second) begin
+          grants_collected <= 1'b1;
+        end
+        if (round_trip_read_done) begin
+          round_trip_collected <= 1'b1;
+        end
+      end
+
+      if (fetch_complete_now) begin
+        fetch_full <= 1'b1;
+      end else if (offer_load) begin
+        fetch_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      grant_read_llid <= next_llid;
+    end
+  end
+
+  // FETCHED FIELDS
+  // Written only from the fourth cycle after the read start on, when the
+  // previous fetched GATE has already moved on.
+  logic [8:0]  fetch_llid;
+  logic [1:0]  fetch_count;
+  logic [49:0] fetch_first;          // flags[1:0], length, start
+  logic [49:0] fetch_second;
+  logic [15:0] round_trip_read;      // the broadcast entry and a clear valid bit read 0
+  logic [15:0] fetch_round_trip;
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      round_trip_read <= 16'h0000;
+    end else if (round_trip_read_done && round_trip_read_valid) begin
+      round_trip_read <= round_trip_read_time;
     end
 
     if (grant_read_first) begin
-      grant_count <= grant_read_count;
-      gate_first_start <= grant_read_data[31:0];
-      gate_first_length <= grant_read_data[47:32];
-      first_force <= grant_read_data[48];
-      first_discovery <= grant_read_data[49];
+      fetch_llid <= grant_read_llid;
+      fetch_count <= grant_read_count;
+      fetch_first <= grant_read_data;
     end
 
+    // a lone grant leaves the second field zero
     if (grant_read_second) begin
-      if (grant_count == 2'd2) begin
-        gate_second_start <= grant_read_data[31:0];
-        gate_second_length <= grant_read_data[47:32];
-        second_force <= grant_read_data[48];
-        second_discovery <= grant_read_data[49];
-      end else begin
-        gate_second_start <= 32'h0000_0000;
-        gate_second_length <= 16'h0000;
-        second_force <= 1'b0;
-        second_discovery <= 1'b0;
-      end
+      fetch_second <= (fetch_count == 2'd2) ? grant_read_data : 50'd0;
     end
 
-    // the broadcast entry has no round-trip time and is always unshifted
-    if (state == READ && gate_llid[8]) begin
-      round_trip <= 16'h0000;
-    end else if (round_trip_read_done) begin
-      round_trip <= round_trip_read_valid ? round_trip_read_time : 16'h0000;
+    if (fetch_complete_now) begin
+      fetch_round_trip <= (round_trip_read_done && round_trip_read_valid) ? round_trip_read_time : round_trip_read;
     end
+  end
 
-    // a lone grant keeps the zero pad in place of the second one
-    if (state == SUBTRACT_LOW) begin
-      gate_first_start[7:0] <= first_low_difference[7:0];
-      first_borrow <= first_low_difference[8];
-      if (grant_count == 2'd2) begin
-        gate_second_start[7:0] <= second_low_difference[7:0];
-        second_borrow <= second_low_difference[8];
-      end else begin
-        second_borrow <= 1'b0;
-      end
+  // OFFERED GATE
+  // Each start time is shifted as the GATE is offered. A discovery grant is
+  // sent unshifted, and a lone grant keeps the second field zero.
+  logic [15:0] first_shift;
+  logic [15:0] second_shift;
+
+  assign first_shift = fetch_first[49] ? 16'h0000 : fetch_round_trip;
+  assign second_shift = (fetch_second[49] || fetch_count != 2'd2) ? 16'h0000 : fetch_round_trip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_valid <= 1'b0;
+    end else if (offer_load) begin
+      gate_valid <= 1'b1;
+    end else if (gate_sent) begin
+      gate_valid <= 1'b0;
     end
+  end
 
-    if (state == SUBTRACT_MIDDLE) begin
-      gate_first_start[15:8] <= first_middle_difference[7:0];
-      first_borrow <= first_middle_difference[8];
-      if (grant_count == 2'd2) begin
-        gate_second_start[15:8] <= second_middle_difference[7:0];
-        second_borrow <= second_middle_difference[8];
-      end
-    end
-
-    if (state == SUBTRACT_HIGH) begin
-      gate_first_start[31:16] <= gate_first_start[31:16] - {15'h0000, first_borrow};
-      gate_second_start[31:16] <= gate_second_start[31:16] - {15'h0000, second_borrow};
-      checksum_state <= 32'hFFFF_FFFF;
-    end else if (state == CHECKSUM) begin
-      checksum_state <= checksum_next;
+  always_ff @(posedge clk) begin
+    if (offer_load) begin
+      gate_llid <= fetch_llid;
+      gate_source <= mac_address;
+      gate_flags <= {1'b0, fetch_second[48], fetch_first[48], fetch_first[49], 2'b00, fetch_count};
+      gate_first_start <= fetch_first[31:0] - {16'h0000, first_shift};
+      gate_first_length <= fetch_first[47:32];
+      gate_second_start <= fetch_second[31:0] - {16'h0000, second_shift};
+      gate_second_length <= fetch_second[47:32];
     end
   end
 

@@ -124,6 +124,7 @@ module mpcp #(
   // DOWNSTREAM
   logic [256:0] grant_pending;
   logic         grant_read_start;
+  logic [8:0]   grant_read_llid;
   logic [1:0]   grant_read_count;
   logic         grant_read_first;
   logic         grant_read_second;
@@ -140,7 +141,7 @@ module mpcp #(
   logic [15:0]  gate_first_length;
   logic [31:0]  gate_second_start;
   logic [15:0]  gate_second_length;
-  logic [31:0]  gate_fcs;
+  logic         gate_taking;
   logic         gate_sent;
 
   // REGISTER ACCESSES OF THE ROUND-TRIP TABLE
@@ -286,7 +287,7 @@ module mpcp #(
     .rtt_write_llid        (rtt_write_llid),
     .rtt_write_rtt         (rtt_write_rtt),
     .round_trip_read_start (round_trip_read_start),
-    .round_trip_read_llid  (gate_llid[7:0]),
+    .round_trip_read_llid  (grant_read_llid[7:0]),
     .round_trip_read_done  (round_trip_read_done),
     .round_trip_read_time  (round_trip_read_time),
     .round_trip_read_valid (round_trip_read_valid),
@@ -310,7 +311,7 @@ module mpcp #(
     .dba_grant_flags     (dba_grant_flags),
     .grant_pending       (grant_pending),
     .grant_read_start    (grant_read_start),
-    .grant_read_llid     (gate_llid),
+    .grant_read_llid     (grant_read_llid),
     .grant_read_count    (grant_read_count),
     .grant_read_first    (grant_read_first),
     .grant_read_second   (grant_read_second),
@@ -326,6 +327,7 @@ module mpcp #(
     .mac_address           (mac_address),
     .grant_pending         (grant_pending),
     .grant_read_start      (grant_read_start),
+    .grant_read_llid       (grant_read_llid),
     .grant_read_count      (grant_read_count),
     .grant_read_first      (grant_read_first),
     .grant_read_second     (grant_read_second),
@@ -342,7 +344,7 @@ module mpcp #(
     .gate_first_length     (gate_first_length),
     .gate_second_start     (gate_second_start),
     .gate_second_length    (gate_second_length),
-    .gate_fcs              (gate_fcs),
+    .gate_taking           (gate_taking),
     .gate_sent             (gate_sent)
   );
 
@@ -366,7 +368,7 @@ module mpcp #(
     .gate_first_length  (gate_first_length),
     .gate_second_start  (gate_second_start),
     .gate_second_length (gate_second_length),
-    .gate_fcs           (gate_fcs),
+    .gate_taking        (gate_taking),
     .gate_sent          (gate_sent),
     .event_gate         (event_gate)
   );

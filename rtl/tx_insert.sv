@@ -27,7 +27,7 @@ module tx_insert (
   input  logic [15:0]  gate_first_length,
   input  logic [31:0]  gate_second_start,
   input  logic [15:0]  gate_second_length,
-  input  logic [31:0]  gate_fcs,
+  output logic         gate_taking,
   output logic         gate_sent,
 
   // EVENTS
@@ -72,14 +72,32 @@ module tx_insert (
   end
 
   // GATE SEQUENCE
-  // Step 1 follows the boundary word. Steps 1 to 7 hold mac_tx_ready low and
-  // steps 3 to 7 load the five GATE words, so the GATE leaves between two
-  // idle words.
+  // Step 1 follows the boundary word. Step 2 loads an idle word and steps 3
+  // to 7 the five GATE words. When the next GATE is offered at step 7 and its
+  // LLID still lies ahead in this boundary's round, step 2 follows again, so
+  // each GATE leaves behind its own idle word. mac_tx_ready stays low until
+  // the last GATE's step 7.
   logic [2:0] send_step;
   logic       send_start;
+  logic       send_more;
+  logic [8:0] round_first;        // LLID of the first GATE at this boundary
+  logic [8:0] round_last;         // LLID of the GATE being sent
+  logic       round_ahead;
 
   assign send_start = gate_valid & (send_step == 3'd0) & boundary & rst_n;
-  assign gate_sent = send_step == 3'd7;
+  assign gate_taking = send_step >= 3'd2 && send_step <= 3'd5;
+  assign gate_sent = send_step == 3'd5;
+
+  // The round ends where it began, so no LLID is served twice at one boundary.
+  always_comb begin
+    if (round_last < round_first) begin
+      round_ahead = gate_llid > round_last && gate_llid < round_first;
+    end else begin
+      round_ahead = gate_llid > round_last || gate_llid < round_first;
+    end
+  end
+
+  assign send_more = gate_valid & round_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,11 +107,22 @@ module tx_insert (
     end else begin
       if (send_start) begin
         send_step <= 3'd1;
+      end else if (send_step == 3'd7) begin
+        send_step <= send_more ? 3'd2 : 3'd0;
       end else if (send_step != 3'd0) begin
         send_step <= send_step + 3'd1;
       end
-      mac_tx_ready <= ~send_start & (send_step == 3'd0 || send_step == 3'd7);
+      mac_tx_ready <= ~send_start & (send_step == 3'd0 || (send_step == 3'd7 && !send_more));
       event_gate <= send_step == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      round_first <= gate_llid;
+    end
+    if (send_step == 3'd2) begin
+      round_last <= gate_llid;
     end
   end
 
@@ -174,28 +203,8 @@ module tx_insert (
     departure_time <= {high_sum + {15'h0000, low_sum[16]}, low_sum[15:0]};
   end
 
-  // DEPARTURE FCS
-  // The builder's FCS covers a zero timestamp and the CRC is linear, so the
-  // timestamp's contribution over bytes 16 to 59, taken from a zero state, is
-  // added here.
-  logic [31:0] timestamp_contribution;
-  logic [31:0] departure_fcs;
-
-  crc32_update #(
-    .BYTES (44)
-  ) timestamp_crc (
-    .state      (32'h0000_0000),
-    .data       ({320'h0, departure_time[7:0], departure_time[15:8], departure_time[23:16], departure_time[31:24]}),
-    .next_state (timestamp_contribution)
-  );
-
-  always_ff @(posedge clk) begin
-    if (send_step == 3'd4) begin
-      departure_fcs <= gate_fcs ^ timestamp_contribution;
-    end
-  end
-
   // GATE WORDS
+  logic [31:0]  frame_check;        // CRC register over the words sent so far
   logic [15:0]  gate_preamble_llid;
   logic [7:0]   gate_preamble_crc;
   logic [639:0] gate_lanes;
@@ -217,10 +226,52 @@ module tx_insert (
   assign gate_lanes[279:232] = {gate_first_length[7:0], gate_first_length[15:8], gate_first_start[7:0], gate_first_start[15:8], gate_first_start[23:16], gate_first_start[31:24]};
   assign gate_lanes[327:280] = {gate_second_length[7:0], gate_second_length[15:8], gate_second_start[7:0], gate_second_start[15:8], gate_second_start[23:16], gate_second_start[31:24]};
   assign gate_lanes[543:328] = '0;
-  assign gate_lanes[575:544] = departure_fcs;
+  assign gate_lanes[575:544] = ~frame_check;
   assign gate_lanes[639:576] = {{7{8'h07}}, 8'hFD};
 
   assign gate_lane_ctrl = {8'hFF, 64'h0, 8'h01};
+
+  // FRAME CHECK SEQUENCE
+  // The CRC follows the words as they leave. Word 0 holds frame bytes 0 to 7,
+  // word 1 bytes 8 to 23 with the timestamp, and word 2 bytes 24 to 39, after
+  // which the frame is zero up to byte 59, so word 2's step also runs the CRC
+  // over those 20 zero bytes.
+  logic [31:0] check_after_word0;
+  logic [31:0] check_after_word1;
+  logic [31:0] check_after_word2;
+
+  crc32_update #(
+    .BYTES (8)
+  ) check_word0 (
+    .state      (32'hFFFF_FFFF),
+    .data       (gate_lanes[127:64]),
+    .next_state (check_after_word0)
+  );
+
+  crc32_update #(
+    .BYTES (16)
+  ) check_word1 (
+    .state      (frame_check),
+    .data       (gate_lanes[255:128]),
+    .next_state (check_after_word1)
+  );
+
+  crc32_update #(
+    .BYTES (36)
+  ) check_word2 (
+    .state      (frame_check),
+    .data       ({160'h0, gate_lanes[383:256]}),
+    .next_state (check_after_word2)
+  );
+
+  always_ff @(posedge clk) begin
+    case (send_step)
+      3'd3: frame_check <= check_after_word0;
+      3'd4: frame_check <= check_after_word1;
+      3'd5: frame_check <= check_after_word2;
+      default: frame_check <= frame_check;
+    endcase
+  end
 
   // OUTPUT REGISTERS
   logic [2:0]   gate_word;
