@@ -201,6 +201,7 @@ Its ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wval
   No access starts in between.
   An address accepted at the edge at which they fall completes normally.
   A ``ROUND_TRIP`` access waits for the core domain, so during a core reset a read of it returns 0 with OKAY, and a write of it completes with OKAY and is lost when the reset clears the table.
+  This holds as well for an access that is waiting for the table's port when the reset takes effect, so every accepted access gets its response.
 * A complete write (address and data) and a read held at the same edge are served write first.
   A read that is complete before the write's data arrives is served first.
 * ``axi_wstrb`` bit 0 also qualifies writes to ``IRQ_STATUS`` and ``COUNTER_CLEAR``.

@@ -461,7 +461,8 @@ class Upstream:
                         irq |= (1 << 2) if irq_counting else 0
                     else:
                         counters["REPORTS"] += 1
-                if fields["register"] == 0 and fields["llid"] < 256 and not dropped and burst.expected:
+                # a REPORT writes the table even when its FIFO entry is dropped
+                if fields["register"] == 0 and fields["llid"] < 256 and burst.expected:
                     table.append((edge + 20, fields["llid"], fields["rtt"]))
         self.words = words
         self.pairs = pairs
