@@ -124,8 +124,9 @@ module mpcp #(
   logic [15:0]  rtt_write_rtt;
 
   // DOWNSTREAM
-  logic [255:0] grant_pending;
+  logic [256:0] grant_pending;
   logic         grant_read_start;
+  logic [8:0]   grant_read_llid;
   logic [1:0]   grant_read_count;
   logic         grant_read_first;
   logic         grant_read_second;
@@ -135,36 +136,54 @@ module mpcp #(
   logic [15:0]  round_trip_read_time;
   logic         round_trip_read_valid;
   logic         gate_valid;
-  logic [7:0]   gate_llid;
+  logic [8:0]   gate_llid;
   logic [47:0]  gate_source;
   logic [7:0]   gate_flags;
   logic [31:0]  gate_first_start;
   logic [15:0]  gate_first_length;
   logic [31:0]  gate_second_start;
   logic [15:0]  gate_second_length;
-  logic [31:0]  gate_fcs;
+  logic         gate_taking;
   logic         gate_sent;
 
-  // REGISTER READS OF THE ROUND-TRIP TABLE
-  logic         table_read_request;
-  logic [7:0]   table_read_llid;
-  logic         table_read_done;
+  // REGISTER ACCESSES OF THE ROUND-TRIP TABLE
+  logic         table_request;
+  logic         table_write;
+  logic [7:0]   table_llid;
+  logic [15:0]  table_write_time;
+  logic [1:0]   table_write_strobe;
+  logic         table_done;
   logic [31:0]  table_read_data;
 
   // Chains are stitched in the physical flow.
   assign scan_out = '0;
 
+  // RESET REGISTERS
+  // Each reset port reaches one register, and every unit takes its reset from
+  // that register, so the reset trees get a whole clock period. No clock gate
+  // sits in front of either.
+  logic core_reset_n;
+  logic axi_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge axi_aclk) begin
+    axi_reset_n <= axi_aresetn;
+  end
+
   // LOCAL TIME
   local_time u_local_time (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .local_time (local_time)
   );
 
   // UPSTREAM
   burst_aligner u_aligner (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_reset_n),
     .brx_data            (brx_data),
     .brx_valid           (brx_valid),
     .local_time          (local_time[15:0]),
@@ -185,7 +204,7 @@ module mpcp #(
     .EVAL_UNITS (EVAL_UNITS)
   ) u_fec (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_reset_n),
     .scan_en                 (scan_en),
     .aligned_valid           (aligned_valid),
     .aligned_blocks          (aligned_blocks),
@@ -213,7 +232,7 @@ module mpcp #(
 
   rx_block_decoder u_rx_decoder (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .corrected_valid       (corrected_valid),
     .corrected_blocks      (corrected_blocks),
     .corrected_block_valid (corrected_block_valid),
@@ -229,7 +248,7 @@ module mpcp #(
 
   mpcp_receive u_mpcp_receive (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .mac_rx_data           (mac_rx_data),
     .mac_rx_ctrl           (mac_rx_ctrl),
     .mac_rx_valid          (mac_rx_valid),
@@ -248,7 +267,7 @@ module mpcp #(
 
   report_fifo u_report_fifo (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_reset_n),
     .push_valid           (report_valid),
     .push_llid            (report_llid),
     .push_register        (report_register),
@@ -269,24 +288,27 @@ module mpcp #(
   // DOWNSTREAM
   round_trip_table u_round_trip (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .rtt_write_valid       (rtt_write_valid),
     .rtt_write_llid        (rtt_write_llid),
     .rtt_write_rtt         (rtt_write_rtt),
     .round_trip_read_start (round_trip_read_start),
-    .round_trip_read_llid  (gate_llid),
+    .round_trip_read_llid  (grant_read_llid[7:0]),
     .round_trip_read_done  (round_trip_read_done),
     .round_trip_read_time  (round_trip_read_time),
     .round_trip_read_valid (round_trip_read_valid),
-    .table_read_request    (table_read_request),
-    .table_read_llid       (table_read_llid),
-    .table_read_done       (table_read_done),
+    .table_request         (table_request),
+    .table_write           (table_write),
+    .table_llid            (table_llid),
+    .table_write_time      (table_write_time),
+    .table_write_strobe    (table_write_strobe),
+    .table_done            (table_done),
     .table_read_data       (table_read_data)
   );
 
   grant_queue u_grant_queue (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_reset_n),
     .dba_grant_valid     (dba_grant_valid),
     .dba_grant_ready     (dba_grant_ready),
     .dba_grant_llid      (dba_grant_llid),
@@ -295,7 +317,7 @@ module mpcp #(
     .dba_grant_flags     (dba_grant_flags),
     .grant_pending       (grant_pending),
     .grant_read_start    (grant_read_start),
-    .grant_read_llid     (gate_llid),
+    .grant_read_llid     (grant_read_llid),
     .grant_read_count    (grant_read_count),
     .grant_read_first    (grant_read_first),
     .grant_read_second   (grant_read_second),
@@ -306,11 +328,12 @@ module mpcp #(
 
   gate_builder u_gate_builder (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_reset_n),
     .gate_enable           (gate_enable),
     .mac_address           (mac_address),
     .grant_pending         (grant_pending),
     .grant_read_start      (grant_read_start),
+    .grant_read_llid       (grant_read_llid),
     .grant_read_count      (grant_read_count),
     .grant_read_first      (grant_read_first),
     .grant_read_second     (grant_read_second),
@@ -327,13 +350,13 @@ module mpcp #(
     .gate_first_length     (gate_first_length),
     .gate_second_start     (gate_second_start),
     .gate_second_length    (gate_second_length),
-    .gate_fcs              (gate_fcs),
+    .gate_taking           (gate_taking),
     .gate_sent             (gate_sent)
   );
 
   tx_insert u_tx_insert (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_reset_n),
     .mac_tx_data        (mac_tx_data),
     .mac_tx_ctrl        (mac_tx_ctrl),
     .mac_tx_valid       (mac_tx_valid),
@@ -351,7 +374,7 @@ module mpcp #(
     .gate_first_length  (gate_first_length),
     .gate_second_start  (gate_second_start),
     .gate_second_length (gate_second_length),
-    .gate_fcs           (gate_fcs),
+    .gate_taking        (gate_taking),
     .gate_sent          (gate_sent),
     .event_gate         (event_gate)
   );
@@ -359,9 +382,9 @@ module mpcp #(
   // REGISTERS
   axi_registers u_registers (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_reset_n),
     .axi_aclk                (axi_aclk),
-    .axi_aresetn             (axi_aresetn),
+    .axi_aresetn             (axi_reset_n),
     .axi_awvalid             (axi_awvalid),
     .axi_awready             (axi_awready),
     .axi_awaddr              (axi_awaddr),
@@ -398,9 +421,12 @@ module mpcp #(
     .event_grant             (event_grant),
     .event_grant_dropped     (event_grant_dropped),
     .event_gate              (event_gate),
-    .table_read_request      (table_read_request),
-    .table_read_llid         (table_read_llid),
-    .table_read_done         (table_read_done),
+    .table_request           (table_request),
+    .table_write             (table_write),
+    .table_llid              (table_llid),
+    .table_write_time        (table_write_time),
+    .table_write_strobe      (table_write_strobe),
+    .table_done              (table_done),
     .table_read_data         (table_read_data)
   );
 
