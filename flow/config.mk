@@ -66,6 +66,9 @@ export POST_GLOBAL_PLACE_TCL  = $(MPCP_ROOT)/flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(MPCP_ROOT)/flow/detail_place.tcl
 export PLACE_DENSITY          = 0.60
+# Left to itself, port buffering picks the smallest buffer of the library,
+# a clock delay cell of about 0.6 ns at the slow corner.
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export GPL_TIMING_DRIVEN      = 1
 # At 46 % the block is far from congested; the routability loop doubled the
 # placer's time and its inflation is left to global routing's own settings.
