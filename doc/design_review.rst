@@ -74,5 +74,25 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - serious
      - The parity start is decided from the headers of three blocks, at most one of six bits off 00, 11, 11, with one clock of look-ahead in the aligner. Six evaluation units win the clock back. Two header errors within three blocks can still move a parity start.
      - bench run ``shortened`` (one header bit error at each bit from the block before P0 to P3, and at a full codeword's parity headers)
+   * - R13
+     - Second review. An unregistered ONU sends REGISTER_REQ on the broadcast LLID, so its round-trip time has no entry to go to, and the assigned LLID's entry stays empty or stale until that LLID reports, while its first GATEs are shifted wrongly. The table could only be read over AXI.
+     - serious
+     - Only a REPORT from LLID 0 to 255 writes the table, as before. ``ROUND_TRIP`` entries are writable over AXI, so software loads the assigned LLID's entry from the REGISTER_REQ report, which carries the source address and round-trip time. Discovery grants and every grant for the broadcast LLID 7FFEh, which has its own two-grant entry, are sent unshifted.
+     - bench runs ``round_trip`` and ``gate_train`` (REGISTER_REQ on 7FFEh, ``ROUND_TRIP`` write then a shifted GATE, discovery and broadcast grants unshifted, the new port-0 collisions)
+   * - R14
+     - Second review. Register fields cross between ``clk`` and ``axi_aclk``, which enter at separate ports. Block timing took their arrival difference as zero, so a chip that delivers ``axi_aclk`` 0.2 ns after ``clk`` breaks hold on a crossing that signs off with 0.02 ns, and chip timing with the block's Liberty view cannot see it.
+     - serious
+     - The integration notes limit the difference between the two clock ports to 0.15 ns at every corner and ask the chip level to check it at each instance. The block's SDC adds that skew to the uncertainty of every path between the two clocks, in both directions (0.55 ns setup, 0.20 ns hold).
+     - sign-off timing of both modes at both corners with the SDC's crossing uncertainty
+   * - R15
+     - Second review. The insertion mux sent one GATE per MAC frame boundary. Under continuous 1518-byte frames a boundary comes every 97 words, while single-REPORT bursts 16 clocks apart each need a GATE, so the grant backlog grows without bound.
+     - serious
+     - At a boundary the mux sends GATEs back to back, one every 6 clocks, for at most one round of the round robin, while the builder prepares the next. Continuous 1518-byte frames then settle at 9 or 10 GATEs per boundary.
+     - bench run ``gate_train`` (continuous 1518-byte frames with a grant for another LLID every 16 clocks, no growing backlog)
+   * - R16
+     - Second review. A core reset that starts while an AXI read of the round-trip table is accepted or waiting for the table's port could leave the read without a response, and the AXI master would hang.
+     - serious
+     - No change was needed. Every accepted access is answered: a ``ROUND_TRIP`` access that waits for the table when the core reset takes effect is closed with OKAY (a read returns 0), and an address accepted at the edge where the ready signals fall completes normally. The interface document states both.
+     - bench run ``core_reset`` (a read handshake at the edge where ``axi_arready`` falls, and reads and writes waiting for port 0 when the reset takes effect)
 
 The outline, the macro area, the pin pitch per edge, the port budgets, the SRAM half-cycle read path (about 4.5 ns of slack with the typical view plus 10%) and the IR drop with edge-fed met5 straps were found within budget and not changed.
