@@ -76,7 +76,8 @@
       "+test=gate_timing",
       "+test=round_trip",
       "+test=collisions",
-      "+test=registers"
+      "+test=registers",
+      "+test=sync_headers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1436,6 +1436,17 @@ module mpcp_tb;
     end_of_traffic(2000);
   endtask
 
+  // single sync header bit errors around the parity of shortened codewords
+  task automatic test_sync_headers();
+    setup(48'h001EC0A8010A, 32'h0);
+    mac_mode = 1;
+    dba_ready_mode = 1;
+    fork
+      grant_loop('{8'h90, 8'h95, 8'h9C}, 45, end_cycle - 150);
+    join_none
+    end_of_traffic(2000);
+  endtask
+
   // GATEs requested while long frames are in flight
   task automatic test_gate_timing();
     setup(48'h001EC0A80107, 32'hFFFFFF00);
@@ -1715,6 +1726,7 @@ module mpcp_tb;
       "round_trip": test_round_trip();
       "collisions": test_collisions();
       "registers": test_registers();
+      "sync_headers": test_sync_headers();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

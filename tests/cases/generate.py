@@ -476,3 +476,6 @@ if __name__ == "__main__":
             os.remove(os.path.join(HERE, stale))
     for run in RUNS:
         run()
+    import second_review
+    for run in second_review.RUNS:
+        run()

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+
+import generate as gen  # noqa: E402
+from model import line_code as lc  # noqa: E402
+from model import reed_solomon as rs  # noqa: E402
+from model import upstream as up  # noqa: E402
+
+
+# SYNC HEADER ERRORS
+class HeaderErrors(up.Upstream):
+    """Upstream stimulus with single sync header bits flipped on the line.
+
+    The flips go into the words after the model has built them. A flip
+    outside the code (bit 1 of a data block, or any bit of a parity block's
+    header) changes nothing that the block delivers. Bit 0 of a data block is
+    inside the code, so its codeword is decoded again by the model with that
+    error added, and the counters follow.
+    """
+
+    def __init__(self, releases):
+        super().__init__(releases)
+        self.flips = []             # (burst, block position, header bit)
+
+    def flip(self, burst, position, bit):
+        self.flips.append((burst, position, bit))
+
+    @staticmethod
+    def codeword_at(burst, position):
+        first = 0
+        for index, m in enumerate(burst.sizes):
+            if position < first + m + 4:
+                return index, first
+            first += m + 4
+        raise IndexError(position)
+
+    @staticmethod
+    def header_symbol(m, j):
+        """Symbol position and bit value of data block j's header bit 0."""
+        bit = 8 * rs.leading_zero_bytes(m) + rs.FORM_BITS * j
+        return 254 - bit // 8, 1 << (bit % 8)
+
+    def build(self):
+        super().build()
+        for burst, position, bit in self.flips:
+            at = burst.block_bit(position) + bit
+            cycle = burst.start_cycle + at // up.WORD_BITS
+            self.words[cycle] ^= 1 << (at % up.WORD_BITS)
+            index, first = self.codeword_at(burst, position)
+            m = burst.sizes[index]
+            if bit == 0 and position - first < m:
+                self.recount(burst, index, m, position - first)
+        for burst in self.bursts:
+            self.check_no_ebd(burst)
+        return self
+
+    def recount(self, burst, index, m, j):
+        errors = burst.errors.get(index, [])
+        if any(p not in up.safe_positions(m) for p, _ in errors):
+            raise ValueError("errors beside a header flip must sit at safe positions")
+        symbol = self.header_symbol(m, j)
+        if symbol[0] in [p for p, _ in errors]:
+            raise ValueError("a header flip shares its symbol with another error")
+        before = up.pattern_outcome(errors, m)
+        after = up.pattern_outcome(errors + [symbol], m)
+        if after[0] != rs.Outcome.CORRECTED:
+            raise ValueError("a header flip makes its codeword uncorrectable")
+        record = [r for r in self.codewords if r["burst"] is burst][index]
+        if burst.start_cycle >= getattr(self, "count_from", 0):
+            if before[0] == rs.Outcome.CLEAN:
+                self.counters["CORRECTED_CODEWORDS"] += 1
+            self.counters["CORRECTED_SYMBOLS"] += after[1] - before[1]
+        record["outcome"] = after[0]
+        record["degree"] = after[1]
+
+    def check_no_ebd(self, burst):
+        for position in range(burst.total_blocks):
+            at = burst.block_bit(position)
+            block = 0
+            for b in range(up.BLOCK_BITS):
+                cycle = burst.start_cycle + (at + b) // up.WORD_BITS
+                block |= (self.words.get(cycle, 0) >> ((at + b) % up.WORD_BITS) & 1) << b
+            if block in (lc.EBD, lc.BD):
+                raise ValueError("a flipped header made a delimiter inside a burst")
+
+
+def data_header(model, burst, position):
+    """Sync header of a data block as sent (bit 0 in bit 0)."""
+    index, first = model.codeword_at(burst, position)
+    data_index = sum(burst.sizes[:index]) + position - first
+    return lc.header(model.build_data(burst)[data_index])
+
+
+def sync_headers():
+    rng = random.Random(1201)
+    model = HeaderErrors([gen.ORIGIN])
+    start = 150
+    cases = []
+    for m in (1, 2, 11, 25, 26):
+        for place in ("P0", "P1", "P2"):
+            for bit in (0, 1):
+                cases.append(([m], 0, place, bit, False))
+        for back in (1, 2):
+            if back <= m:
+                for bit in (0, 1):
+                    cases.append(([m], 0, "D%d" % back, bit, False))
+    # the block two before a one-block codeword's parity is the previous parity
+    cases.append(([27, 1], 1, "D2", 0, False))
+    cases.append(([27, 1], 1, "D2", 1, False))
+    cases.append(([27, 1], 1, "P0", 1, False))
+    # a full codeword's parity starts at position 27 whatever the headers
+    cases.append(([27], 0, "P0", 0, False))
+    cases.append(([27], 0, "P0", 1, False))
+    cases.append(([27], 0, "D1", 0, False))
+    cases.append(([27], 0, "D1", 1, False))
+    cases.append(([27, 26], 0, "P0", 1, False))
+    cases.append(([27, 26], 1, "D1", 1, False))
+    # 16 symbol errors with a header bit outside the code
+    cases.append(([11], 0, "P0", 0, True))
+    cases.append(([26], 0, "D1", 1, True))
+    cases.append(([25], 0, "P1", 1, True))
+    cases.append(([27, 2], 1, "P2", 0, True))
+    for number, (sizes, index, place, bit, with_errors) in enumerate(cases):
+        burst = model.add(up.Burst(start, sizes, offset=rng.randrange(132), sync_blocks=1,
+                                   seed=rng.randrange(1 << 30)))
+        m = sizes[index]
+        if sum(sizes) >= 11:
+            burst.add(gen.report(0x90 + number % 16, 0x0180 + number, rng, lane4=number % 2 == 1))
+        p0 = sum(sizes[:index]) + 4 * index + m
+        if place.startswith("P"):
+            position = p0 + int(place[1])
+        else:
+            position = p0 - int(place[1])
+        # a data block's harmful flip is the one that reads 00
+        in_data = place.startswith("D") and position >= p0 - m
+        if in_data:
+            header = data_header(model, burst, position)
+            if bit == 1:
+                bit = 0 if header == lc.CONTROL_HEADER else 1
+            else:
+                bit = 1 if header == lc.CONTROL_HEADER else 0
+        if with_errors and in_data and bit == 0:
+            symbol = model.header_symbol(m, position - (p0 - m))[0]
+            safe = [p for p in up.safe_positions(m) if p != symbol]
+            burst.errors[index] = [(p, rng.randrange(1, 256)) for p in rng.sample(safe, 15)]
+        elif with_errors:
+            burst.errors[index] = gen.spread(rng, m)
+        model.flip(burst, position, bit)
+        # a short codeword behind a full one waits for the solver, so the next burst keeps clear
+        start = max(start + 20, burst.end_cycle() + (40 if len(sizes) > 1 else 6))
+    gen.emit("sync_headers", model, {}, start + 160)
+
+
+RUNS = [sync_headers]
+
+if __name__ == "__main__":
+    for run in RUNS:
+        run()
