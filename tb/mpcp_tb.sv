@@ -339,11 +339,17 @@ module mpcp_tb;
 
   // ================================================================
   // ROUND-TRIP TABLE MODEL
-  // Each LLID keeps the values it has had and the cycles from which the model
-  // can first see them; the design writes a value up to RTT_WRITE_DELAY later.
+  // Every value an entry has had keeps the window of cycles in which the
+  // design may show it. A write lands somewhere in its own window: an MPCP
+  // write up to RTT_WRITE_DELAY cycles after the model's cycle, an AXI write
+  // between its start and its response. Two writes whose windows overlap
+  // leave both values open until a read settles the entry.
   localparam int RTT_WRITE_DELAY = 60;
+  localparam int FOREVER = 32'h7FFFFFFF;
   logic [16:0] rtt_values [0:255][$];   // bit 16: valid
-  int rtt_from [0:255][$];
+  int rtt_first [0:255][$];             // the write's window
+  int rtt_landed [0:255][$];
+  int rtt_last [0:255][$];              // last cycle the value may be seen
   logic [15:0] rtt_now [0:255];
   int table_count;
   int table_next;
@@ -351,32 +357,70 @@ module mpcp_tb;
   task automatic clear_round_trip();
     for (int i = 0; i < 256; i++) begin
       rtt_values[i].delete();
-      rtt_from[i].delete();
+      rtt_first[i].delete();
+      rtt_landed[i].delete();
+      rtt_last[i].delete();
       rtt_values[i].push_back(17'd0);
-      rtt_from[i].push_back(-1000000);
+      rtt_first[i].push_back(-1000000);
+      rtt_landed[i].push_back(-1000000);
+      rtt_last[i].push_back(FOREVER);
       rtt_now[i] = 16'd0;
     end
   endtask
 
+  task automatic rtt_write(input int llid, input logic [16:0] value, input int first, input int landed);
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_last[llid][k] != FOREVER) continue;
+      if (rtt_landed[llid][k] < first) begin
+        rtt_last[llid][k] = landed;
+      end else if (landed < rtt_first[llid][k]) begin
+        // the new value was overwritten before it was recorded
+        rtt_values[llid].push_back(value);
+        rtt_first[llid].push_back(first);
+        rtt_landed[llid].push_back(landed);
+        rtt_last[llid].push_back(rtt_landed[llid][k]);
+        return;
+      end
+    end
+    rtt_values[llid].push_back(value);
+    rtt_first[llid].push_back(first);
+    rtt_landed[llid].push_back(landed);
+    rtt_last[llid].push_back(FOREVER);
+    rtt_now[llid] = value[15:0];
+  endtask
+
+  // a read that returned value at cycle at closes every other open value
+  task automatic rtt_settle(input int llid, input logic [16:0] value, input int at);
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_last[llid][k] == FOREVER && rtt_values[llid][k] != value) rtt_last[llid][k] = at;
+    end
+    rtt_now[llid] = value[15:0];
+  endtask
+
+  function automatic logic rtt_landed_before(input int llid, input int at);
+    for (int k = 0; k < rtt_values[llid].size(); k++) if (rtt_landed[llid][k] >= at) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int rtt_open_count(input int llid);
+    int count;
+    count = 0;
+    for (int k = 0; k < rtt_values[llid].size(); k++) if (rtt_last[llid][k] == FOREVER) count++;
+    return count;
+  endfunction
+
   task automatic update_round_trip();
-    int llid;
     while (table_next < table_count && int'(table_mem[table_next][63:32]) <= cycle) begin
-      llid = int'(table_mem[table_next][31:16]);
-      rtt_values[llid].push_back({1'b1, table_mem[table_next][15:0]});
-      rtt_from[llid].push_back(cycle);
-      rtt_now[llid] = table_mem[table_next][15:0];
+      rtt_write(int'(table_mem[table_next][31:16]), {1'b1, table_mem[table_next][15:0]}, cycle,
+                cycle + RTT_WRITE_DELAY);
       table_next++;
     end
   endtask
 
   // the value (with its valid bit) held at some time between first and last
   function automatic logic rtt_held(input int llid, input logic [16:0] value, input int first, input int last);
-    int count;
-    int ends;
-    count = rtt_values[llid].size();
-    for (int k = 0; k < count; k++) begin
-      ends = (k + 1 < count) ? rtt_from[llid][k + 1] + RTT_WRITE_DELAY : 32'h7FFFFFFF;
-      if (rtt_values[llid][k] == value && rtt_from[llid][k] <= last && ends >= first) return 1'b1;
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_values[llid][k] == value && rtt_first[llid][k] <= last && rtt_last[llid][k] >= first) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -391,23 +435,39 @@ module mpcp_tb;
     logic [31:0] taken;
   } grant_t;
 
+  // Grants for the broadcast LLID 7FFEh have their own entry after LLID 255.
+  localparam int BROADCAST = 256;
+  localparam int ENTRIES = 257;
+  localparam logic [15:0] BROADCAST_LLID = 16'h7FFE;
+
   grant_t grant_requests [$];
-  grant_t pending [0:255][$];
+  // Sized to a power of two because Verilator applies queue methods to a
+  // copy of the element in an array of any other size.
+  grant_t pending [0:511][$];
   logic grant_offered;
   grant_t grant_current;
   int grants_taken;
   int grants_dropped;
   logic grant_drop_seen;
-  int last_served;       // -1 after reset
+  int last_served;       // entry, -1 after reset
   int last_gate_cycle;
+  int grant_ready_low;   // cycles in a row that an offered grant waits
+  int grant_ready_low_max;
+
+  function automatic int entry_of(input logic [15:0] llid);
+    if (llid < 256) return int'(llid);
+    if (llid == BROADCAST_LLID) return BROADCAST;
+    return -1;
+  endfunction
 
   task automatic clear_grants();
-    for (int i = 0; i < 256; i++) pending[i].delete();
+    for (int i = 0; i < ENTRIES; i++) pending[i].delete();
     last_served = -1;
     last_gate_cycle = cycle;
   endtask
 
   task automatic drive_grants();
+    int entry;
     if (!grant_offered && grant_requests.size() > 0) begin
       grant_current = grant_requests.pop_front();
       grant_offered = 1'b1;
@@ -424,17 +484,24 @@ module mpcp_tb;
       dba_grant_length <= 16'($urandom);
       dba_grant_flags <= 8'($urandom);
     end
+    if (grant_offered && !dba_grant_ready && !in_core_reset) begin
+      grant_ready_low++;
+      if (grant_ready_low > grant_ready_low_max) grant_ready_low_max = grant_ready_low;
+    end else begin
+      grant_ready_low = 0;
+    end
     if (grant_offered && dba_grant_ready && !in_core_reset) begin
       grant_current.taken = cycle;
-      if (grant_current.llid > 255) begin
+      entry = entry_of(grant_current.llid);
+      if (entry < 0) begin
         grants_dropped++;
         grant_drop_seen = 1'b1;
-      end else if (pending[grant_current.llid].size() >= 2) begin
+      end else if (pending[entry].size() >= 2) begin
         if (gate_enable_model) fail("bench: third grant offered while the builder may be reading");
         grants_dropped++;
         grant_drop_seen = 1'b1;
       end else begin
-        pending[grant_current.llid].push_back(grant_current);
+        pending[entry].push_back(grant_current);
         grants_taken++;
       end
       grant_offered = 1'b0;
@@ -530,6 +597,51 @@ module mpcp_tb;
   int gate_g0_cycle;
   int gates_seen;
   int ready_rise_expected_by;
+  logic deadline_check;      // every GATE must leave before its grants start
+
+  // GATE TRAINS
+  // The GATEs sent at one frame boundary, back to back.
+  int train_gates;
+  int train_rise;
+  int train_next_at;         // where the next GATE of the train may start
+  int train_first_entry;
+  int train_distance;
+  logic train_served [0:256];
+  int trains;
+  int train_gates_total;
+  int train_gates_max;
+
+  task automatic train_begin();
+    train_gates = 0;
+    train_rise = -1;
+    train_next_at = -1;
+    for (int i = 0; i < 257; i++) train_served[i] = 1'b0;
+  endtask
+
+  task automatic train_end();
+    if (train_gates == 0) return;
+    trains++;
+    train_gates_total += train_gates;
+    if (train_gates > train_gates_max) train_gates_max = train_gates;
+    train_gates = 0;
+  endtask
+
+  // at most one round of the round robin at one boundary
+  task automatic train_gate(input int entry);
+    int distance;
+    if (train_served[entry]) fail($sformatf("GATE entry %0d sent twice at one frame boundary", entry));
+    train_served[entry] = 1'b1;
+    if (train_gates == 1) begin
+      train_first_entry = entry;
+      train_distance = 0;
+    end else begin
+      distance = (entry - train_first_entry + 257) % 257;
+      if (distance <= train_distance)
+        fail($sformatf("GATE entry %0d at one boundary after entry %0d, past one round from %0d", entry,
+                       (train_first_entry + train_distance) % 257, train_first_entry));
+      train_distance = distance;
+    end
+  endtask
 
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc_in, input logic [7:0] data);
     logic [7:0] crc;
@@ -623,8 +735,12 @@ module mpcp_tb;
     logic [15:0] rtt;
     logic [7:0] want_flags;
     logic config_window;
+    logic unshifted;
+    int entry;
+    int reference;
     grant_t grant;
     llid = int'(gate_llid);
+    entry = entry_of(gate_llid);
     gates_seen++;
     // preamble
     if (gate_bytes[0] != 8'h55 || gate_bytes[1] != 8'hD5 || gate_bytes[2] != 8'h55 || gate_bytes[3] != 8'h55)
@@ -644,7 +760,7 @@ module mpcp_tb;
     config_window = (gate_g0_cycle <= cfg_changed + 80);
     // The builder takes the source address when it chooses the LLID, which
     // can be long before the GATE leaves behind a jumbo frame.
-    if (llid < 256 && pending[llid].size() > 0 && int'(pending[llid][0].taken) <= cfg_changed)
+    if (entry >= 0 && pending[entry].size() > 0 && int'(pending[entry][0].taken) <= cfg_changed)
       config_window = 1'b1;
     if (source != {cfg_mac_high[15:0], cfg_mac_low} && !(config_window && source == old_source))
       fail($sformatf("GATE source address %h, expected %h", source, {cfg_mac_high[15:0], cfg_mac_low}));
@@ -657,45 +773,55 @@ module mpcp_tb;
                      local_time(gate_g0_cycle + 1), cfg_adjust));
     flags = gate_bytes[27];
     count = int'(flags[3:0]);
-    if (llid > 255) begin
-      fail($sformatf("GATE for LLID %h above 255", gate_llid));
+    if (entry < 0) begin
+      fail($sformatf("GATE for LLID %h, neither 0 to 255 nor broadcast", gate_llid));
       return;
     end
-    if (count < 1 || count > 2 || count > pending[llid].size()) begin
-      fail($sformatf("GATE LLID %0d carries %0d grants, %0d pending", llid, count, pending[llid].size()));
+    if (count < 1 || count > 2 || count > pending[entry].size()) begin
+      fail($sformatf("GATE LLID %h carries %0d grants, %0d pending", gate_llid, count, pending[entry].size()));
       return;
     end
-    if (count == 1 && pending[llid].size() >= 2
-        && int'(pending[llid][1].taken) < ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10)
-      fail($sformatf("GATE LLID %0d carries one grant while two were pending before the last GATE", llid));
-    // round robin
+    reference = ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10;
+    if (count == 1 && pending[entry].size() >= 2 && int'(pending[entry][1].taken) < reference)
+      fail($sformatf("GATE LLID %h carries one grant while two were pending before the last GATE", gate_llid));
+    // round robin, the broadcast entry after LLID 255
     if (last_served >= 0) begin
-      for (int step = 1; step < 256; step++) begin
+      for (int step = 1; step < ENTRIES; step++) begin
         int other;
-        other = (last_served + step) % 256;
-        if (other == llid) break;
-        if (pending[other].size() > 0
-            && int'(pending[other][0].taken) < ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10)
-          fail($sformatf("GATE LLID %0d served before LLID %0d, pending since cycle %0d (last served %0d)",
-                         llid, other, pending[other][0].taken, last_served));
+        other = (last_served + step) % ENTRIES;
+        if (other == entry) break;
+        if (pending[other].size() > 0 && int'(pending[other][0].taken) < reference)
+          fail($sformatf("GATE LLID %h served before entry %0d, pending since cycle %0d (last served %0d)",
+                         gate_llid, other, pending[other][0].taken, last_served));
       end
     end
     want_flags = 8'(count);
-    grant = pending[llid][0];
+    grant = pending[entry][0];
     want_flags[4] = grant.flags[1];
     want_flags[5] = grant.flags[0];
-    if (count == 2) want_flags[6] = pending[llid][1].flags[0];
+    if (count == 2) want_flags[6] = pending[entry][1].flags[0];
     if (flags != want_flags) fail($sformatf("GATE flags %h, expected %h", flags, want_flags));
     for (int g = 0; g < 2; g++) begin
       start = {gate_bytes[28 + 6 * g], gate_bytes[29 + 6 * g], gate_bytes[30 + 6 * g], gate_bytes[31 + 6 * g]};
       length = {gate_bytes[32 + 6 * g], gate_bytes[33 + 6 * g]};
       if (g < count) begin
-        grant = pending[llid][g];
+        grant = pending[entry][g];
+        // discovery and broadcast grants go out unshifted
+        unshifted = grant.flags[1] || entry == BROADCAST;
         rtt = 16'(grant.start - start);
-        if (grant.start - start != {16'd0, rtt}) fail($sformatf("GATE LLID %0d start %h from grant %h", llid, start, grant.start));
-        else if (!rtt_held(llid, {1'b1, rtt}, int'(pending[llid][0].taken), gate_g0_cycle)
-                 && !(rtt == 16'd0 && rtt_held(llid, 17'd0, int'(pending[llid][0].taken), gate_g0_cycle)))
+        if (unshifted) begin
+          if (start != grant.start)
+            fail($sformatf("GATE LLID %h grant %0d start %h, expected %h unshifted (flags %h)", gate_llid, g + 1,
+                           start, grant.start, grant.flags));
+        end else if (grant.start - start != {16'd0, rtt}) begin
+          fail($sformatf("GATE LLID %0d start %h from grant %h", llid, start, grant.start));
+        end else if (!rtt_held(llid, {1'b1, rtt}, int'(pending[entry][0].taken), gate_g0_cycle)
+                     && !(rtt == 16'd0 && rtt_held(llid, 17'd0, int'(pending[entry][0].taken), gate_g0_cycle))) begin
           fail($sformatf("GATE LLID %0d shifted by %0d TQ, round-trip time is %0d", llid, rtt, rtt_now[llid]));
+        end
+        if (deadline_check && int'(start - local_time(gate_g0_cycle + 1)) <= 0)
+          fail($sformatf("GATE LLID %h left at local time %h, after its grant's start %h", gate_llid,
+                         local_time(gate_g0_cycle + 1), start));
         if (length != grant.length) fail($sformatf("GATE LLID %0d length %h, expected %h", llid, length, grant.length));
       end else if (start != 0 || length != 0) begin
         fail("GATE second grant field not zero");
@@ -707,8 +833,8 @@ module mpcp_tb;
         break;
       end
     end
-    for (int g = 0; g < count; g++) void'(pending[llid].pop_front());
-    last_served = llid;
+    for (int g = 0; g < count; g++) void'(pending[entry].pop_front());
+    last_served = entry;
     last_gate_cycle = gate_g0_cycle;
   endtask
 
@@ -723,6 +849,8 @@ module mpcp_tb;
       gate_word = -1;
       gate_expected_at = -1;
       ready_fall_cycle = -1;
+      train_end();
+      train_begin();
       return;
     end
     // ready falls only right after a frame boundary, and announces a GATE
@@ -732,11 +860,18 @@ module mpcp_tb;
         fail("mac_tx_ready fell when the word before was not a frame boundary");
       ready_fall_cycle = cycle;
       if (denc_delay >= 0) gate_expected_at = cycle + denc_delay + 1;
+      train_end();
+      train_begin();
     end
+    // Each GATE takes its idle word and five words, and one idle word follows
+    // the last, so n GATEs hold ready low for 6n + 1 cycles plus the denc delay.
     if (!previous_ready && mac_tx_ready && ready_fall_cycle >= 0) begin
-      if (cycle - ready_fall_cycle < 7 || (denc_delay >= 0 && cycle - ready_fall_cycle > denc_delay + 7))
-        fail($sformatf("mac_tx_ready low for %0d cycles around a GATE", cycle - ready_fall_cycle));
+      if (train_gates == 0 && denc_delay >= 0) fail("mac_tx_ready low with no GATE sent");
+      if (cycle - ready_fall_cycle < 6 * train_gates + 1
+          || (denc_delay >= 0 && cycle - ready_fall_cycle > denc_delay + 6 * train_gates + 1))
+        fail($sformatf("mac_tx_ready low for %0d cycles around %0d GATEs", cycle - ready_fall_cycle, train_gates));
       ready_fall_cycle = -1;
+      train_rise = cycle;
     end
     if (!mac_tx_ready && ready_fall_cycle >= 0 && cycle - ready_fall_cycle > 2000)
       fail("mac_tx_ready held low");
@@ -774,6 +909,7 @@ module mpcp_tb;
           denc_delay = cycle - ready_fall_cycle - 1;
           gate_expected_at = cycle;
           $display("denc delay %0d clocks, from a GATE", denc_delay);
+          if (denc_delay > 5) fail("bench: denc delay above 5 clocks, GATE trains are not followed");
         end
       end else if (denc_data != IDLE_DATA || denc_ctrl != IDLE_CTRL) begin
         if (first_take_cycle < 0) begin
@@ -782,7 +918,7 @@ module mpcp_tb;
         end
         denc_delay = cycle - first_take_cycle;
         $display("denc delay %0d clocks", denc_delay);
-        if (denc_delay < 1 || denc_delay > 8) fail($sformatf("denc delay %0d out of range", denc_delay));
+        if (denc_delay < 1 || denc_delay > 5) fail($sformatf("denc delay %0d out of range", denc_delay));
       end else begin
         return;
       end
@@ -793,9 +929,12 @@ module mpcp_tb;
     want_data = hist_valid[slot] ? hist_data[slot] : IDLE_DATA;
     want_ctrl = hist_valid[slot] ? hist_ctrl[slot] : IDLE_CTRL;
     if (is_gate_start(denc_data, denc_ctrl) && !want_taken) begin
-      if (gate_expected_at != cycle)
+      if (gate_expected_at != cycle && !(cycle == train_next_at && train_rise < 0))
         fail($sformatf("GATE started at cycle %0d, expected at %0d", cycle, gate_expected_at));
       gate_expected_at = -1;
+      train_gates++;
+      train_next_at = cycle + 6;
+      if (entry_of({denc_data[47:40], denc_data[55:48]}) >= 0) train_gate(entry_of({denc_data[47:40], denc_data[55:48]}));
       gate_g0_cycle = cycle;
       for (int lane = 1; lane < 16; lane++) gate_bytes[lane - 1] = denc_data[8 * lane +: 8];
       if (denc_ctrl[15:1] != 15'd0) fail("GATE first word control flags wrong");
@@ -1102,7 +1241,7 @@ module mpcp_tb;
   function automatic int pending_total();
     int total;
     total = grant_requests.size() + (grant_offered ? 1 : 0);
-    for (int i = 0; i < 256; i++) total += pending[i].size();
+    for (int i = 0; i < ENTRIES; i++) total += pending[i].size();
     return total;
   endfunction
 
@@ -1217,7 +1356,7 @@ module mpcp_tb;
   function automatic int outstanding(input int llid);
     int total;
     total = 0;
-    if (llid < 256) total = pending[llid].size();
+    if (entry_of(16'(llid)) >= 0) total = pending[entry_of(16'(llid))].size();
     foreach (grant_requests[i]) if (int'(grant_requests[i].llid) == llid) total++;
     if (grant_offered && int'(grant_current.llid) == llid) total++;
     return total;
@@ -1254,6 +1393,17 @@ module mpcp_tb;
       fail($sformatf("LOCAL_TIME %0d outside %0d..%0d", data, local_time(axi_ar_cycle - 1), local_time(axi_r_cycle + 1)));
   endtask
 
+  task automatic write_round_trip(input int llid, input logic [31:0] data, input logic [3:0] strobe);
+    int issued;
+    logic [15:0] value;
+    value = rtt_now[llid];
+    if (strobe[0]) value[7:0] = data[7:0];
+    if (strobe[1]) value[15:8] = data[15:8];
+    issued = cycle;
+    axi_write(12'(A_ROUND_TRIP + 4 * llid), data, strobe, 2'b00);
+    rtt_write(llid, {1'b1, value}, issued, cycle);
+  endtask
+
   task automatic check_round_trip_read(input int llid);
     logic [31:0] data;
     axi_read(12'(A_ROUND_TRIP + 4 * llid), data, 2'b00);
@@ -1264,6 +1414,7 @@ module mpcp_tb;
     end else if (!rtt_held(llid, data[16:0], axi_ar_cycle - 2, axi_r_cycle)) begin
       fail($sformatf("ROUND_TRIP[%0d] reads %h, expected %h", llid, data[16:0], rtt_now[llid]));
     end
+    if (rtt_open_count(llid) > 1 && rtt_landed_before(llid, axi_ar_cycle - 2)) rtt_settle(llid, data[16:0], axi_ar_cycle);
   endtask
 
   task automatic print_figures();
@@ -1658,12 +1809,18 @@ module mpcp_tb;
     axi_write(A_ID, 32'h0, 4'hF, 2'b00);
     axi_write(A_REVISION, 32'h0, 4'hF, 2'b00);
     axi_write(A_BURSTS, 32'h1234, 4'hF, 2'b00);
-    axi_write(12'h404, 32'h1FFFF, 4'hF, 2'b00);
     axi_expect(A_ID, 32'h4D504350);
     axi_expect(A_REVISION, 32'h0000000A);
     axi_expect(A_BURSTS, 32'h0);
-    axi_read(12'h404, data, 2'b00);
-    if (data[31:16] != 0) fail($sformatf("ROUND_TRIP[1] reads %h after a write", data));
+    // ROUND_TRIP writes: bits 15:0 by byte strobes, the valid bit set
+    write_round_trip(1, 32'hFFFF_A5C3, 4'hF);
+    axi_expect(12'h404, 32'h0001A5C3);
+    write_round_trip(1, 32'h1234_5A00, 4'b0110);
+    axi_expect(12'h404, 32'h00015AC3);
+    write_round_trip(1, 32'h1234_5678, 4'b1101);
+    axi_expect(12'h406, 32'h00015A78);
+    write_round_trip(255, 32'h0000_0000, 4'b0011);
+    axi_expect(12'h7FC, 32'h00010000);
     // unmapped addresses
     unmapped = '{12'h008, 12'h00C, 12'h034, 12'h03C, 12'h074, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
@@ -1782,6 +1939,13 @@ module mpcp_tb;
     gate_expected_at = -1;
     gate_word = -1;
     gates_seen = 0;
+    deadline_check = 1'b0;
+    trains = 0;
+    train_gates_total = 0;
+    train_gates_max = 0;
+    train_begin();
+    grant_ready_low = 0;
+    grant_ready_low_max = 0;
     denc_delay = -1;
     first_take_cycle = -1;
     grant_offered = 1'b0;
