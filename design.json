@@ -77,7 +77,8 @@
       "+test=round_trip",
       "+test=collisions",
       "+test=registers",
-      "+test=sync_headers"
+      "+test=sync_headers",
+      "+test=gate_train"
     ]
   },
   "spec": "doc/specification.rst",

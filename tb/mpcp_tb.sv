@@ -110,6 +110,9 @@ module mpcp_tb;
   localparam int P_LLID_A = 35;
   localparam int P_LLID_B = 36;
   localparam int P_SPARE = 37;
+  localparam int P_TRAIN_FIRST = 38;
+  localparam int P_TRAIN_PERIOD = 39;
+  localparam int P_TRAIN_COUNT = 40;
 
   // CASE FILES
   string test;
@@ -1614,6 +1617,41 @@ module mpcp_tb;
     end_of_traffic(2000);
   endtask
 
+  // continuous 1518-byte frames while a grant for another LLID comes every 16 clocks
+  localparam int GRANT_LEAD = 400;      // TQ from a grant's arrival to its start
+  localparam int BACKLOG_LIMIT = 24;
+  localparam int GRANT_WAIT_LIMIT = 32;
+
+  task automatic test_gate_train();
+    int first;
+    int period;
+    int llid;
+    int most_pending;
+    setup(48'h001EC0A8010B, 32'h00000040);
+    mac_mode = 2;
+    mac_gap_max = 0;
+    for (int i = 0; i < 48; i++) mac_lengths.push_back(1518);
+    dba_ready_mode = 0;
+    deadline_check = 1'b1;
+    first = int'(params[P_TRAIN_FIRST]);
+    period = int'(params[P_TRAIN_PERIOD]);
+    most_pending = 0;
+    for (int i = 0; i < int'(params[P_TRAIN_COUNT]); i++) begin
+      wait_until(first + period * i + 64);
+      if (pending_total() > most_pending) most_pending = pending_total();
+      llid = (int'(params[P_LLID_A]) + int'(params[P_LLID_B]) * i) % 256;
+      grant(llid, local_time(cycle) + GRANT_LEAD + 32'(16'h0100 + 7 * i), 16'($urandom), 8'($urandom));
+    end
+    $display("GATE trains: %0d boundaries, %0d GATEs, at most %0d at one boundary; at most %0d grants pending, a grant waited at most %0d cycles",
+             trains, train_gates_total, train_gates_max, most_pending, grant_ready_low_max);
+    if (most_pending > BACKLOG_LIMIT) fail($sformatf("%0d grants pending, a backlog builds", most_pending));
+    if (grant_ready_low_max > GRANT_WAIT_LIMIT)
+      fail($sformatf("dba_grant_ready low for %0d cycles in a row", grant_ready_low_max));
+    if (train_gates_max < 2) fail("no frame boundary carried more than one GATE");
+    end_of_traffic(2000);
+    deadline_check = 1'b0;
+  endtask
+
   // one ONU's round-trip time through every kind of arrival, and receive filtering
   task automatic test_round_trip();
     setup(48'h001EC0A80108, 32'h00000200);
@@ -1884,6 +1922,7 @@ module mpcp_tb;
       "collisions": test_collisions();
       "registers": test_registers();
       "sync_headers": test_sync_headers();
+      "gate_train": test_gate_train();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

@@ -13,6 +13,10 @@ from model import reed_solomon as rs  # noqa: E402
 from model import upstream as up  # noqa: E402
 
 
+# params of these runs, beside those of generate.py
+gen.P.update(TRAIN_FIRST=38, TRAIN_PERIOD=39, TRAIN_COUNT=40)
+
+
 # SYNC HEADER ERRORS
 class HeaderErrors(up.Upstream):
     """Upstream stimulus with single sync header bits flipped on the line.
@@ -157,7 +161,25 @@ def sync_headers():
     gen.emit("sync_headers", model, {}, start + 160)
 
 
-RUNS = [sync_headers]
+def train_llid(i):
+    return (5 + 37 * i) % 256
+
+
+def gate_train():
+    rng = random.Random(1401)
+    model = up.Upstream([gen.ORIGIN])
+    first = 150
+    period = 16
+    count = 140
+    for i in range(count):
+        model.add(gen.single_report_burst(first + period * i, train_llid(i), 0x0100 + 7 * i, rng,
+                                          errors=i % 5 == 2, lane4=i % 3 == 1))
+    end = first + period * count + 400
+    gen.emit("gate_train", model, {"TRAIN_FIRST": first, "TRAIN_PERIOD": period, "TRAIN_COUNT": count,
+                                   "LLID_A": 5, "LLID_B": 37}, end)
+
+
+RUNS = [sync_headers, gate_train]
 
 if __name__ == "__main__":
     for run in RUNS:
