@@ -158,7 +158,7 @@ module mpcp_tb;
 
   // LOCAL TIME
   int origin;
-  logic in_core_reset;   // the design has sampled rst_n low
+  logic in_core_reset;   // the core reset is in effect in the design
   logic in_axi_reset;
 
   function automatic logic [31:0] local_time(input int at);
@@ -996,7 +996,7 @@ module mpcp_tb;
   logic [1:0] held_rresp;
   logic held_bvalid;
   logic [1:0] held_bresp;
-  logic axi_first_accept_check;   // ready must be high when the access is offered
+  int axi_accept_due;             // ready must be high in this cycle
   int axi_hold_until;             // response ready held low until this cycle
 
   task automatic axi_outputs_low_check();
@@ -1019,7 +1019,9 @@ module mpcp_tb;
       held_bvalid = 1'b0;
       return;
     end
-    if (in_core_reset && (axi_awready || axi_arready)) fail("axi_awready or axi_arready high during core reset");
+    // ready at the last axi_aclk edge needs rst_n high at the clk edge before it
+    if (!rst_n_seen[2] && (axi_awready || axi_arready))
+      fail("axi_awready or axi_arready high after a clk edge that sampled rst_n low");
     // response holding rules
     if (held_rvalid && (!axi_rvalid || axi_rdata != held_rdata || axi_rresp != held_rresp))
       fail("AXI read response changed before it was taken");
@@ -1048,10 +1050,9 @@ module mpcp_tb;
       axi_busy = 1'b0;
       return;
     end
-    if (axi_first_accept_check) begin
+    if (cycle == axi_accept_due) begin
       if (axi_do_read && !axi_arready) fail("axi_arready low in the first cycle after reset");
       if (axi_do_write && !axi_awready) fail("axi_awready low in the first cycle after reset");
-      axi_first_accept_check = 1'b0;
     end
     // write address and data
     if (axi_do_write) begin
@@ -1262,8 +1263,9 @@ module mpcp_tb;
   int watchdog_limit;
   logic sample_rst_n;
   logic sample_axi_aresetn;
-  logic core_reset_taken;    // a clk edge has sampled rst_n low since power-on
-  logic axi_reset_taken;     // an axi_aclk edge has sampled axi_aresetn low
+  logic core_reset_taken;    // the power-on core reset is in effect
+  logic axi_reset_taken;
+  logic core_clear_due;
 
   always @(negedge clk) begin
     // the design has taken the reset at the last rising edge
@@ -1285,8 +1287,10 @@ module mpcp_tb;
     if (core_reset_taken && in_core_reset && dba_grant_ready) fail("dba_grant_ready high during core reset");
     if (cycle % 2 == 1 && axi_reset_taken) drive_axi();
     drive_brx();
-    // reset requests take effect at the next rising edge
-    if (rst_n && !core_reset_drive) begin
+    // A core reset acts one edge after the edge that samples rst_n, so the
+    // word and grant taken in the cycle before it are lost with it.
+    if (core_clear_due) begin
+      core_clear_due = 1'b0;
       pair_next = pair_resync_target;
       report_next = report_resync_target;
       clear_grants();
@@ -1296,8 +1300,9 @@ module mpcp_tb;
       mac_offered = 1'b0;
       for (int i = 0; i < 64; i++) hist_valid[i] = 1'b0;
     end
+    if (rst_n && !core_reset_drive) core_clear_due = 1'b1;
     if (!rst_n && core_reset_drive) begin
-      origin = cycle + 1;
+      origin = cycle + 2;
       grants_taken = 0;
       grants_dropped = 0;
       gates_seen = 0;
@@ -1313,11 +1318,36 @@ module mpcp_tb;
     -> tick;
   end
 
-  // resets as the design sees them
-  always @(posedge clk) sample_rst_n <= rst_n;
-  always @(posedge axi_aclk) sample_axi_aresetn <= axi_aresetn;
-  always @(posedge clk) if (!rst_n) core_reset_taken <= 1'b1;
-  always @(posedge axi_aclk) if (!axi_aresetn) axi_reset_taken <= 1'b1;
+  // RESETS AS THE DESIGN SEES THEM
+  // Each reset port is registered once, so a reset takes effect and ends at
+  // the second edge that samples it.
+  logic port_rst_n;
+  logic port_axi_aresetn;
+  logic [3:0] rst_n_seen;    // rst_n at the last four clk edges, bit 0 the latest
+  int core_low_edge;         // clk edges that first sampled rst_n low and high
+  int core_high_edge;
+  int axi_high_edge;         // axi_aclk edge that first sampled axi_aresetn high
+
+  always @(posedge clk) begin
+    port_rst_n <= rst_n;
+    sample_rst_n <= port_rst_n;
+    if (!port_rst_n) core_reset_taken <= 1'b1;
+    if (!rst_n && rst_n_seen[0]) core_low_edge <= cycle;
+    if (rst_n && !rst_n_seen[0]) core_high_edge <= cycle;
+    rst_n_seen <= {rst_n_seen[2:0], rst_n};
+  end
+
+  always @(posedge axi_aclk) begin
+    port_axi_aresetn <= axi_aresetn;
+    sample_axi_aresetn <= port_axi_aresetn;
+    if (!port_axi_aresetn) axi_reset_taken <= 1'b1;
+    if (axi_aresetn && !port_axi_aresetn) axi_high_edge <= cycle;
+  end
+
+  // axi_aclk rises with every even clk edge
+  function automatic int axi_edge_after(input int edge_cycle);
+    return (edge_cycle % 2 == 0) ? edge_cycle + 2 : edge_cycle + 1;
+  endfunction
 
   int pair_resync_target;
   int report_resync_target;
@@ -1462,6 +1492,16 @@ module mpcp_tb;
     print_figures();
   endtask
 
+  // Wait so that the next access is offered in the first axi_aclk cycle in
+  // which the core reset lets ready rise.
+  task automatic first_access_after_core_reset();
+    int ready_edge;
+    while (core_high_edge < 0 || core_high_edge < core_low_edge || !rst_n) @(tick);
+    ready_edge = axi_edge_after(core_high_edge);
+    wait_until(ready_edge - 1);
+    axi_accept_due = ready_edge + 1;
+  endtask
+
   // core reset in mid-traffic and between bursts
   task automatic core_reset_once(input int assert_at, input int release_at, input int pair_target,
                                  input int report_target);
@@ -1483,8 +1523,7 @@ module mpcp_tb;
     wait_until(release_at);
     core_reset_drive = 1'b1;
     dba_ready_mode = 0;
-    wait_until(release_at + 2);
-    axi_first_accept_check = 1'b1;
+    first_access_after_core_reset();
     axi_read(A_ID, data, 2'b00);
     if (data != 32'h4D504350) fail("ID read in the first cycle after the core reset wrong");
   endtask
@@ -1541,8 +1580,10 @@ module mpcp_tb;
     config_changed();
     wait_until(release_at);
     axi_reset_drive = 1'b1;
-    wait_until(release_at + 2);
-    axi_first_accept_check = 1'b1;
+    while (axi_high_edge < release_at) @(tick);
+    // the reset ends at the next axi_aclk edge, and ready is up from there
+    wait_until(axi_high_edge + 1);
+    axi_accept_due = axi_high_edge + 3;
     axi_expect(A_FEC_CONTROL, 32'h00000001);
     axi_expect(A_ADJUST, 32'h0);
     axi_expect(A_MAC_LOW, 32'h0);
@@ -1936,6 +1977,13 @@ module mpcp_tb;
     axi_reset_drive = 1'b0;
     sample_rst_n = 1'b0;
     sample_axi_aresetn = 1'b0;
+    port_rst_n = 1'b0;
+    port_axi_aresetn = 1'b0;
+    rst_n_seen = 4'd0;
+    core_low_edge = -1;
+    core_high_edge = -1;
+    axi_high_edge = -1;
+    core_clear_due = 1'b0;
     in_core_reset = 1'b1;
     in_axi_reset = 1'b1;
     core_reset_taken = 1'b0;
@@ -1995,7 +2043,7 @@ module mpcp_tb;
     axi_two_reads = 1'b0;
     ar2_done = 1'b0;
     r2_done = 1'b0;
-    axi_first_accept_check = 1'b0;
+    axi_accept_due = -1;
     axi_hold_until = 0;
     held_rvalid = 1'b0;
     held_bvalid = 1'b0;
