@@ -36,10 +36,13 @@ The two clock trees are built separately and their insertion delays at the cross
 
 Resets are synchronous and active low: ``rst_n`` for the ``clk`` domain and ``axi_aresetn`` for the ``axi_aclk`` domain.
 The chip's reset controller asserts each for at least 16 cycles of its clock and releases it synchronously.
+Each port drives a single register by its own clock, placed at the pin as a port register, and every unit takes its reset from that register.
+The reset tree to several thousand registers then has a whole clock period instead of the half period that the port's input budget would leave, and every reset acts one clock later than its port.
+The edges are given in the interface specification, section Reset behaviour.
 
 * A reset of the core domain alone clears the datapath control state, the tables' valid bits, the counters and the local time.
   It holds ``mac_tx_ready`` and ``dba_grant_ready`` low, ``mac_rx_valid`` and ``dba_report_valid`` low, and sends idle words on ``denc_data``.
-  While it is asserted the AXI slave holds ``axi_awready`` and ``axi_arready`` low, so no register access starts.
+  While it is in effect the AXI slave holds ``axi_awready`` and ``axi_arready`` low, so no register access starts.
   An access already accepted completes normally.
 * A reset of the AXI domain alone returns every configuration field and the interrupt status to its reset value, and holds every AXI output low.
   The datapath runs on with the reset values of the configuration.
@@ -52,7 +55,7 @@ Every flip-flop is a scan flip-flop.
 Control state takes the synchronous reset in its D logic, and datapath registers take none, so the solver loop carries no reset gate.
 Each unit with idle periods has its own ``sky130_fd_sc_hd__sdlclkp`` clock gate behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``.
 The wrapper also opens the gate while its domain's reset is asserted, so that gated control state is reset at power-on and by a reset between bursts.
-Port registers are never behind a clock gate.
+Port registers, the two reset registers among them, are never behind a clock gate.
 
 The RTL has the scan ports with ``scan_out`` tied low.
 Scan replacement and chain stitching are done in the physical flow.
@@ -62,8 +65,7 @@ Local time
 
 The local time is a 32-bit counter of 16 ns time quanta (TQ).
 It is cleared by the core reset and advances by one at the end of four of every five ``clk`` cycles, so five clocks (64 ns) make four TQ.
-The first cycle after the reset ends is the cycle after the first rising edge that samples ``rst_n`` high, which is also the first cycle in which the ports accept transfers.
-That cycle has local time 0 and phase 0.
+The first cycle after the core reset ends, which is also the first cycle in which the ports accept transfers, has local time 0 and phase 0.
 The phase counts 0, 1, 2, 3, 4, 0 and so on, and the local time advances at the end of every cycle whose phase is not 4.
 The register ``LOCAL_TIME`` reads the local time.
 
@@ -345,6 +347,8 @@ For each frame acted on, MPCP receive pushes one entry into the report FIFO (dep
      - round-trip time
 
 A REPORT from LLID 0 to 255 also writes its round-trip time into the round-trip table and sets that LLID's valid bit.
+A REGISTER_REQ, and a REPORT from any other LLID, never writes the table.
+Software loads the entry of a newly registered LLID through ``ROUND_TRIP`` from the REGISTER_REQ's round-trip time.
 A frame that finds the FIFO full is dropped and counted in ``REPORTS_DROPPED``, and every pushed entry is counted in ``REPORTS``.
 The FIFO counts as full with four entries even when one leaves in the same cycle.
 A REPORT writes the round-trip table even when its FIFO entry is dropped.
@@ -357,17 +361,20 @@ Grant queue
 
 DBA grants enter over ``dba_grant_valid`` and ``dba_grant_ready``.
 The grant queue holds two grants for each of the LLIDs 0 to 255, one 64-bit grant at address ``{LLID[7:0], slot}`` across the two ``grant_queue`` macros.
+Two more grants for the broadcast LLID 7FFEh are held in flip-flops beside them and follow the same rules.
 The grants of one LLID are served in arrival order.
-A grant for an LLID above 255, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
+A grant for an LLID above 255 other than 7FFEh, or for an LLID that already holds two grants, is dropped and counted in ``GRANTS_DROPPED``.
 Every grant stored in the queue is counted in ``GRANTS``, and a dropped grant only in ``GRANTS_DROPPED``.
 
 GATE builder
 ~~~~~~~~~~~~
 
 While ``GATE_CONTROL.gate_enable`` is 1, the GATE builder serves the LLIDs with pending grants in round-robin order, starting after the LLID served last.
+The order is LLID 0 to 255 and then 7FFEh, and after a core reset it starts at LLID 0.
 A GATE carries every grant pending for its LLID at the time the builder reads them (one or two).
 For each grant the start time sent is the grant's start time minus the LLID's round-trip time, modulo 2^32.
 The round-trip time of an LLID whose valid bit is clear is taken as 0.
+A grant whose discovery flag is set is sent unshifted, and so is every grant for 7FFEh, which has no entry in the round-trip table.
 A GATE whose grants have left the queue is completed and sent even if ``gate_enable`` is cleared meanwhile.
 Only one GATE is built at a time, and the builder chooses the next LLID after the previous GATE has been sent.
 
@@ -439,7 +446,7 @@ Memories
    * - ``round_trip_table``
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - one word per LLID, round-trip time in bits 15 to 0
-     - port 0, shared by MPCP writes, GATE reads and AXI reads
+     - port 0, shared by MPCP writes, AXI writes, GATE reads and AXI reads
 
 Each macro sits behind an ``sram_256x32`` or ``sram_512x32`` wrapper.
 Read data arrives after the falling edge, so every read lands in a register with at most one XOR in front of it.
