@@ -78,7 +78,8 @@
       "+test=collisions",
       "+test=registers",
       "+test=sync_headers",
-      "+test=gate_train"
+      "+test=gate_train",
+      "+test=registration"
     ]
   },
   "spec": "doc/specification.rst",

@@ -113,6 +113,10 @@ module mpcp_tb;
   localparam int P_TRAIN_FIRST = 38;
   localparam int P_TRAIN_PERIOD = 39;
   localparam int P_TRAIN_COUNT = 40;
+  localparam int P_REGISTERED = 41;
+  localparam int P_SWEEP_FROM = 42;
+  localparam int P_SWEEP_COUNT = 43;
+  localparam int P_RESET_COUNT = 44;
 
   // CASE FILES
   string test;
@@ -122,6 +126,7 @@ module mpcp_tb;
   logic [63:0] codeword_mem [0:2047];
   logic [183:0] report_mem [0:1023];
   logic [63:0] table_mem [0:1023];
+  logic [191:0] reset_mem [0:63];   // assert, release, pair, report, access, lead
 
   int errors;
   logic trace;                // +trace prints every mac_rx pair
@@ -152,6 +157,7 @@ module mpcp_tb;
       "codewords": $readmemh(name, codeword_mem);
       "reports": $readmemh(name, report_mem);
       "table": $readmemh(name, table_mem);
+      "resets": $readmemh(name, reset_mem);
       default: ;
     endcase
   endtask
@@ -356,6 +362,7 @@ module mpcp_tb;
   logic [15:0] rtt_now [0:255];
   int table_count;
   int table_next;
+  int reset_count;
 
   task automatic clear_round_trip();
     for (int i = 0; i < 256; i++) begin
@@ -452,7 +459,8 @@ module mpcp_tb;
   int grants_taken;
   int grants_dropped;
   logic grant_drop_seen;
-  int last_served;       // entry, -1 after reset
+  int last_served;       // entry
+  int served_log [$];
   int last_gate_cycle;
   int grant_ready_low;   // cycles in a row that an offered grant waits
   int grant_ready_low_max;
@@ -465,7 +473,8 @@ module mpcp_tb;
 
   task automatic clear_grants();
     for (int i = 0; i < ENTRIES; i++) pending[i].delete();
-    last_served = -1;
+    // the round robin starts at LLID 0 after a core reset
+    last_served = BROADCAST;
     last_gate_cycle = cycle;
   endtask
 
@@ -837,6 +846,7 @@ module mpcp_tb;
       end
     end
     for (int g = 0; g < count; g++) void'(pending[entry].pop_front());
+    served_log.push_back(entry);
     last_served = entry;
     last_gate_cycle = gate_g0_cycle;
   endtask
@@ -989,6 +999,7 @@ module mpcp_tb;
   logic [31:0] axi_got_rdata2;
   logic [1:0] axi_got_rresp2;
   int axi_ar_cycle;
+  int axi_aw_cycle;
   int axi_r_cycle;
   int axi_wait;
   logic held_rvalid;
@@ -1065,7 +1076,10 @@ module mpcp_tb;
       axi_wvalid <= offer_w;
       axi_wdata <= offer_w ? axi_req_wdata : $urandom;
       axi_wstrb <= offer_w ? axi_req_wstrb : 4'($urandom);
-      if (offer_aw && axi_awready) aw_done = 1'b1;
+      if (offer_aw && axi_awready) begin
+        aw_done = 1'b1;
+        axi_aw_cycle = cycle;
+      end
       if (offer_w && axi_wready) w_done = 1'b1;
       bready = (cycle >= axi_hold_until) && (($urandom % 4) != 0);
       axi_bready <= bready;
@@ -1395,10 +1409,14 @@ module mpcp_tb;
     return total;
   endfunction
 
+  int grant_loop_stop;
+
   task automatic grant_loop(input int llids [], input int interval, input int stop_at);
     int index;
+    int started;
     index = 0;
-    while (cycle < stop_at) begin
+    started = cycle;
+    while (cycle < stop_at && grant_loop_stop < started) begin
       for (int tries = 0; tries < llids.size(); tries++) begin
         int llid;
         llid = llids[index % llids.size()];
@@ -1433,7 +1451,9 @@ module mpcp_tb;
     if (strobe[0]) value[7:0] = data[7:0];
     if (strobe[1]) value[15:8] = data[15:8];
     issued = cycle;
-    axi_write(12'(A_ROUND_TRIP + 4 * llid), data, strobe, 2'b00);
+    axi_start(1'b1, 12'(A_ROUND_TRIP + 4 * llid), data, strobe, 1'b0, 12'd0, 0);
+    axi_finish();
+    if (axi_got_bresp != 2'b00) fail($sformatf("ROUND_TRIP[%0d] write response %0d", llid, axi_got_bresp));
     rtt_write(llid, {1'b1, value}, issued, cycle);
   endtask
 
@@ -1691,6 +1711,221 @@ module mpcp_tb;
     if (train_gates_max < 2) fail("no frame boundary carried more than one GATE");
     end_of_traffic(2000);
     deadline_check = 1'b0;
+  endtask
+
+  // REGISTER_REQ, the assigned LLID's ROUND_TRIP write, discovery and broadcast grants,
+  // AXI writes against MPCP writes, and core resets against table accesses
+  localparam int ACCESS_READ_AT_FALL = 1;
+  localparam int ACCESS_WRITE_AT_FALL = 2;
+  localparam int ACCESS_READ_BEFORE = 3;
+  localparam int ACCESS_READ_BEHIND_GATE = 4;   // with a grant offered before it
+
+  task automatic check_served(input int want []);
+    if (served_log.size() != want.size()) begin
+      fail($sformatf("%0d GATEs served, expected %0d", served_log.size(), want.size()));
+      return;
+    end
+    foreach (want[i]) if (served_log[i] != want[i])
+      fail($sformatf("GATE %0d served entry %0d, expected %0d", i, served_log[i], want[i]));
+  endtask
+
+  // The AXI write lands before, with or after the MPCP write of the same
+  // entry. Once the AXI value stands at some offset it must stand at every
+  // later one, and the sweep must see both outcomes.
+  task automatic sweep_writes(input int llid);
+    int trial;
+    int table_time;
+    int offset;
+    int mpcp_last;
+    int axi_first;
+    logic [15:0] written;
+    logic [31:0] data;
+    trial = 0;
+    mpcp_last = -1000;
+    axi_first = 1000;
+    for (int k = 0; k < table_count && trial < int'(params[P_SWEEP_COUNT]); k++) begin
+      if (int'(table_mem[k][31:16]) != llid || int'(table_mem[k][63:32]) < int'(params[P_SWEEP_FROM])) continue;
+      table_time = int'(table_mem[k][63:32]);
+      written = 16'(16'h6000 + trial);
+      wait_until(table_time - 7 + trial);
+      write_round_trip(llid, {16'h0000, written}, 4'b0011);
+      offset = axi_aw_cycle - table_time;
+      wait_until(table_time + RTT_WRITE_DELAY + 4);
+      check_round_trip_read(llid);
+      data = axi_got_rdata;
+      if (data[15:0] == written) begin
+        if (offset < axi_first) axi_first = offset;
+      end else if (data[15:0] == table_mem[k][15:0]) begin
+        if (offset > mpcp_last) mpcp_last = offset;
+      end
+      trial++;
+    end
+    $display("AXI write against MPCP write of one entry: MPCP value stands up to offset %0d, AXI value from %0d",
+             mpcp_last, axi_first);
+    if (trial != int'(params[P_SWEEP_COUNT])) fail("bench: sweep REPORTs missing");
+    if (mpcp_last < -999 || axi_first > 999) fail("AXI write sweep did not cross the MPCP write");
+    else if (mpcp_last >= axi_first) fail("AXI and MPCP writes of one entry land in an order that changes back and forth");
+  endtask
+
+  task automatic reset_against_table(input int index, input int llid);
+    logic [191:0] entry;
+    int assert_at;
+    int release_at;
+    int access;
+    int lead;
+    int access_edge;
+    int start_at;
+    int grant_at;
+    logic [16:0] held_before;
+    logic [11:0] address;
+    entry = reset_mem[index];
+    assert_at = int'(entry[191:160]);
+    release_at = int'(entry[159:128]);
+    access = int'(entry[63:32]);
+    lead = int'(entry[7:0]);
+    address = 12'(A_ROUND_TRIP + 4 * llid);
+    held_before = {1'b1, rtt_now[llid]};
+    // rst_n is driven low after the tick of assert_at, so the first edge that
+    // samples it is assert_at + 2 and the reset takes effect at assert_at + 3
+    access_edge = (access >= ACCESS_READ_BEFORE) ? assert_at + 3 - lead : axi_edge_after(assert_at + 2);
+    start_at = access_edge - 2;
+    // a grant offered after this tick is taken two edges later
+    grant_at = (access == ACCESS_READ_BEHIND_GATE) ? assert_at + 1 - int'(entry[15:8]) : -1;
+    axi_finish();
+    if (start_at > assert_at) begin
+      wait_until(assert_at);
+      pair_resync_target = int'(entry[127:96]);
+      report_resync_target = int'(entry[95:64]);
+      core_reset_drive = 1'b0;
+    end
+    if (grant_at >= 0 && grant_at <= start_at) begin
+      wait_until(grant_at);
+      grant(llid, $urandom, 16'h0040, 8'h00);
+    end
+    wait_until(start_at);
+    if (access == ACCESS_WRITE_AT_FALL) axi_start(1'b1, address, 32'h0000_5A5A, 4'b0011, 1'b0, 12'd0, 0);
+    else axi_start(1'b0, 12'd0, 32'd0, 4'd0, 1'b1, address, 0);
+    if (grant_at > start_at) begin
+      wait_until(grant_at);
+      grant(llid, $urandom, 16'h0040, 8'h00);
+    end
+    if (start_at <= assert_at) begin
+      wait_until(assert_at);
+      pair_resync_target = int'(entry[127:96]);
+      report_resync_target = int'(entry[95:64]);
+      core_reset_drive = 1'b0;
+    end
+    axi_finish();
+    if (access == ACCESS_WRITE_AT_FALL) begin
+      if (axi_aw_cycle + 1 != access_edge)
+        fail($sformatf("ROUND_TRIP write address taken at edge %0d, expected at %0d where awready falls",
+                       axi_aw_cycle + 1, access_edge));
+      if (axi_got_bresp != 2'b00) fail("ROUND_TRIP write during a core reset not OKAY");
+    end else begin
+      if (axi_ar_cycle + 1 != access_edge)
+        fail($sformatf("ROUND_TRIP read address taken at edge %0d, expected at %0d", axi_ar_cycle + 1, access_edge));
+      if (axi_got_rresp != 2'b00) fail("ROUND_TRIP read around a core reset not OKAY");
+      if (access == ACCESS_READ_AT_FALL && axi_got_rdata != 0)
+        fail($sformatf("ROUND_TRIP read during a core reset returned %h", axi_got_rdata));
+      if (access >= ACCESS_READ_BEFORE && axi_got_rdata != 0 && axi_got_rdata != {15'd0, held_before})
+        fail($sformatf("ROUND_TRIP read cut by a core reset returned %h, expected 0 or %h", axi_got_rdata, held_before));
+    end
+    wait_until(release_at);
+    core_reset_drive = 1'b1;
+    first_access_after_core_reset();
+    check_round_trip_read(llid);
+    write_round_trip(llid, 32'(16'h0700 + index), 4'b0011);
+    axi_expect(address, 32'h0001_0700 + 32'(index));
+  endtask
+
+  task automatic test_registration();
+    int assigned;
+    logic [15:0] far;
+    setup(48'h001EC0A8010C, 32'h00000020);
+    mac_mode = 1;
+    mac_gap_max = 2;
+    dba_ready_mode = 1;
+    assigned = int'(params[P_LLID_A]);
+    far = 16'(params[P_LLID_B]);
+
+    // entries that no REGISTER_REQ and no REPORT above LLID 255 may write
+    write_round_trip(8'hFE, 32'h0000_1234, 4'hF);
+    write_round_trip(7, 32'h0000_2222, 4'hF);
+    write_round_trip(assigned, 32'h0000_0BAD, 4'hF);
+    grant(assigned, 32'h0001_0000, 16'h0100, 8'h00);
+    wait_gates_done(500);
+    wait_until(int'(params[P_REGISTERED]));
+    axi_expect(12'(A_ROUND_TRIP + 4 * 8'hFE), 32'h0001_1234);
+    axi_expect(12'(A_ROUND_TRIP + 4 * 7), 32'h0001_2222);
+
+    // the new LLID's entry loaded from the REGISTER_REQ's round-trip time
+    note("assigned LLID loaded");
+    write_round_trip(assigned, {16'd0, far}, 4'b0011);
+    axi_expect(12'(A_ROUND_TRIP + 4 * assigned), {15'd0, 1'b1, far});
+    grant(assigned, 32'h0002_0000, 16'h0200, 8'h00);
+    grant(assigned, 32'h0003_0000, 16'h0300, 8'h02);
+    wait_gates_done(500);
+    grant(assigned, 32'h0004_0000, 16'h0400, 8'h03);
+    grant(assigned, 32'h0005_0000, 16'h0500, 8'h01);
+    grant(16'h0100, 32'h0, 16'h0, 8'h0);
+    grant(BROADCAST_LLID, 32'h0006_0000, 16'h0600, 8'h02);
+    grant(16'h7FFF, 32'h0, 16'h0, 8'h0);
+    grant(BROADCAST_LLID, 32'h0007_0000, 16'h0700, 8'h00);
+    grant(16'h7FFD, 32'h0, 16'h0, 8'h0);
+    grant(16'hFFFE, 32'h0, 16'h0, 8'h0);
+    grant(16'hFFFF, 32'h0, 16'h0, 8'h0);
+    wait_gates_done(500);
+    grant(assigned, 32'h0008_0000, 16'h0800, 8'h00);
+    wait_gates_done(500);
+
+    // two broadcast grants held, the third dropped, the entry served after LLID 255
+    note("broadcast entry in the round robin");
+    set_gate_enable(1'b0);
+    wait_cycles(20);
+    grant(BROADCAST_LLID, 32'h0009_0000, 16'h0900, 8'h00);
+    grant(BROADCAST_LLID, 32'h000A_0000, 16'h0A00, 8'h02);
+    grant(BROADCAST_LLID, 32'h000B_0000, 16'h0B00, 8'h00);
+    grant(255, 32'h000C_0000, 16'h0C00, 8'h00);
+    grant(0, 32'h000D_0000, 16'h0D00, 8'h00);
+    grant(254, 32'h000E_0000, 16'h0E00, 8'h02);
+    while (grant_requests.size() > 0 || grant_offered) @(tick);
+    wait_cycles(10);
+    if (pending[BROADCAST].size() != 2) fail("the broadcast entry does not hold two grants");
+    axi_expect(A_GRANTS_DROPPED, 32'(grants_dropped));
+    served_log.delete();
+    set_gate_enable(1'b1);
+    wait_gates_done(1000);
+    check_served('{254, 255, BROADCAST, 0});
+
+    // the assigned LLID's REPORTs, then AXI writes across its MPCP writes
+    note("AXI writes against MPCP writes");
+    fork
+      grant_loop('{assigned, 8'h10, int'(BROADCAST_LLID), 8'h11}, 11, int'(params[P_SWEEP_FROM]) + 81 * int'(params[P_SWEEP_COUNT]));
+    join_none
+    while (cycle < int'(params[P_SWEEP_FROM]) - 60) begin
+      check_round_trip_read(assigned);
+      wait_cycles(13);
+    end
+    sweep_writes(assigned);
+
+    // core resets against ROUND_TRIP accesses, in mid-traffic
+    note("core resets against table accesses");
+    mac_gap_max = 0;
+    for (int i = 0; i < reset_count; i++) begin
+      if (int'(reset_mem[i][63:32]) == ACCESS_READ_BEHIND_GATE && mac_mode != 0) begin
+        // the lone grant's GATE read comes at a fixed delay only while the builder is idle
+        grant_loop_stop = cycle;
+        mac_mode = 0;
+        wait_gates_done(1000);
+      end else if (i == 0) begin
+        fork
+          grant_loop('{assigned, 8'h10, int'(BROADCAST_LLID), 8'h11, 8'h12, 8'h13}, 5, end_cycle - 150);
+        join_none
+      end
+      reset_against_table(i, assigned);
+    end
+    mac_mode = 1;
+    end_of_traffic(2000);
   endtask
 
   // one ONU's round-trip time through every kind of arrival, and receive filtering
@@ -1964,6 +2199,7 @@ module mpcp_tb;
       "registers": test_registers();
       "sync_headers": test_sync_headers();
       "gate_train": test_gate_train();
+      "registration": test_registration();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -2073,6 +2309,7 @@ module mpcp_tb;
     clear_grants();
     clear_round_trip();
     watchdog_limit = 1000;
+    grant_loop_stop = -1;
 
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test)) begin
@@ -2100,6 +2337,12 @@ module mpcp_tb;
     if (found) report_count = int'(params[P_REPORT_COUNT]);
     load("table", found);
     if (found) table_count = int'(params[P_TABLE_COUNT]);
+    load("resets", found);
+    reset_count = found ? int'(params[P_RESET_COUNT]) : 0;
+    if (reset_count != int'(params[P_RESET_COUNT])) begin
+      $display("BENCH FAIL: case files of test %s incomplete", test);
+      $finish;
+    end
     if (brx_count != int'(params[P_BRX_COUNT]) || pair_count != int'(params[P_PAIR_COUNT])
         || codeword_count != int'(params[P_CODEWORD_COUNT]) || report_count != int'(params[P_REPORT_COUNT])
         || table_count != int'(params[P_TABLE_COUNT])) begin

@@ -14,7 +14,8 @@ from model import upstream as up  # noqa: E402
 
 
 # params of these runs, beside those of generate.py
-gen.P.update(TRAIN_FIRST=38, TRAIN_PERIOD=39, TRAIN_COUNT=40)
+gen.P.update(TRAIN_FIRST=38, TRAIN_PERIOD=39, TRAIN_COUNT=40, REGISTERED=41, SWEEP_FROM=42, SWEEP_COUNT=43,
+             RESET_COUNT=44)
 
 
 # SYNC HEADER ERRORS
@@ -179,7 +180,103 @@ def gate_train():
                                    "LLID_A": 5, "LLID_B": 37}, end)
 
 
-RUNS = [sync_headers, gate_train]
+# REGISTRATION, ROUND-TRIP WRITES AND CORE RESETS AGAINST TABLE ACCESSES
+ASSIGNED = 0x42             # LLID that software gives the registering ONU
+FAR = 0x30D4                # round-trip time of an ONU about 20 km away
+RESET_LENGTH = 20
+ACCESS_NONE, ACCESS_READ_AT_FALL, ACCESS_WRITE_AT_FALL, ACCESS_READ_BEFORE, ACCESS_READ_BEHIND_GATE = range(5)
+
+
+def registration():
+    rng = random.Random(1301)
+    resets = []                 # (assert, release, access, lead)
+    bursts = []
+
+    # REGISTER_REQ from the broadcast LLID, and frames that must not touch entry FEh or 07h
+    burst = up.Burst(200, [27, 27], offset=21, seed=131)
+    burst.add(gen.register(0x7FFE, FAR, rng))
+    burst.add(gen.report(0x01FE, 0x0123, rng))
+    burst.add(gen.register(0x0007, 0x0333, rng))
+    burst.add(gen.report(0x7FFE, 0x0456, rng, lane4=True))
+    burst.errors = {0: gen.spread(rng, 27)}
+    bursts.append(burst)
+    registered = burst.end_cycle() + 60
+
+    # the assigned LLID's own REPORTs
+    for i in range(2):
+        bursts.append(gen.single_report_burst(registered + 200 + 40 * i, ASSIGNED, 0x0500, rng))
+
+    # AXI writes swept across the MPCP writes of the same entry
+    sweep_from = registered + 340
+    sweep_count = 24
+    for i in range(sweep_count):
+        burst = up.Burst(sweep_from + 81 * i, [11], offset=17, sync_blocks=2, seed=140 + i)
+        burst.add(gen.report(ASSIGNED, 0x0400 + i, rng))
+        bursts.append(burst)
+    start = sweep_from + 81 * sweep_count + 60
+
+    # a core reset at the axi_aclk edge at which ready falls, both phases, read and write
+    for access in (ACCESS_READ_AT_FALL, ACCESS_WRITE_AT_FALL):
+        for phase in (1, 0):
+            burst = up.Burst(start, [11], offset=rng.randrange(132), sync_blocks=2, seed=170 + len(resets),
+                             expected=False)
+            burst.add(gen.report(0x18 + len(resets), 0x0210, rng))
+            bursts.append(burst)
+            assert_at = start + 16 + (start + phase) % 2
+            resets.append((assert_at, assert_at + RESET_LENGTH, access, 0))
+            start = assert_at + RESET_LENGTH + 50
+
+    # A ROUND_TRIP read in flight, behind MPCP writes and GATE reads, when the
+    # reset takes effect. The three REPORTs of each burst write the table at a
+    # fixed delay from the burst's start, which the sweep crosses clock by
+    # clock, with bursts on even and on odd cycles.
+    for series in (0, 1):
+        for delay in range(55, 67):
+            start += (start + series) % 2
+            burst = up.Burst(start, [27, 9], offset=40, sync_blocks=1, seed=150 + len(resets), expected=False)
+            for j in range(3):
+                burst.add(gen.report(0x50 + 3 * (len(resets) % 16) + j, 0x0300 + j, rng), gap=0)
+            bursts.append(burst)
+            takes_effect = start + delay
+            lead = 4 if takes_effect % 2 == 0 else 5
+            assert_at = takes_effect - 3
+            resets.append((assert_at, assert_at + RESET_LENGTH, ACCESS_READ_BEFORE, lead))
+            start = assert_at + RESET_LENGTH + 40
+
+    # The same read behind the GATE read of a lone grant, which the bench
+    # offers a swept number of clocks before the reset takes effect.
+    start += 400                # the bench lets the GATEs drain first
+    for grant_before in range(3, 15):
+        start += start % 2
+        takes_effect = start + 40
+        assert_at = takes_effect - 3
+        resets.append((assert_at, assert_at + RESET_LENGTH, ACCESS_READ_BEHIND_GATE, (grant_before << 8) | 4))
+        start = assert_at + RESET_LENGTH + 30
+
+    # traffic after the last reset, counted
+    burst = up.Burst(start, [27, 27], offset=66, seed=160)
+    burst.add(gen.report(ASSIGNED, 0x0600, rng))
+    burst.add(gen.data(200))
+    burst.add(gen.register(0x7FFE, FAR, rng))
+    burst.errors = {0: gen.spread(rng, 27), 1: gen.spread(rng, 27)}
+    bursts.append(burst)
+
+    model = up.Upstream([gen.ORIGIN] + [release + 3 for _, release, _, _ in resets])
+    for burst in bursts:
+        model.add(burst)
+    end = burst.end_cycle() + 200
+    gen.emit("registration", model, {"LLID_A": ASSIGNED, "LLID_B": FAR, "REGISTERED": registered,
+                                      "SWEEP_FROM": sweep_from, "SWEEP_COUNT": sweep_count,
+                                      "RESET_COUNT": len(resets)}, end)
+    lines = []
+    for i, (assert_at, release, access, lead) in enumerate(resets):
+        pair = model.resync_pairs[i]
+        report = model.resync_reports[i]
+        lines.append((assert_at << 160) | (release << 128) | (pair << 96) | (report << 64) | (access << 32) | lead)
+    gen.write("registration", "resets", gen.hex_lines(lines, 192))
+
+
+RUNS = [sync_headers, gate_train, registration]
 
 if __name__ == "__main__":
     for run in RUNS:
