@@ -462,6 +462,7 @@ module mpcp_tb;
   int last_served;       // entry
   int served_log [$];
   int last_gate_cycle;
+  int previous_gate_cycle;
   int grant_ready_low;   // cycles in a row that an offered grant waits
   int grant_ready_low_max;
 
@@ -476,6 +477,7 @@ module mpcp_tb;
     // the round robin starts at LLID 0 after a core reset
     last_served = BROADCAST;
     last_gate_cycle = cycle;
+    previous_gate_cycle = cycle;
   endtask
 
   task automatic drive_grants();
@@ -793,7 +795,9 @@ module mpcp_tb;
       fail($sformatf("GATE LLID %h carries %0d grants, %0d pending", gate_llid, count, pending[entry].size()));
       return;
     end
-    reference = ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10;
+    // The builder reads the next GATE's grants while the one before the last
+    // is leaving, so the order follows the grants pending by then.
+    reference = ((previous_gate_cycle > builder_epoch) ? previous_gate_cycle : builder_epoch) - 10;
     if (count == 1 && pending[entry].size() >= 2 && int'(pending[entry][1].taken) < reference)
       fail($sformatf("GATE LLID %h carries one grant while two were pending before the last GATE", gate_llid));
     // round robin, the broadcast entry after LLID 255
@@ -848,6 +852,7 @@ module mpcp_tb;
     for (int g = 0; g < count; g++) void'(pending[entry].pop_front());
     served_log.push_back(entry);
     last_served = entry;
+    previous_gate_cycle = last_gate_cycle;
     last_gate_cycle = gate_g0_cycle;
   endtask
 
@@ -877,11 +882,10 @@ module mpcp_tb;
       train_begin();
     end
     // Each GATE takes its idle word and five words, and one idle word follows
-    // the last, so n GATEs hold ready low for 6n + 1 cycles plus the denc delay.
+    // the last, so n GATEs hold ready low for 6n + 1 cycles.
     if (!previous_ready && mac_tx_ready && ready_fall_cycle >= 0) begin
       if (train_gates == 0 && denc_delay >= 0) fail("mac_tx_ready low with no GATE sent");
-      if (cycle - ready_fall_cycle < 6 * train_gates + 1
-          || (denc_delay >= 0 && cycle - ready_fall_cycle > denc_delay + 6 * train_gates + 1))
+      if (cycle - ready_fall_cycle != 6 * train_gates + 1)
         fail($sformatf("mac_tx_ready low for %0d cycles around %0d GATEs", cycle - ready_fall_cycle, train_gates));
       ready_fall_cycle = -1;
       train_rise = cycle;

@@ -244,14 +244,17 @@ def registration():
             start = assert_at + RESET_LENGTH + 40
 
     # The same read behind the GATE read of a lone grant, which the bench
-    # offers a swept number of clocks before the reset takes effect.
+    # offers a swept number of clocks before the reset takes effect. The
+    # builder's own two-clock step restarts with each reset, so the reset
+    # lengths alternate to give it both phases against axi_aclk.
     start += 400                # the bench lets the GATEs drain first
-    for grant_before in range(3, 15):
+    for trial in range(24):
         start += start % 2
         takes_effect = start + 40
         assert_at = takes_effect - 3
-        resets.append((assert_at, assert_at + RESET_LENGTH, ACCESS_READ_BEHIND_GATE, (grant_before << 8) | 4))
-        start = assert_at + RESET_LENGTH + 30
+        length = RESET_LENGTH + trial % 2
+        resets.append((assert_at, assert_at + length, ACCESS_READ_BEHIND_GATE, ((3 + trial // 2) << 8) | 4))
+        start = assert_at + length + 30
 
     # traffic after the last reset, counted
     burst = up.Burst(start, [27, 27], offset=66, seed=160)
