@@ -772,8 +772,8 @@ module mpcp_tb;
     source = {gate_bytes[13], gate_bytes[14], gate_bytes[15], gate_bytes[16], gate_bytes[17], gate_bytes[18]};
     old_source = {old_mac_high[15:0], old_mac_low};
     config_window = (gate_g0_cycle <= cfg_changed + 80);
-    // The builder takes the source address when it chooses the LLID, which
-    // can be long before the GATE leaves behind a jumbo frame.
+    // The builder takes the source address when it offers the GATE to the
+    // mux, which can be long before the GATE leaves behind a jumbo frame.
     if (entry >= 0 && pending[entry].size() > 0 && int'(pending[entry][0].taken) <= cfg_changed)
       config_window = 1'b1;
     if (source != {cfg_mac_high[15:0], cfg_mac_low} && !(config_window && source == old_source))
