@@ -76,7 +76,10 @@
       "+test=gate_timing",
       "+test=round_trip",
       "+test=collisions",
-      "+test=registers"
+      "+test=registers",
+      "+test=sync_headers",
+      "+test=gate_train",
+      "+test=registration"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,13 @@ module mpcp_tb;
   localparam int P_LLID_A = 35;
   localparam int P_LLID_B = 36;
   localparam int P_SPARE = 37;
+  localparam int P_TRAIN_FIRST = 38;
+  localparam int P_TRAIN_PERIOD = 39;
+  localparam int P_TRAIN_COUNT = 40;
+  localparam int P_REGISTERED = 41;
+  localparam int P_SWEEP_FROM = 42;
+  localparam int P_SWEEP_COUNT = 43;
+  localparam int P_RESET_COUNT = 44;
 
   // CASE FILES
   string test;
@@ -119,6 +126,7 @@ module mpcp_tb;
   logic [63:0] codeword_mem [0:2047];
   logic [183:0] report_mem [0:1023];
   logic [63:0] table_mem [0:1023];
+  logic [191:0] reset_mem [0:63];   // assert, release, pair, report, access, lead
 
   int errors;
   logic trace;                // +trace prints every mac_rx pair
@@ -149,13 +157,14 @@ module mpcp_tb;
       "codewords": $readmemh(name, codeword_mem);
       "reports": $readmemh(name, report_mem);
       "table": $readmemh(name, table_mem);
+      "resets": $readmemh(name, reset_mem);
       default: ;
     endcase
   endtask
 
   // LOCAL TIME
   int origin;
-  logic in_core_reset;   // the design has sampled rst_n low
+  logic in_core_reset;   // the core reset is in effect in the design
   logic in_axi_reset;
 
   function automatic logic [31:0] local_time(input int at);
@@ -339,44 +348,89 @@ module mpcp_tb;
 
   // ================================================================
   // ROUND-TRIP TABLE MODEL
-  // Each LLID keeps the values it has had and the cycles from which the model
-  // can first see them; the design writes a value up to RTT_WRITE_DELAY later.
+  // Every value an entry has had keeps the window of cycles in which the
+  // design may show it. A write lands somewhere in its own window: an MPCP
+  // write up to RTT_WRITE_DELAY cycles after the model's cycle, an AXI write
+  // between its start and its response. Two writes whose windows overlap
+  // leave both values open until a read settles the entry.
   localparam int RTT_WRITE_DELAY = 60;
+  localparam int FOREVER = 32'h7FFFFFFF;
   logic [16:0] rtt_values [0:255][$];   // bit 16: valid
-  int rtt_from [0:255][$];
+  int rtt_first [0:255][$];             // the write's window
+  int rtt_landed [0:255][$];
+  int rtt_last [0:255][$];              // last cycle the value may be seen
   logic [15:0] rtt_now [0:255];
   int table_count;
   int table_next;
+  int reset_count;
 
   task automatic clear_round_trip();
     for (int i = 0; i < 256; i++) begin
       rtt_values[i].delete();
-      rtt_from[i].delete();
+      rtt_first[i].delete();
+      rtt_landed[i].delete();
+      rtt_last[i].delete();
       rtt_values[i].push_back(17'd0);
-      rtt_from[i].push_back(-1000000);
+      rtt_first[i].push_back(-1000000);
+      rtt_landed[i].push_back(-1000000);
+      rtt_last[i].push_back(FOREVER);
       rtt_now[i] = 16'd0;
     end
   endtask
 
+  task automatic rtt_write(input int llid, input logic [16:0] value, input int first, input int landed);
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_last[llid][k] != FOREVER) continue;
+      if (rtt_landed[llid][k] < first) begin
+        rtt_last[llid][k] = landed;
+      end else if (landed < rtt_first[llid][k]) begin
+        // the new value was overwritten before it was recorded
+        rtt_values[llid].push_back(value);
+        rtt_first[llid].push_back(first);
+        rtt_landed[llid].push_back(landed);
+        rtt_last[llid].push_back(rtt_landed[llid][k]);
+        return;
+      end
+    end
+    rtt_values[llid].push_back(value);
+    rtt_first[llid].push_back(first);
+    rtt_landed[llid].push_back(landed);
+    rtt_last[llid].push_back(FOREVER);
+    rtt_now[llid] = value[15:0];
+  endtask
+
+  // a read that returned value at cycle at closes every other open value
+  task automatic rtt_settle(input int llid, input logic [16:0] value, input int at);
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_last[llid][k] == FOREVER && rtt_values[llid][k] != value) rtt_last[llid][k] = at;
+    end
+    rtt_now[llid] = value[15:0];
+  endtask
+
+  function automatic logic rtt_landed_before(input int llid, input int at);
+    for (int k = 0; k < rtt_values[llid].size(); k++) if (rtt_landed[llid][k] >= at) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int rtt_open_count(input int llid);
+    int count;
+    count = 0;
+    for (int k = 0; k < rtt_values[llid].size(); k++) if (rtt_last[llid][k] == FOREVER) count++;
+    return count;
+  endfunction
+
   task automatic update_round_trip();
-    int llid;
     while (table_next < table_count && int'(table_mem[table_next][63:32]) <= cycle) begin
-      llid = int'(table_mem[table_next][31:16]);
-      rtt_values[llid].push_back({1'b1, table_mem[table_next][15:0]});
-      rtt_from[llid].push_back(cycle);
-      rtt_now[llid] = table_mem[table_next][15:0];
+      rtt_write(int'(table_mem[table_next][31:16]), {1'b1, table_mem[table_next][15:0]}, cycle,
+                cycle + RTT_WRITE_DELAY);
       table_next++;
     end
   endtask
 
   // the value (with its valid bit) held at some time between first and last
   function automatic logic rtt_held(input int llid, input logic [16:0] value, input int first, input int last);
-    int count;
-    int ends;
-    count = rtt_values[llid].size();
-    for (int k = 0; k < count; k++) begin
-      ends = (k + 1 < count) ? rtt_from[llid][k + 1] + RTT_WRITE_DELAY : 32'h7FFFFFFF;
-      if (rtt_values[llid][k] == value && rtt_from[llid][k] <= last && ends >= first) return 1'b1;
+    for (int k = 0; k < rtt_values[llid].size(); k++) begin
+      if (rtt_values[llid][k] == value && rtt_first[llid][k] <= last && rtt_last[llid][k] >= first) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -391,23 +445,43 @@ module mpcp_tb;
     logic [31:0] taken;
   } grant_t;
 
+  // Grants for the broadcast LLID 7FFEh have their own entry after LLID 255.
+  localparam int BROADCAST = 256;
+  localparam int ENTRIES = 257;
+  localparam logic [15:0] BROADCAST_LLID = 16'h7FFE;
+
   grant_t grant_requests [$];
-  grant_t pending [0:255][$];
+  // Sized to a power of two because Verilator applies queue methods to a
+  // copy of the element in an array of any other size.
+  grant_t pending [0:511][$];
   logic grant_offered;
   grant_t grant_current;
   int grants_taken;
   int grants_dropped;
   logic grant_drop_seen;
-  int last_served;       // -1 after reset
+  int last_served;       // entry
+  int served_log [$];
   int last_gate_cycle;
+  int previous_gate_cycle;
+  int grant_ready_low;   // cycles in a row that an offered grant waits
+  int grant_ready_low_max;
+
+  function automatic int entry_of(input logic [15:0] llid);
+    if (llid < 256) return int'(llid);
+    if (llid == BROADCAST_LLID) return BROADCAST;
+    return -1;
+  endfunction
 
   task automatic clear_grants();
-    for (int i = 0; i < 256; i++) pending[i].delete();
-    last_served = -1;
+    for (int i = 0; i < ENTRIES; i++) pending[i].delete();
+    // the round robin starts at LLID 0 after a core reset
+    last_served = BROADCAST;
     last_gate_cycle = cycle;
+    previous_gate_cycle = cycle;
   endtask
 
   task automatic drive_grants();
+    int entry;
     if (!grant_offered && grant_requests.size() > 0) begin
       grant_current = grant_requests.pop_front();
       grant_offered = 1'b1;
@@ -424,17 +498,24 @@ module mpcp_tb;
       dba_grant_length <= 16'($urandom);
       dba_grant_flags <= 8'($urandom);
     end
+    if (grant_offered && !dba_grant_ready && !in_core_reset) begin
+      grant_ready_low++;
+      if (grant_ready_low > grant_ready_low_max) grant_ready_low_max = grant_ready_low;
+    end else begin
+      grant_ready_low = 0;
+    end
     if (grant_offered && dba_grant_ready && !in_core_reset) begin
       grant_current.taken = cycle;
-      if (grant_current.llid > 255) begin
+      entry = entry_of(grant_current.llid);
+      if (entry < 0) begin
         grants_dropped++;
         grant_drop_seen = 1'b1;
-      end else if (pending[grant_current.llid].size() >= 2) begin
+      end else if (pending[entry].size() >= 2) begin
         if (gate_enable_model) fail("bench: third grant offered while the builder may be reading");
         grants_dropped++;
         grant_drop_seen = 1'b1;
       end else begin
-        pending[grant_current.llid].push_back(grant_current);
+        pending[entry].push_back(grant_current);
         grants_taken++;
       end
       grant_offered = 1'b0;
@@ -530,6 +611,51 @@ module mpcp_tb;
   int gate_g0_cycle;
   int gates_seen;
   int ready_rise_expected_by;
+  logic deadline_check;      // every GATE must leave before its grants start
+
+  // GATE TRAINS
+  // The GATEs sent at one frame boundary, back to back.
+  int train_gates;
+  int train_rise;
+  int train_next_at;         // where the next GATE of the train may start
+  int train_first_entry;
+  int train_distance;
+  logic train_served [0:256];
+  int trains;
+  int train_gates_total;
+  int train_gates_max;
+
+  task automatic train_begin();
+    train_gates = 0;
+    train_rise = -1;
+    train_next_at = -1;
+    for (int i = 0; i < 257; i++) train_served[i] = 1'b0;
+  endtask
+
+  task automatic train_end();
+    if (train_gates == 0) return;
+    trains++;
+    train_gates_total += train_gates;
+    if (train_gates > train_gates_max) train_gates_max = train_gates;
+    train_gates = 0;
+  endtask
+
+  // at most one round of the round robin at one boundary
+  task automatic train_gate(input int entry);
+    int distance;
+    if (train_served[entry]) fail($sformatf("GATE entry %0d sent twice at one frame boundary", entry));
+    train_served[entry] = 1'b1;
+    if (train_gates == 1) begin
+      train_first_entry = entry;
+      train_distance = 0;
+    end else begin
+      distance = (entry - train_first_entry + 257) % 257;
+      if (distance <= train_distance)
+        fail($sformatf("GATE entry %0d at one boundary after entry %0d, past one round from %0d", entry,
+                       (train_first_entry + train_distance) % 257, train_first_entry));
+      train_distance = distance;
+    end
+  endtask
 
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc_in, input logic [7:0] data);
     logic [7:0] crc;
@@ -623,8 +749,12 @@ module mpcp_tb;
     logic [15:0] rtt;
     logic [7:0] want_flags;
     logic config_window;
+    logic unshifted;
+    int entry;
+    int reference;
     grant_t grant;
     llid = int'(gate_llid);
+    entry = entry_of(gate_llid);
     gates_seen++;
     // preamble
     if (gate_bytes[0] != 8'h55 || gate_bytes[1] != 8'hD5 || gate_bytes[2] != 8'h55 || gate_bytes[3] != 8'h55)
@@ -642,9 +772,9 @@ module mpcp_tb;
     source = {gate_bytes[13], gate_bytes[14], gate_bytes[15], gate_bytes[16], gate_bytes[17], gate_bytes[18]};
     old_source = {old_mac_high[15:0], old_mac_low};
     config_window = (gate_g0_cycle <= cfg_changed + 80);
-    // The builder takes the source address when it chooses the LLID, which
-    // can be long before the GATE leaves behind a jumbo frame.
-    if (llid < 256 && pending[llid].size() > 0 && int'(pending[llid][0].taken) <= cfg_changed)
+    // The builder takes the source address when it offers the GATE to the
+    // mux, which can be long before the GATE leaves behind a jumbo frame.
+    if (entry >= 0 && pending[entry].size() > 0 && int'(pending[entry][0].taken) <= cfg_changed)
       config_window = 1'b1;
     if (source != {cfg_mac_high[15:0], cfg_mac_low} && !(config_window && source == old_source))
       fail($sformatf("GATE source address %h, expected %h", source, {cfg_mac_high[15:0], cfg_mac_low}));
@@ -657,45 +787,57 @@ module mpcp_tb;
                      local_time(gate_g0_cycle + 1), cfg_adjust));
     flags = gate_bytes[27];
     count = int'(flags[3:0]);
-    if (llid > 255) begin
-      fail($sformatf("GATE for LLID %h above 255", gate_llid));
+    if (entry < 0) begin
+      fail($sformatf("GATE for LLID %h, neither 0 to 255 nor broadcast", gate_llid));
       return;
     end
-    if (count < 1 || count > 2 || count > pending[llid].size()) begin
-      fail($sformatf("GATE LLID %0d carries %0d grants, %0d pending", llid, count, pending[llid].size()));
+    if (count < 1 || count > 2 || count > pending[entry].size()) begin
+      fail($sformatf("GATE LLID %h carries %0d grants, %0d pending", gate_llid, count, pending[entry].size()));
       return;
     end
-    if (count == 1 && pending[llid].size() >= 2
-        && int'(pending[llid][1].taken) < ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10)
-      fail($sformatf("GATE LLID %0d carries one grant while two were pending before the last GATE", llid));
-    // round robin
+    // The builder reads the next GATE's grants while the one before the last
+    // is leaving, so the order follows the grants pending by then.
+    reference = ((previous_gate_cycle > builder_epoch) ? previous_gate_cycle : builder_epoch) - 10;
+    if (count == 1 && pending[entry].size() >= 2 && int'(pending[entry][1].taken) < reference)
+      fail($sformatf("GATE LLID %h carries one grant while two were pending before the last GATE", gate_llid));
+    // round robin, the broadcast entry after LLID 255
     if (last_served >= 0) begin
-      for (int step = 1; step < 256; step++) begin
+      for (int step = 1; step < ENTRIES; step++) begin
         int other;
-        other = (last_served + step) % 256;
-        if (other == llid) break;
-        if (pending[other].size() > 0
-            && int'(pending[other][0].taken) < ((last_gate_cycle > builder_epoch) ? last_gate_cycle : builder_epoch) - 10)
-          fail($sformatf("GATE LLID %0d served before LLID %0d, pending since cycle %0d (last served %0d)",
-                         llid, other, pending[other][0].taken, last_served));
+        other = (last_served + step) % ENTRIES;
+        if (other == entry) break;
+        if (pending[other].size() > 0 && int'(pending[other][0].taken) < reference)
+          fail($sformatf("GATE LLID %h served before entry %0d, pending since cycle %0d (last served %0d)",
+                         gate_llid, other, pending[other][0].taken, last_served));
       end
     end
     want_flags = 8'(count);
-    grant = pending[llid][0];
+    grant = pending[entry][0];
     want_flags[4] = grant.flags[1];
     want_flags[5] = grant.flags[0];
-    if (count == 2) want_flags[6] = pending[llid][1].flags[0];
+    if (count == 2) want_flags[6] = pending[entry][1].flags[0];
     if (flags != want_flags) fail($sformatf("GATE flags %h, expected %h", flags, want_flags));
     for (int g = 0; g < 2; g++) begin
       start = {gate_bytes[28 + 6 * g], gate_bytes[29 + 6 * g], gate_bytes[30 + 6 * g], gate_bytes[31 + 6 * g]};
       length = {gate_bytes[32 + 6 * g], gate_bytes[33 + 6 * g]};
       if (g < count) begin
-        grant = pending[llid][g];
+        grant = pending[entry][g];
+        // discovery and broadcast grants go out unshifted
+        unshifted = grant.flags[1] || entry == BROADCAST;
         rtt = 16'(grant.start - start);
-        if (grant.start - start != {16'd0, rtt}) fail($sformatf("GATE LLID %0d start %h from grant %h", llid, start, grant.start));
-        else if (!rtt_held(llid, {1'b1, rtt}, int'(pending[llid][0].taken), gate_g0_cycle)
-                 && !(rtt == 16'd0 && rtt_held(llid, 17'd0, int'(pending[llid][0].taken), gate_g0_cycle)))
+        if (unshifted) begin
+          if (start != grant.start)
+            fail($sformatf("GATE LLID %h grant %0d start %h, expected %h unshifted (flags %h)", gate_llid, g + 1,
+                           start, grant.start, grant.flags));
+        end else if (grant.start - start != {16'd0, rtt}) begin
+          fail($sformatf("GATE LLID %0d start %h from grant %h", llid, start, grant.start));
+        end else if (!rtt_held(llid, {1'b1, rtt}, int'(pending[entry][0].taken), gate_g0_cycle)
+                     && !(rtt == 16'd0 && rtt_held(llid, 17'd0, int'(pending[entry][0].taken), gate_g0_cycle))) begin
           fail($sformatf("GATE LLID %0d shifted by %0d TQ, round-trip time is %0d", llid, rtt, rtt_now[llid]));
+        end
+        if (deadline_check && int'(start - local_time(gate_g0_cycle + 1)) <= 0)
+          fail($sformatf("GATE LLID %h left at local time %h, after its grant's start %h", gate_llid,
+                         local_time(gate_g0_cycle + 1), start));
         if (length != grant.length) fail($sformatf("GATE LLID %0d length %h, expected %h", llid, length, grant.length));
       end else if (start != 0 || length != 0) begin
         fail("GATE second grant field not zero");
@@ -707,8 +849,10 @@ module mpcp_tb;
         break;
       end
     end
-    for (int g = 0; g < count; g++) void'(pending[llid].pop_front());
-    last_served = llid;
+    for (int g = 0; g < count; g++) void'(pending[entry].pop_front());
+    served_log.push_back(entry);
+    last_served = entry;
+    previous_gate_cycle = last_gate_cycle;
     last_gate_cycle = gate_g0_cycle;
   endtask
 
@@ -723,6 +867,8 @@ module mpcp_tb;
       gate_word = -1;
       gate_expected_at = -1;
       ready_fall_cycle = -1;
+      train_end();
+      train_begin();
       return;
     end
     // ready falls only right after a frame boundary, and announces a GATE
@@ -732,11 +878,17 @@ module mpcp_tb;
         fail("mac_tx_ready fell when the word before was not a frame boundary");
       ready_fall_cycle = cycle;
       if (denc_delay >= 0) gate_expected_at = cycle + denc_delay + 1;
+      train_end();
+      train_begin();
     end
+    // Each GATE takes its idle word and five words, and one idle word follows
+    // the last, so n GATEs hold ready low for 6n + 1 cycles.
     if (!previous_ready && mac_tx_ready && ready_fall_cycle >= 0) begin
-      if (cycle - ready_fall_cycle < 7 || (denc_delay >= 0 && cycle - ready_fall_cycle > denc_delay + 7))
-        fail($sformatf("mac_tx_ready low for %0d cycles around a GATE", cycle - ready_fall_cycle));
+      if (train_gates == 0 && denc_delay >= 0) fail("mac_tx_ready low with no GATE sent");
+      if (cycle - ready_fall_cycle != 6 * train_gates + 1)
+        fail($sformatf("mac_tx_ready low for %0d cycles around %0d GATEs", cycle - ready_fall_cycle, train_gates));
       ready_fall_cycle = -1;
+      train_rise = cycle;
     end
     if (!mac_tx_ready && ready_fall_cycle >= 0 && cycle - ready_fall_cycle > 2000)
       fail("mac_tx_ready held low");
@@ -774,6 +926,7 @@ module mpcp_tb;
           denc_delay = cycle - ready_fall_cycle - 1;
           gate_expected_at = cycle;
           $display("denc delay %0d clocks, from a GATE", denc_delay);
+          if (denc_delay > 5) fail("bench: denc delay above 5 clocks, GATE trains are not followed");
         end
       end else if (denc_data != IDLE_DATA || denc_ctrl != IDLE_CTRL) begin
         if (first_take_cycle < 0) begin
@@ -782,7 +935,7 @@ module mpcp_tb;
         end
         denc_delay = cycle - first_take_cycle;
         $display("denc delay %0d clocks", denc_delay);
-        if (denc_delay < 1 || denc_delay > 8) fail($sformatf("denc delay %0d out of range", denc_delay));
+        if (denc_delay < 1 || denc_delay > 5) fail($sformatf("denc delay %0d out of range", denc_delay));
       end else begin
         return;
       end
@@ -793,9 +946,12 @@ module mpcp_tb;
     want_data = hist_valid[slot] ? hist_data[slot] : IDLE_DATA;
     want_ctrl = hist_valid[slot] ? hist_ctrl[slot] : IDLE_CTRL;
     if (is_gate_start(denc_data, denc_ctrl) && !want_taken) begin
-      if (gate_expected_at != cycle)
+      if (gate_expected_at != cycle && !(cycle == train_next_at && train_rise < 0))
         fail($sformatf("GATE started at cycle %0d, expected at %0d", cycle, gate_expected_at));
       gate_expected_at = -1;
+      train_gates++;
+      train_next_at = cycle + 6;
+      if (entry_of({denc_data[47:40], denc_data[55:48]}) >= 0) train_gate(entry_of({denc_data[47:40], denc_data[55:48]}));
       gate_g0_cycle = cycle;
       for (int lane = 1; lane < 16; lane++) gate_bytes[lane - 1] = denc_data[8 * lane +: 8];
       if (denc_ctrl[15:1] != 15'd0) fail("GATE first word control flags wrong");
@@ -847,6 +1003,7 @@ module mpcp_tb;
   logic [31:0] axi_got_rdata2;
   logic [1:0] axi_got_rresp2;
   int axi_ar_cycle;
+  int axi_aw_cycle;
   int axi_r_cycle;
   int axi_wait;
   logic held_rvalid;
@@ -854,7 +1011,7 @@ module mpcp_tb;
   logic [1:0] held_rresp;
   logic held_bvalid;
   logic [1:0] held_bresp;
-  logic axi_first_accept_check;   // ready must be high when the access is offered
+  int axi_accept_due;             // ready must be high in this cycle
   int axi_hold_until;             // response ready held low until this cycle
 
   task automatic axi_outputs_low_check();
@@ -877,7 +1034,9 @@ module mpcp_tb;
       held_bvalid = 1'b0;
       return;
     end
-    if (in_core_reset && (axi_awready || axi_arready)) fail("axi_awready or axi_arready high during core reset");
+    // ready at the last axi_aclk edge needs rst_n high at the clk edge before it
+    if (!rst_n_seen[2] && (axi_awready || axi_arready))
+      fail("axi_awready or axi_arready high after a clk edge that sampled rst_n low");
     // response holding rules
     if (held_rvalid && (!axi_rvalid || axi_rdata != held_rdata || axi_rresp != held_rresp))
       fail("AXI read response changed before it was taken");
@@ -906,10 +1065,9 @@ module mpcp_tb;
       axi_busy = 1'b0;
       return;
     end
-    if (axi_first_accept_check) begin
+    if (cycle == axi_accept_due) begin
       if (axi_do_read && !axi_arready) fail("axi_arready low in the first cycle after reset");
       if (axi_do_write && !axi_awready) fail("axi_awready low in the first cycle after reset");
-      axi_first_accept_check = 1'b0;
     end
     // write address and data
     if (axi_do_write) begin
@@ -922,7 +1080,10 @@ module mpcp_tb;
       axi_wvalid <= offer_w;
       axi_wdata <= offer_w ? axi_req_wdata : $urandom;
       axi_wstrb <= offer_w ? axi_req_wstrb : 4'($urandom);
-      if (offer_aw && axi_awready) aw_done = 1'b1;
+      if (offer_aw && axi_awready) begin
+        aw_done = 1'b1;
+        axi_aw_cycle = cycle;
+      end
       if (offer_w && axi_wready) w_done = 1'b1;
       bready = (cycle >= axi_hold_until) && (($urandom % 4) != 0);
       axi_bready <= bready;
@@ -1102,7 +1263,7 @@ module mpcp_tb;
   function automatic int pending_total();
     int total;
     total = grant_requests.size() + (grant_offered ? 1 : 0);
-    for (int i = 0; i < 256; i++) total += pending[i].size();
+    for (int i = 0; i < ENTRIES; i++) total += pending[i].size();
     return total;
   endfunction
 
@@ -1120,8 +1281,9 @@ module mpcp_tb;
   int watchdog_limit;
   logic sample_rst_n;
   logic sample_axi_aresetn;
-  logic core_reset_taken;    // a clk edge has sampled rst_n low since power-on
-  logic axi_reset_taken;     // an axi_aclk edge has sampled axi_aresetn low
+  logic core_reset_taken;    // the power-on core reset is in effect
+  logic axi_reset_taken;
+  logic core_clear_due;
 
   always @(negedge clk) begin
     // the design has taken the reset at the last rising edge
@@ -1143,8 +1305,10 @@ module mpcp_tb;
     if (core_reset_taken && in_core_reset && dba_grant_ready) fail("dba_grant_ready high during core reset");
     if (cycle % 2 == 1 && axi_reset_taken) drive_axi();
     drive_brx();
-    // reset requests take effect at the next rising edge
-    if (rst_n && !core_reset_drive) begin
+    // A core reset acts one edge after the edge that samples rst_n, so the
+    // word and grant taken in the cycle before it are lost with it.
+    if (core_clear_due) begin
+      core_clear_due = 1'b0;
       pair_next = pair_resync_target;
       report_next = report_resync_target;
       clear_grants();
@@ -1154,8 +1318,9 @@ module mpcp_tb;
       mac_offered = 1'b0;
       for (int i = 0; i < 64; i++) hist_valid[i] = 1'b0;
     end
+    if (rst_n && !core_reset_drive) core_clear_due = 1'b1;
     if (!rst_n && core_reset_drive) begin
-      origin = cycle + 1;
+      origin = cycle + 2;
       grants_taken = 0;
       grants_dropped = 0;
       gates_seen = 0;
@@ -1171,11 +1336,36 @@ module mpcp_tb;
     -> tick;
   end
 
-  // resets as the design sees them
-  always @(posedge clk) sample_rst_n <= rst_n;
-  always @(posedge axi_aclk) sample_axi_aresetn <= axi_aresetn;
-  always @(posedge clk) if (!rst_n) core_reset_taken <= 1'b1;
-  always @(posedge axi_aclk) if (!axi_aresetn) axi_reset_taken <= 1'b1;
+  // RESETS AS THE DESIGN SEES THEM
+  // Each reset port is registered once, so a reset takes effect and ends at
+  // the second edge that samples it.
+  logic port_rst_n;
+  logic port_axi_aresetn;
+  logic [3:0] rst_n_seen;    // rst_n at the last four clk edges, bit 0 the latest
+  int core_low_edge;         // clk edges that first sampled rst_n low and high
+  int core_high_edge;
+  int axi_high_edge;         // axi_aclk edge that first sampled axi_aresetn high
+
+  always @(posedge clk) begin
+    port_rst_n <= rst_n;
+    sample_rst_n <= port_rst_n;
+    if (!port_rst_n) core_reset_taken <= 1'b1;
+    if (!rst_n && rst_n_seen[0]) core_low_edge <= cycle;
+    if (rst_n && !rst_n_seen[0]) core_high_edge <= cycle;
+    rst_n_seen <= {rst_n_seen[2:0], rst_n};
+  end
+
+  always @(posedge axi_aclk) begin
+    port_axi_aresetn <= axi_aresetn;
+    sample_axi_aresetn <= port_axi_aresetn;
+    if (!port_axi_aresetn) axi_reset_taken <= 1'b1;
+    if (axi_aresetn && !port_axi_aresetn) axi_high_edge <= cycle;
+  end
+
+  // axi_aclk rises with every even clk edge
+  function automatic int axi_edge_after(input int edge_cycle);
+    return (edge_cycle % 2 == 0) ? edge_cycle + 2 : edge_cycle + 1;
+  endfunction
 
   int pair_resync_target;
   int report_resync_target;
@@ -1217,16 +1407,20 @@ module mpcp_tb;
   function automatic int outstanding(input int llid);
     int total;
     total = 0;
-    if (llid < 256) total = pending[llid].size();
+    if (entry_of(16'(llid)) >= 0) total = pending[entry_of(16'(llid))].size();
     foreach (grant_requests[i]) if (int'(grant_requests[i].llid) == llid) total++;
     if (grant_offered && int'(grant_current.llid) == llid) total++;
     return total;
   endfunction
 
+  int grant_loop_stop;
+
   task automatic grant_loop(input int llids [], input int interval, input int stop_at);
     int index;
+    int started;
     index = 0;
-    while (cycle < stop_at) begin
+    started = cycle;
+    while (cycle < stop_at && grant_loop_stop < started) begin
       for (int tries = 0; tries < llids.size(); tries++) begin
         int llid;
         llid = llids[index % llids.size()];
@@ -1254,6 +1448,19 @@ module mpcp_tb;
       fail($sformatf("LOCAL_TIME %0d outside %0d..%0d", data, local_time(axi_ar_cycle - 1), local_time(axi_r_cycle + 1)));
   endtask
 
+  task automatic write_round_trip(input int llid, input logic [31:0] data, input logic [3:0] strobe);
+    int issued;
+    logic [15:0] value;
+    value = rtt_now[llid];
+    if (strobe[0]) value[7:0] = data[7:0];
+    if (strobe[1]) value[15:8] = data[15:8];
+    issued = cycle;
+    axi_start(1'b1, 12'(A_ROUND_TRIP + 4 * llid), data, strobe, 1'b0, 12'd0, 0);
+    axi_finish();
+    if (axi_got_bresp != 2'b00) fail($sformatf("ROUND_TRIP[%0d] write response %0d", llid, axi_got_bresp));
+    rtt_write(llid, {1'b1, value}, issued, cycle);
+  endtask
+
   task automatic check_round_trip_read(input int llid);
     logic [31:0] data;
     axi_read(12'(A_ROUND_TRIP + 4 * llid), data, 2'b00);
@@ -1264,6 +1471,7 @@ module mpcp_tb;
     end else if (!rtt_held(llid, data[16:0], axi_ar_cycle - 2, axi_r_cycle)) begin
       fail($sformatf("ROUND_TRIP[%0d] reads %h, expected %h", llid, data[16:0], rtt_now[llid]));
     end
+    if (rtt_open_count(llid) > 1 && rtt_landed_before(llid, axi_ar_cycle - 2)) rtt_settle(llid, data[16:0], axi_ar_cycle);
   endtask
 
   task automatic print_figures();
@@ -1308,6 +1516,16 @@ module mpcp_tb;
     print_figures();
   endtask
 
+  // Wait so that the next access is offered in the first axi_aclk cycle in
+  // which the core reset lets ready rise.
+  task automatic first_access_after_core_reset();
+    int ready_edge;
+    while (core_high_edge < 0 || core_high_edge < core_low_edge || !rst_n) @(tick);
+    ready_edge = axi_edge_after(core_high_edge);
+    wait_until(ready_edge - 1);
+    axi_accept_due = ready_edge + 1;
+  endtask
+
   // core reset in mid-traffic and between bursts
   task automatic core_reset_once(input int assert_at, input int release_at, input int pair_target,
                                  input int report_target);
@@ -1329,8 +1547,7 @@ module mpcp_tb;
     wait_until(release_at);
     core_reset_drive = 1'b1;
     dba_ready_mode = 0;
-    wait_until(release_at + 2);
-    axi_first_accept_check = 1'b1;
+    first_access_after_core_reset();
     axi_read(A_ID, data, 2'b00);
     if (data != 32'h4D504350) fail("ID read in the first cycle after the core reset wrong");
   endtask
@@ -1387,8 +1604,10 @@ module mpcp_tb;
     config_changed();
     wait_until(release_at);
     axi_reset_drive = 1'b1;
-    wait_until(release_at + 2);
-    axi_first_accept_check = 1'b1;
+    while (axi_high_edge < release_at) @(tick);
+    // the reset ends at the next axi_aclk edge, and ready is up from there
+    wait_until(axi_high_edge + 1);
+    axi_accept_due = axi_high_edge + 3;
     axi_expect(A_FEC_CONTROL, 32'h00000001);
     axi_expect(A_ADJUST, 32'h0);
     axi_expect(A_MAC_LOW, 32'h0);
@@ -1436,6 +1655,17 @@ module mpcp_tb;
     end_of_traffic(2000);
   endtask
 
+  // single sync header bit errors around the parity of shortened codewords
+  task automatic test_sync_headers();
+    setup(48'h001EC0A8010A, 32'h0);
+    mac_mode = 1;
+    dba_ready_mode = 1;
+    fork
+      grant_loop('{8'h90, 8'h95, 8'h9C}, 45, end_cycle - 150);
+    join_none
+    end_of_traffic(2000);
+  endtask
+
   // GATEs requested while long frames are in flight
   task automatic test_gate_timing();
     setup(48'h001EC0A80107, 32'hFFFFFF00);
@@ -1449,6 +1679,256 @@ module mpcp_tb;
     wait_until(end_cycle - 240);
     if (mac_lengths.size() != 0) fail("bench: frame list not sent");
     if (gates_seen < 4) fail($sformatf("only %0d GATEs sent", gates_seen));
+    end_of_traffic(2000);
+  endtask
+
+  // continuous 1518-byte frames while a grant for another LLID comes every 16 clocks
+  localparam int GRANT_LEAD = 400;      // TQ from a grant's arrival to its start
+  localparam int BACKLOG_LIMIT = 24;
+  localparam int GRANT_WAIT_LIMIT = 32;
+
+  task automatic test_gate_train();
+    int first;
+    int period;
+    int llid;
+    int most_pending;
+    setup(48'h001EC0A8010B, 32'h00000040);
+    mac_mode = 2;
+    mac_gap_max = 0;
+    for (int i = 0; i < 48; i++) mac_lengths.push_back(1518);
+    dba_ready_mode = 0;
+    deadline_check = 1'b1;
+    first = int'(params[P_TRAIN_FIRST]);
+    period = int'(params[P_TRAIN_PERIOD]);
+    most_pending = 0;
+    for (int i = 0; i < int'(params[P_TRAIN_COUNT]); i++) begin
+      wait_until(first + period * i + 64);
+      if (pending_total() > most_pending) most_pending = pending_total();
+      llid = (int'(params[P_LLID_A]) + int'(params[P_LLID_B]) * i) % 256;
+      grant(llid, local_time(cycle) + GRANT_LEAD + 32'(16'h0100 + 7 * i), 16'($urandom), 8'($urandom));
+    end
+    $display("GATE trains: %0d boundaries, %0d GATEs, at most %0d at one boundary; at most %0d grants pending, a grant waited at most %0d cycles",
+             trains, train_gates_total, train_gates_max, most_pending, grant_ready_low_max);
+    if (most_pending > BACKLOG_LIMIT) fail($sformatf("%0d grants pending, a backlog builds", most_pending));
+    if (grant_ready_low_max > GRANT_WAIT_LIMIT)
+      fail($sformatf("dba_grant_ready low for %0d cycles in a row", grant_ready_low_max));
+    if (train_gates_max < 2) fail("no frame boundary carried more than one GATE");
+    end_of_traffic(2000);
+    deadline_check = 1'b0;
+  endtask
+
+  // REGISTER_REQ, the assigned LLID's ROUND_TRIP write, discovery and broadcast grants,
+  // AXI writes against MPCP writes, and core resets against table accesses
+  localparam int ACCESS_READ_AT_FALL = 1;
+  localparam int ACCESS_WRITE_AT_FALL = 2;
+  localparam int ACCESS_READ_BEFORE = 3;
+  localparam int ACCESS_READ_BEHIND_GATE = 4;   // with a grant offered before it
+
+  task automatic check_served(input int want []);
+    if (served_log.size() != want.size()) begin
+      fail($sformatf("%0d GATEs served, expected %0d", served_log.size(), want.size()));
+      return;
+    end
+    foreach (want[i]) if (served_log[i] != want[i])
+      fail($sformatf("GATE %0d served entry %0d, expected %0d", i, served_log[i], want[i]));
+  endtask
+
+  // The AXI write lands before, with or after the MPCP write of the same
+  // entry. Once the AXI value stands at some offset it must stand at every
+  // later one, and the sweep must see both outcomes.
+  task automatic sweep_writes(input int llid);
+    int trial;
+    int table_time;
+    int offset;
+    int mpcp_last;
+    int axi_first;
+    logic [15:0] written;
+    logic [31:0] data;
+    trial = 0;
+    mpcp_last = -1000;
+    axi_first = 1000;
+    for (int k = 0; k < table_count && trial < int'(params[P_SWEEP_COUNT]); k++) begin
+      if (int'(table_mem[k][31:16]) != llid || int'(table_mem[k][63:32]) < int'(params[P_SWEEP_FROM])) continue;
+      table_time = int'(table_mem[k][63:32]);
+      written = 16'(16'h6000 + trial);
+      wait_until(table_time - 7 + trial);
+      write_round_trip(llid, {16'h0000, written}, 4'b0011);
+      offset = axi_aw_cycle - table_time;
+      wait_until(table_time + RTT_WRITE_DELAY + 4);
+      check_round_trip_read(llid);
+      data = axi_got_rdata;
+      if (data[15:0] == written) begin
+        if (offset < axi_first) axi_first = offset;
+      end else if (data[15:0] == table_mem[k][15:0]) begin
+        if (offset > mpcp_last) mpcp_last = offset;
+      end
+      trial++;
+    end
+    $display("AXI write against MPCP write of one entry: MPCP value stands up to offset %0d, AXI value from %0d",
+             mpcp_last, axi_first);
+    if (trial != int'(params[P_SWEEP_COUNT])) fail("bench: sweep REPORTs missing");
+    if (mpcp_last < -999 || axi_first > 999) fail("AXI write sweep did not cross the MPCP write");
+    else if (mpcp_last >= axi_first) fail("AXI and MPCP writes of one entry land in an order that changes back and forth");
+  endtask
+
+  task automatic reset_against_table(input int index, input int llid);
+    logic [191:0] entry;
+    int assert_at;
+    int release_at;
+    int access;
+    int lead;
+    int access_edge;
+    int start_at;
+    int grant_at;
+    logic [16:0] held_before;
+    logic [11:0] address;
+    entry = reset_mem[index];
+    assert_at = int'(entry[191:160]);
+    release_at = int'(entry[159:128]);
+    access = int'(entry[63:32]);
+    lead = int'(entry[7:0]);
+    address = 12'(A_ROUND_TRIP + 4 * llid);
+    held_before = {1'b1, rtt_now[llid]};
+    // rst_n is driven low after the tick of assert_at, so the first edge that
+    // samples it is assert_at + 2 and the reset takes effect at assert_at + 3
+    access_edge = (access >= ACCESS_READ_BEFORE) ? assert_at + 3 - lead : axi_edge_after(assert_at + 2);
+    start_at = access_edge - 2;
+    // a grant offered after this tick is taken two edges later
+    grant_at = (access == ACCESS_READ_BEHIND_GATE) ? assert_at + 1 - int'(entry[15:8]) : -1;
+    axi_finish();
+    if (start_at > assert_at) begin
+      wait_until(assert_at);
+      pair_resync_target = int'(entry[127:96]);
+      report_resync_target = int'(entry[95:64]);
+      core_reset_drive = 1'b0;
+    end
+    if (grant_at >= 0 && grant_at <= start_at) begin
+      wait_until(grant_at);
+      grant(llid, $urandom, 16'h0040, 8'h00);
+    end
+    wait_until(start_at);
+    if (access == ACCESS_WRITE_AT_FALL) axi_start(1'b1, address, 32'h0000_5A5A, 4'b0011, 1'b0, 12'd0, 0);
+    else axi_start(1'b0, 12'd0, 32'd0, 4'd0, 1'b1, address, 0);
+    if (grant_at > start_at) begin
+      wait_until(grant_at);
+      grant(llid, $urandom, 16'h0040, 8'h00);
+    end
+    if (start_at <= assert_at) begin
+      wait_until(assert_at);
+      pair_resync_target = int'(entry[127:96]);
+      report_resync_target = int'(entry[95:64]);
+      core_reset_drive = 1'b0;
+    end
+    axi_finish();
+    if (access == ACCESS_WRITE_AT_FALL) begin
+      if (axi_aw_cycle + 1 != access_edge)
+        fail($sformatf("ROUND_TRIP write address taken at edge %0d, expected at %0d where awready falls",
+                       axi_aw_cycle + 1, access_edge));
+      if (axi_got_bresp != 2'b00) fail("ROUND_TRIP write during a core reset not OKAY");
+    end else begin
+      if (axi_ar_cycle + 1 != access_edge)
+        fail($sformatf("ROUND_TRIP read address taken at edge %0d, expected at %0d", axi_ar_cycle + 1, access_edge));
+      if (axi_got_rresp != 2'b00) fail("ROUND_TRIP read around a core reset not OKAY");
+      if (access == ACCESS_READ_AT_FALL && axi_got_rdata != 0)
+        fail($sformatf("ROUND_TRIP read during a core reset returned %h", axi_got_rdata));
+      if (access >= ACCESS_READ_BEFORE && axi_got_rdata != 0 && axi_got_rdata != {15'd0, held_before})
+        fail($sformatf("ROUND_TRIP read cut by a core reset returned %h, expected 0 or %h", axi_got_rdata, held_before));
+    end
+    wait_until(release_at);
+    core_reset_drive = 1'b1;
+    first_access_after_core_reset();
+    check_round_trip_read(llid);
+    write_round_trip(llid, 32'(16'h0700 + index), 4'b0011);
+    axi_expect(address, 32'h0001_0700 + 32'(index));
+  endtask
+
+  task automatic test_registration();
+    int assigned;
+    logic [15:0] far;
+    setup(48'h001EC0A8010C, 32'h00000020);
+    mac_mode = 1;
+    mac_gap_max = 2;
+    dba_ready_mode = 1;
+    assigned = int'(params[P_LLID_A]);
+    far = 16'(params[P_LLID_B]);
+
+    // entries that no REGISTER_REQ and no REPORT above LLID 255 may write
+    write_round_trip(8'hFE, 32'h0000_1234, 4'hF);
+    write_round_trip(7, 32'h0000_2222, 4'hF);
+    write_round_trip(assigned, 32'h0000_0BAD, 4'hF);
+    grant(assigned, 32'h0001_0000, 16'h0100, 8'h00);
+    wait_gates_done(500);
+    wait_until(int'(params[P_REGISTERED]));
+    axi_expect(12'(A_ROUND_TRIP + 4 * 8'hFE), 32'h0001_1234);
+    axi_expect(12'(A_ROUND_TRIP + 4 * 7), 32'h0001_2222);
+
+    // the new LLID's entry loaded from the REGISTER_REQ's round-trip time
+    note("assigned LLID loaded");
+    write_round_trip(assigned, {16'd0, far}, 4'b0011);
+    axi_expect(12'(A_ROUND_TRIP + 4 * assigned), {15'd0, 1'b1, far});
+    grant(assigned, 32'h0002_0000, 16'h0200, 8'h00);
+    grant(assigned, 32'h0003_0000, 16'h0300, 8'h02);
+    wait_gates_done(500);
+    grant(assigned, 32'h0004_0000, 16'h0400, 8'h03);
+    grant(assigned, 32'h0005_0000, 16'h0500, 8'h01);
+    grant(16'h0100, 32'h0, 16'h0, 8'h0);
+    grant(BROADCAST_LLID, 32'h0006_0000, 16'h0600, 8'h02);
+    grant(16'h7FFF, 32'h0, 16'h0, 8'h0);
+    grant(BROADCAST_LLID, 32'h0007_0000, 16'h0700, 8'h00);
+    grant(16'h7FFD, 32'h0, 16'h0, 8'h0);
+    grant(16'hFFFE, 32'h0, 16'h0, 8'h0);
+    grant(16'hFFFF, 32'h0, 16'h0, 8'h0);
+    wait_gates_done(500);
+    grant(assigned, 32'h0008_0000, 16'h0800, 8'h00);
+    wait_gates_done(500);
+
+    // two broadcast grants held, the third dropped, the entry served after LLID 255
+    note("broadcast entry in the round robin");
+    set_gate_enable(1'b0);
+    wait_cycles(20);
+    grant(BROADCAST_LLID, 32'h0009_0000, 16'h0900, 8'h00);
+    grant(BROADCAST_LLID, 32'h000A_0000, 16'h0A00, 8'h02);
+    grant(BROADCAST_LLID, 32'h000B_0000, 16'h0B00, 8'h00);
+    grant(255, 32'h000C_0000, 16'h0C00, 8'h00);
+    grant(0, 32'h000D_0000, 16'h0D00, 8'h00);
+    grant(254, 32'h000E_0000, 16'h0E00, 8'h02);
+    while (grant_requests.size() > 0 || grant_offered) @(tick);
+    wait_cycles(10);
+    if (pending[BROADCAST].size() != 2) fail("the broadcast entry does not hold two grants");
+    axi_expect(A_GRANTS_DROPPED, 32'(grants_dropped));
+    served_log.delete();
+    set_gate_enable(1'b1);
+    wait_gates_done(1000);
+    check_served('{254, 255, BROADCAST, 0});
+
+    // the assigned LLID's REPORTs, then AXI writes across its MPCP writes
+    note("AXI writes against MPCP writes");
+    fork
+      grant_loop('{assigned, 8'h10, int'(BROADCAST_LLID), 8'h11}, 11, int'(params[P_SWEEP_FROM]) + 81 * int'(params[P_SWEEP_COUNT]));
+    join_none
+    while (cycle < int'(params[P_SWEEP_FROM]) - 60) begin
+      check_round_trip_read(assigned);
+      wait_cycles(13);
+    end
+    sweep_writes(assigned);
+
+    // core resets against ROUND_TRIP accesses, in mid-traffic
+    note("core resets against table accesses");
+    mac_gap_max = 0;
+    for (int i = 0; i < reset_count; i++) begin
+      if (int'(reset_mem[i][63:32]) == ACCESS_READ_BEHIND_GATE && mac_mode != 0) begin
+        // the lone grant's GATE read comes at a fixed delay only while the builder is idle
+        grant_loop_stop = cycle;
+        mac_mode = 0;
+        wait_gates_done(1000);
+      end else if (i == 0) begin
+        fork
+          grant_loop('{assigned, 8'h10, int'(BROADCAST_LLID), 8'h11, 8'h12, 8'h13}, 5, end_cycle - 150);
+        join_none
+      end
+      reset_against_table(i, assigned);
+    end
+    mac_mode = 1;
     end_of_traffic(2000);
   endtask
 
@@ -1647,12 +2127,18 @@ module mpcp_tb;
     axi_write(A_ID, 32'h0, 4'hF, 2'b00);
     axi_write(A_REVISION, 32'h0, 4'hF, 2'b00);
     axi_write(A_BURSTS, 32'h1234, 4'hF, 2'b00);
-    axi_write(12'h404, 32'h1FFFF, 4'hF, 2'b00);
     axi_expect(A_ID, 32'h4D504350);
     axi_expect(A_REVISION, 32'h0000000A);
     axi_expect(A_BURSTS, 32'h0);
-    axi_read(12'h404, data, 2'b00);
-    if (data[31:16] != 0) fail($sformatf("ROUND_TRIP[1] reads %h after a write", data));
+    // ROUND_TRIP writes: bits 15:0 by byte strobes, the valid bit set
+    write_round_trip(1, 32'hFFFF_A5C3, 4'hF);
+    axi_expect(12'h404, 32'h0001A5C3);
+    write_round_trip(1, 32'h1234_5A00, 4'b0110);
+    axi_expect(12'h404, 32'h00015AC3);
+    write_round_trip(1, 32'h1234_5678, 4'b1101);
+    axi_expect(12'h406, 32'h00015A78);
+    write_round_trip(255, 32'h0000_0000, 4'b0011);
+    axi_expect(12'h7FC, 32'h00010000);
     // unmapped addresses
     unmapped = '{12'h008, 12'h00C, 12'h034, 12'h03C, 12'h074, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
@@ -1715,6 +2201,9 @@ module mpcp_tb;
       "round_trip": test_round_trip();
       "collisions": test_collisions();
       "registers": test_registers();
+      "sync_headers": test_sync_headers();
+      "gate_train": test_gate_train();
+      "registration": test_registration();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1728,6 +2217,13 @@ module mpcp_tb;
     axi_reset_drive = 1'b0;
     sample_rst_n = 1'b0;
     sample_axi_aresetn = 1'b0;
+    port_rst_n = 1'b0;
+    port_axi_aresetn = 1'b0;
+    rst_n_seen = 4'd0;
+    core_low_edge = -1;
+    core_high_edge = -1;
+    axi_high_edge = -1;
+    core_clear_due = 1'b0;
     in_core_reset = 1'b1;
     in_axi_reset = 1'b1;
     core_reset_taken = 1'b0;
@@ -1770,6 +2266,13 @@ module mpcp_tb;
     gate_expected_at = -1;
     gate_word = -1;
     gates_seen = 0;
+    deadline_check = 1'b0;
+    trains = 0;
+    train_gates_total = 0;
+    train_gates_max = 0;
+    train_begin();
+    grant_ready_low = 0;
+    grant_ready_low_max = 0;
     denc_delay = -1;
     first_take_cycle = -1;
     grant_offered = 1'b0;
@@ -1780,7 +2283,7 @@ module mpcp_tb;
     axi_two_reads = 1'b0;
     ar2_done = 1'b0;
     r2_done = 1'b0;
-    axi_first_accept_check = 1'b0;
+    axi_accept_due = -1;
     axi_hold_until = 0;
     held_rvalid = 1'b0;
     held_bvalid = 1'b0;
@@ -1810,6 +2313,7 @@ module mpcp_tb;
     clear_grants();
     clear_round_trip();
     watchdog_limit = 1000;
+    grant_loop_stop = -1;
 
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test)) begin
@@ -1837,6 +2341,12 @@ module mpcp_tb;
     if (found) report_count = int'(params[P_REPORT_COUNT]);
     load("table", found);
     if (found) table_count = int'(params[P_TABLE_COUNT]);
+    load("resets", found);
+    reset_count = found ? int'(params[P_RESET_COUNT]) : 0;
+    if (reset_count != int'(params[P_RESET_COUNT])) begin
+      $display("BENCH FAIL: case files of test %s incomplete", test);
+      $finish;
+    end
     if (brx_count != int'(params[P_BRX_COUNT]) || pair_count != int'(params[P_PAIR_COUNT])
         || codeword_count != int'(params[P_CODEWORD_COUNT]) || report_count != int'(params[P_REPORT_COUNT])
         || table_count != int'(params[P_TABLE_COUNT])) begin
