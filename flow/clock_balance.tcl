@@ -1,81 +1,177 @@
-# CLOCK BALANCE
-# Register fields cross between clk and axi_aclk as timed paths, so the two
-# trees must reach the crossing registers together (specification, Clocks,
-# within 150 ps at both corners). The axi_aclk tree is far smaller, so clock
-# buffers go in series at its root until its mean latency at the crossing
-# registers meets the clk tree's, measured at the slow corner.
+# CLOCK ROOTS AND BALANCE
+# The tree builder starts each tree at its clock port and leaves the wire from
+# the south-edge pin to the tree's first buffer in the core's middle to the
+# port's driver: 3.5 ns and a 4.5 ns slew at the slow corner. A clock buffer
+# now sits at each clock pin.
+#
+# The builder also gives every clock gate's branch and the axi_aclk tree a
+# tree of their own, which reach their registers 1 to 3 ns before the
+# ungated clk registers. Register fields cross between clk and axi_aclk as
+# timed paths (specification, Clocks: within 150 ps at both corners), and
+# gated and ungated clk registers talk to each other, so clock buffers go in
+# series ahead of each clock gate and at the axi_aclk root until each
+# branch's mean latency meets that of the ungated clk registers, measured at
+# the slow corner.
 
-# Clock pins of the standard-cell registers on paths between the two clocks
-proc mpcp_crossing_registers {} {
-  set pins [dict create clk {} axi_aclk {}]
-  foreach {from to} {clk axi_aclk axi_aclk clk} {
-    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max \
-      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach path_end $ends {
-      set path_pins [[$path_end path] pins]
-      set start [sta::get_full_name [lindex $path_pins 0]]
-      set end [file dirname [sta::get_full_name [$path_end pin]]]/CLK
-      if {[string match */CLK $start]} { dict set pins $from $start 1 }
-      if {[llength [get_pins -quiet $end]]} { dict set pins $to $end 1 }
-    }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+proc mpcp_get {dictionary key field default} {
+  if {[dict exists $dictionary $key $field]} {
+    return [dict get $dictionary $key $field]
   }
-  return $pins
+  return $default
 }
 
-# Mean latency of each clock at its crossing registers, for one corner
-proc mpcp_crossing_latency {crossing corner} {
-  set latencies [::clock_arrival::latencies]
+# Puts a new buffer between a net and its loads, or only the load given.
+proc mpcp_insert_clock_buffer {net name x y {only ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::mpcp_clock_buffer_master $name]
+  set loads [odb::dbNet_create $block ${name}_net]
+  $loads setSigType CLOCK
+  foreach term [$net getITerms] {
+    if {$only ne "" && $term ne $only} continue
+    if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
+      if {[$term isOutputSignal]} continue
+      $term disconnect
+      $term connect $loads
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $loads
+}
+set ::mpcp_clock_buffer_master $clock_buffer
+
+# PIN BUFFERS
+foreach port {clk axi_aclk} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$box xMin] - 5 * $dbu, [[$block getCoreArea] xMin])}]
+  set y [expr {[[$block getCoreArea] yMin] + 3 * $dbu}]
+  mpcp_insert_clock_buffer [$bterm getNet] mpcp_${port}_pin_buffer $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BRANCHES
+# Each register's branch: the clock gate above it, or its clock port.
+proc mpcp_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set branch_of {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  dict set branch_of [$inst getName] [mpcp_branch $clock_pin]
+}
+
+# Mean slow-corner latency of each branch's registers, in ns
+proc mpcp_branch_latency {branch_of} {
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set name [file dirname [sta::get_full_name $pin]]
+      if {![dict exists $branch_of $name] || ![dict exists $corners slow]} continue
+      set branch [dict get $branch_of $name]
+      dict set sums $branch sum [expr {[mpcp_get $sums $branch sum 0.0] + [dict get $corners slow]}]
+      dict set sums $branch count [expr {[mpcp_get $sums $branch count 0] + 1}]
+    }
+  }
   set means {}
-  foreach clock {clk axi_aclk} {
-    set sum 0.0
-    set count 0
-    dict for {pin corners} [dict get $latencies $clock] {
-      if {![dict exists $crossing $clock [sta::get_full_name $pin]]} continue
-      set sum [expr {$sum + [dict get $corners $corner]}]
-      incr count
-    }
-    if {$count == 0} {
-      utl::error FLW 931 "no $clock register on a crossing path"
-    }
-    dict set means $clock [expr {1e9 * $sum / $count}]
+  dict for {branch entry} $sums {
+    dict set means $branch [expr {1e9 * [dict get $entry sum] / [dict get $entry count]}]
   }
   return $means
 }
 
-set crossing [mpcp_crossing_registers]
-puts "mpcp: [dict size [dict get $crossing clk]] clk and [dict size [dict get $crossing axi_aclk]] axi_aclk registers on crossing paths"
-
-set block [ord::get_db_block]
-set port_net [[$block findBTerm axi_aclk] getNet]
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-lassign [[[$block findBTerm axi_aclk] getBPins] 0] pin
-set location [[lindex [$pin getBoxes] 0] xMin]
-
-for {set stage 0} {$stage <= 16} {incr stage} {
-  set means [mpcp_crossing_latency $crossing slow]
-  set early [expr {[dict get $means clk] - [dict get $means axi_aclk]}]
-  puts [format "mpcp: clock balance, %d root buffers: clk %.3f ns, axi_aclk %.3f ns at the crossing registers" \
-    $stage [dict get $means clk] [dict get $means axi_aclk]]
-  if {$early < 0.05 || $stage == 16} break
-
-  # One more buffer between the port and the tree's root
-  set buffer [odb::dbInst_create $block $master mpcp_axi_root_delay_$stage]
-  set root [odb::dbNet_create $block mpcp_axi_root_$stage]
-  foreach term [$port_net getITerms] {
-    $term disconnect
-    $term connect $root
+# DELAY STAGES
+# A branch gets one buffer at a time ahead of its gate or root until it is
+# within 0.1 ns of the ungated clk registers or would pass them.
+set stages {}
+for {set round 0} {$round < 12} {incr round} {
+  set means [mpcp_branch_latency $branch_of]
+  set target [dict get $means clk]
+  set report [format "mpcp: clock balance round %d: clk %.3f ns" $round $target]
+  set inserted 0
+  dict for {branch mean} $means {
+    if {$branch eq "clk"} continue
+    append report [format ", %s %.3f" $branch $mean]
+    set step [mpcp_get $stages $branch step 0.4]
+    if {$target - $mean < max(0.1, 0.5 * $step)} continue
+    set count [mpcp_get $stages $branch count 0]
+    set name mpcp_clock_delay_[string map {/ _ . _ \[ _ \] _} $branch]_$count
+    if {$branch eq "axi_aclk"} {
+      set pin_buffer [$block findInst mpcp_axi_aclk_pin_buffer]
+      lassign [$pin_buffer getLocation] x y
+      mpcp_insert_clock_buffer [[$pin_buffer findITerm X] getNet] $name $x [expr {$y + 2720 * ($count + 1)}]
+    } else {
+      set gate_clock [[$block findInst $branch] findITerm CLK]
+      lassign [[$block findInst $branch] getLocation] x y
+      mpcp_insert_clock_buffer [$gate_clock getNet] $name $x [expr {$y + 2720 * ($count + 1)}] $gate_clock
+    }
+    dict set stages $branch count [expr {$count + 1}]
+    dict set stages $branch before $mean
+    incr inserted
   }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $root
-  $root setSigType CLOCK
-  $buffer setLocation $location [expr {10000 + $stage * 5440}]
-  $buffer setPlacementStatus PLACED
+  puts $report
+  if {$inserted == 0} break
   detailed_placement
   estimate_parasitics -placement
+  # The delay of one stage, from this round's change
+  set after [mpcp_branch_latency $branch_of]
+  dict for {branch entry} $stages {
+    if {[dict exists $entry before]} {
+      set gained [expr {[dict get $after $branch] - [dict get $entry before]}]
+      if {$gained > 0.05} {
+        dict set stages $branch step $gained
+      }
+      dict unset stages $branch before
+    }
+  }
 }
 
 foreach corner {slow fast} {
-  set means [mpcp_crossing_latency $crossing $corner]
-  puts [format "mpcp: clock balance at %s: clk %.3f ns, axi_aclk %.3f ns, difference %.3f ns" $corner \
-    [dict get $means clk] [dict get $means axi_aclk] [expr {[dict get $means clk] - [dict get $means axi_aclk]}]]
+  set report "mpcp: clock latency at $corner by branch:"
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set name [file dirname [sta::get_full_name $pin]]
+      if {![dict exists $branch_of $name] || ![dict exists $corners $corner]} continue
+      set branch [dict get $branch_of $name]
+      dict lappend sums $branch [dict get $corners $corner]
+    }
+  }
+  dict for {branch values} $sums {
+    append report [format " %s %.3f..%.3f ns (mean %.3f)" $branch [expr {1e9 * [tcl::mathfunc::min {*}$values]}] \
+      [expr {1e9 * [tcl::mathfunc::max {*}$values]}] [expr {1e9 * [tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  puts $report
 }
