@@ -70,10 +70,16 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {axi_awready axi_wready axi
 # Resets and scan
 # The resets are synchronous and released by the chip's reset controller.
 # Each drives only its reset register at the pin, which spreads the reset over
-# the block a clock later. scan_en is timed here as an ordinary input, so the
-# flow closes shift paths too; sign-off modes hold it.
-set_input_delay {*}$clk_outside -max 6.4 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# the block a clock later.
+set_input_delay {*}$clk_outside -max 6.4 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+
+# scan_en is left free here, so that the flow repairs hold on the shift
+# paths; the sign-off modes hold it. It switches only in scan shift, where
+# the shift mode gives it half of the 40 ns period, so the flow times its
+# buffer tree against a whole core clock rather than a port budget.
+set_input_delay {*}$clk_outside -max 0.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$axi_outside -max 12.8 [get_ports {axi_aresetn scan_in[7]}]
 set_input_delay {*}$axi_outside -min 0.0 [get_ports {axi_aresetn scan_in[7]}]
 set_output_delay {*}$clk_outside -max 6.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

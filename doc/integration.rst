@@ -78,7 +78,7 @@ Input and output delays are counted from the mean arrival of the clock at the bl
      - ``axi_aclk``
      - 12.8
      -
-   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 6.4
      - 6.4
@@ -88,6 +88,7 @@ Input and output delays are counted from the mean arrival of the clock at the bl
      - 12.8
 
 In scan shift every port is held to 20 ns, half the shift period.
+``scan_en`` has a budget in scan shift only, because it must be held low in functional operation.
 
 Scan
 ----
