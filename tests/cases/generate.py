@@ -92,6 +92,26 @@ def pad_root(rng, m, pad_byte, count=6):
             return errors
 
 
+def window_roots(rng, m, counts, first_window):
+    """Errors at safe data bytes, counts[i] of them in Chien window first_window + i.
+
+    The windows are counted from the first transmitted byte, as the Chien
+    search meets them.
+    """
+    s = rs.leading_zero_bytes(m)
+    first, last = rs.data_byte_range(m)
+    safe = set(up.safe_positions(m))
+    while True:
+        errors = []
+        for i, count in enumerate(counts):
+            low = s + 17 * (first_window + i)
+            candidates = [k for k in range(low, low + 17) if first <= k <= last and 254 - k in safe]
+            errors += [(254 - k, rng.randrange(1, 256)) for k in rng.sample(candidates, count)]
+        outcome, degree = up.pattern_outcome(errors, m)[:2]
+        if outcome == rs.Outcome.CORRECTED and degree == len(errors):
+            return errors
+
+
 def block_bytes(m, first_block, last_block):
     """Message bytes wholly inside data blocks first_block..last_block."""
     s = rs.leading_zero_bytes(m)
@@ -407,6 +427,14 @@ def shortened():
     burst.add(report(0x69, 0x0209, rng))
     burst.header_errors = {27: 1, 30: 2, 33: 2, 35: 1}
     burst.errors = {0: spread(rng, 27, 12)}
+    start = burst.end_cycle() + 10
+    # a window with 13 to 15 roots and roots in the next one, and 7, 7 and 2
+    # roots in three windows: the evaluation queue holds two windows at once
+    burst = model.add(up.Burst(start, [27, 27, 27, 27], offset=rng.randrange(132), seed=76))
+    burst.add(report(0x6A, 0x020A, rng))
+    burst.add(data(600))
+    burst.errors = {0: window_roots(rng, 27, [13, 3], 3), 1: window_roots(rng, 27, [14, 2], 6),
+                    2: window_roots(rng, 27, [15, 1], 11), 3: window_roots(rng, 27, [7, 7, 2], 1)}
     start = burst.end_cycle() + 10
     emit("shortened", model, {}, start + 160)
 
