@@ -465,6 +465,9 @@ module mpcp_tb;
   int previous_gate_cycle;
   int grant_ready_low;   // cycles in a row that an offered grant waits
   int grant_ready_low_max;
+  int grant_taken_cycle;
+  logic previous_grant_ready;
+  int grant_ready_falls [$];
 
   function automatic int entry_of(input logic [15:0] llid);
     if (llid < 256) return int'(llid);
@@ -506,6 +509,7 @@ module mpcp_tb;
     end
     if (grant_offered && dba_grant_ready && !in_core_reset) begin
       grant_current.taken = cycle;
+      grant_taken_cycle = cycle;
       entry = entry_of(grant_current.llid);
       if (entry < 0) begin
         grants_dropped++;
@@ -1300,6 +1304,10 @@ module mpcp_tb;
       check_dba_report();
       check_denc();
     end
+    // dba_grant_ready falls only for a read of the grant queue
+    if (core_reset_taken && !in_core_reset && previous_grant_ready && !dba_grant_ready)
+      grant_ready_falls.push_back(cycle);
+    previous_grant_ready = dba_grant_ready && !in_core_reset;
     drive_mac_tx();
     drive_grants();
     if (core_reset_taken && in_core_reset && dba_grant_ready) fail("dba_grant_ready high during core reset");
@@ -1949,6 +1957,39 @@ module mpcp_tb;
     check_round_trip_read(int'(params[P_LLID_A]));
   endtask
 
+  // SEARCH PHASE
+  // An idle builder searches the pending grants every two cycles, in step with
+  // its last read. A grant taken in cycle T is read at once by the search
+  // that follows, so dba_grant_ready falls in cycle T + 6 when T lies an even
+  // number of cycles after the last fall, and in cycle T + 7 when it is odd.
+  task automatic check_search_phase(input int llids []);
+    int fall;
+    int taken;
+    int want;
+    int stop;
+    wait_gates_done(1000);
+    grant_ready_falls.delete();
+    for (int i = 0; i < llids.size(); i++) begin
+      if (i > 0) wait_until(fall + 1 + i);
+      grant(llids[i], 32'h0010_0000 * 32'(i + 1), 16'h0100, 8'h00);
+      stop = cycle + 40;
+      while (grant_ready_falls.size() <= i && cycle < stop) @(tick);
+      if (grant_ready_falls.size() <= i) begin
+        fail($sformatf("no grant queue read for LLID %0d", llids[i]));
+        return;
+      end
+      taken = grant_taken_cycle;
+      if (i > 0) begin
+        want = taken + 6 + (taken - fall) % 2;
+        if (grant_ready_falls[i] != want)
+          fail($sformatf("grant for LLID %0d taken in cycle %0d, %0d after the last read: dba_grant_ready fell in cycle %0d, expected %0d",
+                         llids[i], taken, taken - fall, grant_ready_falls[i], want));
+      end
+      fall = grant_ready_falls[i];
+    end
+    wait_gates_done(1000);
+  endtask
+
   // collisions on shared ports, full queues and handshake rules
   task automatic test_collisions();
     logic [31:0] data;
@@ -1999,6 +2040,9 @@ module mpcp_tb;
     previous_value = 32'(gates_seen);
     wait_cycles(50);
     if (gates_seen != int'(previous_value)) fail("GATE sent with no grant pending");
+    // lone grants at every distance from the last read, both phases of the search
+    note("GATE builder search phase");
+    check_search_phase('{20, 21, 22, 23, 24, 25, 26, 27});
     // counter increment against reads
     note("counter collisions");
     fork
@@ -2273,6 +2317,8 @@ module mpcp_tb;
     train_begin();
     grant_ready_low = 0;
     grant_ready_low_max = 0;
+    grant_taken_cycle = -1;
+    previous_grant_ready = 1'b0;
     denc_delay = -1;
     first_take_cycle = -1;
     grant_offered = 1'b0;
