@@ -394,6 +394,7 @@ The fetched GATE moves up, and is shifted on the way, when the offer is free, wh
 A read of the grant queue occupies the builder for six clocks, from its request to the second grant word, and the first grant word lands four clocks after the request.
 The builder therefore starts the next read while the mux is taking the offered GATE, up to three clocks before the fetched one moves up, and it can supply one GATE every six clocks, as fast as the mux sends them.
 The next LLID is searched again every two clocks until its read starts, so the order follows the grants pending about three clocks before the read.
+The searches fall on the third clock after each read request and on every second clock after that. A grant taken in cycle ``T`` that finds the builder idle is therefore read from cycle ``T + 6`` (``dba_grant_ready`` low) when ``T`` is an even number of cycles after the last read started, and from ``T + 7`` when it is odd.
 
 The GATE frame is 64 bytes behind the LLID preamble of the grant's LLID.
 
