@@ -129,6 +129,7 @@ class Receiver:
             if self.frame is None:
                 continue
             if control[lane] and byte == line_code.TERMINATE:
+                self.frame["end_tag"] = tag
                 self.finish_frame()
                 self.frame = None
             elif control[lane]:
@@ -156,7 +157,7 @@ class Receiver:
         llid = (pre[4] << 8) | pre[5]
         timestamp = int.from_bytes(bytes(mac[16:20]), "big")
         rtt = (self.frame["stamp"] - timestamp) & 0xFFFF
-        fields = {"llid": llid, "rtt": rtt, "tag": self.frame["tag"]}
+        fields = {"llid": llid, "rtt": rtt, "tag": self.frame["tag"], "end_tag": self.frame["end_tag"]}
         if opcode == OPCODE_REPORT:
             bitmap = mac[21]
             queues = [0] * 8

@@ -12,6 +12,7 @@ QUEUE_WRITE = 3             # edges from a codeword's last parity block to its s
 SOLVER_PERIOD = 15
 FIRST_FLAGGED_BLOCK = 20
 PARITY_HEADERS = (0b00, 0b11, 0b11)
+TABLE_WRITE = 20            # edges from a codeword's last parity block to its first Chien window
 
 
 class Frame:
@@ -143,8 +144,9 @@ def codeword_sizes(headers):
 
 
 class Upstream:
-    def __init__(self, releases):
+    def __init__(self, releases, resets=()):
         self.releases = sorted(releases)
+        self.resets = sorted(resets)    # edges at which a core reset takes effect
         self.bursts = []
         self.ready_low = []         # (first cycle, last cycle) of dba_report_ready held low
 
@@ -533,9 +535,14 @@ class Upstream:
                         irq |= (1 << 2) if irq_counting else 0
                     else:
                         counters["REPORTS"] += 1
-                # a REPORT writes the table even when its FIFO entry is dropped
-                if fields["register"] == 0 and fields["llid"] < 256 and burst.expected:
-                    table.append((edge + 20, fields["llid"], fields["rtt"]))
+                # A REPORT writes the table even when its FIFO entry is dropped.
+                # Its content is settled no earlier than the first Chien window
+                # of the codeword that holds its terminate, and a core reset
+                # that takes effect by then loses the write.
+                written = fields["end_tag"] + TABLE_WRITE
+                lost = any(burst.start_cycle < r <= written for r in self.resets)
+                if fields["register"] == 0 and fields["llid"] < 256 and not lost:
+                    table.append((written, fields["llid"], fields["rtt"]))
         self.words = words
         self.pairs = pairs
         self.codewords = codewords

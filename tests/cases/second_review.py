@@ -264,7 +264,8 @@ def registration():
     burst.errors = {0: gen.spread(rng, 27), 1: gen.spread(rng, 27)}
     bursts.append(burst)
 
-    model = up.Upstream([gen.ORIGIN] + [release + 3 for _, release, _, _ in resets])
+    model = up.Upstream([gen.ORIGIN] + [release + 3 for _, release, _, _ in resets],
+                        [assert_at + 3 for assert_at, _, _, _ in resets])
     for burst in bursts:
         model.add(burst)
     end = burst.end_cycle() + 200
