@@ -267,7 +267,7 @@ def core_reset():
     first_release = 272 + 3
     second_release = 440 + 3
     model = up.Upstream([ORIGIN, first_release, second_release], [250 + 3, 410 + 3])
-    burst = model.add(up.Burst(150, [27, 20], offset=40, seed=21, expected=False))
+    burst = model.add(up.Burst(150, [27, 20], offset=40, seed=21))
     burst.add(report(8, 0x0100, rng))
     burst.add(data(120))
     burst.add(report(9, 0x0101, rng))
