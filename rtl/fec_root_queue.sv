@@ -29,22 +29,60 @@ module fec_root_queue #(
     return 4'((total + 5'(EVAL_UNITS - 1)) / 5'(EVAL_UNITS));
   endfunction
 
-  function automatic logic [16:0] lowest_root(input logic [16:0] roots);
-    logic [16:0] below;
-    below[0] = 1'b0;
-    for (int l = 1; l < 17; l++) begin
-      below[l] = below[l-1] | roots[l-1];
-    end
-    return roots & ~below;
+  // Roots in the lanes below each lane, as a thermometer saturating at three,
+  // which covers the three picks from each end that six units make. Bit k is
+  // set when at least k + 1 roots lie below. The counts are formed by a
+  // parallel prefix, so every lane's count is a few levels deep.
+  function automatic logic [2:0] saturating_add(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    return sum;
   endfunction
 
-  function automatic logic [16:0] highest_root(input logic [16:0] roots);
-    logic [16:0] above;
-    above[16] = 1'b0;
-    for (int l = 15; l >= 0; l--) begin
-      above[l] = above[l+1] | roots[l+1];
+  function automatic logic [16:0][2:0] count_below(input logic [16:0] roots);
+    logic [16:0][2:0] level;
+    logic [16:0][2:0] combined;
+    level[0] = 3'd0;
+    for (int l = 1; l < 17; l++) begin
+      level[l] = {2'b00, roots[l-1]};
     end
-    return roots & ~above;
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      combined = level;
+      for (int l = distance; l < 17; l++) begin
+        combined[l] = saturating_add(level[l], level[l-distance]);
+      end
+      level = combined;
+    end
+    return level;
+  endfunction
+
+  function automatic logic count_is(input logic [2:0] count, input int value);
+    case (value)
+      0: count_is = !count[0];
+      1: count_is = count[0] && !count[1];
+      2: count_is = count[1] && !count[2];
+      default: count_is = count[2];
+    endcase
+  endfunction
+
+  function automatic logic count_below_limit(input logic [2:0] count, input int limit);
+    case (limit)
+      0: count_below_limit = 1'b0;
+      1: count_below_limit = !count[0];
+      2: count_below_limit = !count[1];
+      3: count_below_limit = !count[2];
+      default: count_below_limit = 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [16:0] reversed(input logic [16:0] value);
+    logic [16:0] result;
+    for (int l = 0; l < 17; l++) begin
+      result[l] = value[16-l];
+    end
+    return result;
   endfunction
 
   // HELD WINDOWS, oldest in entry 0
@@ -74,32 +112,40 @@ module fec_root_queue #(
   assign issue_slot = head_age + 4'd2;
 
   // ROOT PICKS
-  // Even units take the lowest roots and odd units the highest, so the pick
-  // depth is half the unit count. A unit whose pick was already taken from the
-  // other end issues nothing, because the window then has no roots left.
+  // Even units take the lowest roots and odd units the highest, so unit 2m
+  // takes the root with m roots below it and unit 2a + 1 the root with a roots
+  // above it. A root that both ends reach goes to the lower-numbered unit, so
+  // the higher one issues nothing. Every grant is decoded from the root's own
+  // counts rather than from the picks before it.
+  localparam int LOW_UNITS = (EVAL_UNITS + 1) / 2;
+  localparam int HIGH_UNITS = EVAL_UNITS / 2;
+
   logic [EVAL_UNITS-1:0][16:0] grant;
   logic [16:0]                 remaining;
+  logic [16:0][2:0]            below;
+  logic [16:0][2:0]            above;
+  logic [16:0][2:0]            above_reversed;
+
+  assign below = count_below(head_roots);
+  assign above_reversed = count_below(reversed(head_roots));
+
+  for (genvar l = 0; l < 17; l++) begin : g_above
+    assign above[l] = above_reversed[16-l];
+  end
 
   always_comb begin
-    logic [16:0] low_pool;
-    logic [16:0] high_pool;
-    logic [16:0] taken;
-    logic [16:0] pick;
-    low_pool = head_roots;
-    high_pool = head_roots;
-    taken = 17'd0;
     for (int u = 0; u < EVAL_UNITS; u++) begin
-      if (u % 2 == 0) begin
-        pick = lowest_root(low_pool);
-        low_pool = low_pool & ~pick;
-      end else begin
-        pick = highest_root(high_pool);
-        high_pool = high_pool & ~pick;
+      for (int l = 0; l < 17; l++) begin
+        if (u % 2 == 0) begin
+          grant[u][l] = head_roots[l] && count_is(below[l], u / 2) && !count_below_limit(above[l], u / 2);
+        end else begin
+          grant[u][l] = head_roots[l] && count_is(above[l], u / 2) && !count_below_limit(below[l], u / 2 + 1);
+        end
       end
-      grant[u] = pick & ~taken;
-      taken = taken | pick;
     end
-    remaining = head_roots & ~taken;
+    for (int l = 0; l < 17; l++) begin
+      remaining[l] = head_roots[l] && !count_below_limit(below[l], LOW_UNITS) && !count_below_limit(above[l], HIGH_UNITS);
+    end
   end
 
   // EVALUATOR AT EVERY LANE

@@ -1,0 +1,110 @@
+FEC unit timing restructuring
+=============================
+
+Placed on their own, the upstream FEC units missed the 12.8 ns clock by up
+to 7 ns at ss_100C_1v60. The worst paths were the syndrome chain from the
+aligner's registers into the accumulators and the syndrome queue, the root
+picks in series into the evaluation units, and the Chien search's offset
+multiply into the root detection. Each step below changes the RTL cycle for
+cycle equivalently, is proved so against the version before it, and is
+measured with the same unit placement.
+
+Measurement
+-----------
+
+``scripts/fec_timing/measure.sh NAME RTL_DIR`` synthesizes the burst aligner
+and the FEC decoder from ``RTL_DIR`` under the wrapper
+``scripts/fec_timing/upstream_front.sv``, with the hierarchy kept. The solver
+and the codeword buffer are replaced by register stubs in the same folder (the
+buffer's read data comes from a falling-edge register, as from the macros).
+Every rising-edge flop is mapped to ``sky130_fd_sc_hd__sdfxtp_1`` and logic by
+``abc -D 12800`` to the ss_100C_1v60 Liberty without the lpflow and probe
+cells.
+
+OpenROAD places the netlist in a square core at 55% utilization with global
+placement at target density 0.65, runs ``repair_design`` only (electrical
+repair, no timing repair) with two threads and reports the worst setup slack
+into the flops of each unit, with parasitics from ``estimate_parasitics
+-placement``. The clock is ideal at 12.8 ns with 0.4 ns setup uncertainty and
+``set_timing_derate -early 0.95 -late 1.05``. The burst receiver inputs have
+5.8 ns of input delay and the other inputs 0.81 ns.
+
+The units are groups of endpoints by instance name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+   * - aligner
+     - ``u_aligner/*``
+   * - syndromes
+     - ``u_fec/syndrome/*``
+   * - FEC control
+     - flops of ``u_fec`` itself (syndrome queue, descriptors, correction windows)
+   * - root queue
+     - ``u_fec/root_queue/*``
+   * - evaluation units
+     - ``u_fec/g_unit*``
+   * - Chien search
+     - ``u_fec/chien/*``
+
+The wrapper first used for these figures left the decoder's
+``aligned_position`` and ``aligned_data_blocks`` inputs unconnected, so paths
+from the aligner's position registers were not timed. The wrapper in
+``scripts/fec_timing`` connects them, and the starting point was measured
+again with it (``v0`` below). The worst paths of the first two figures start
+at ``aligned_valid`` either way, so they moved by less than the spread between
+placements.
+
+The spread is large. The aligner and the Chien search are not changed by the
+first step, yet their slack moved by 0.66 ns and 0.88 ns between the ``v0``
+and ``v1`` placements, so a difference below about 0.9 ns between two
+versions says little.
+
+``scripts/fec_timing/equiv.sh GOLD_DIR GATE_DIR TOP LOG FILE...`` proves two
+versions equivalent with Yosys: it reads both, flattens them, matches
+registers and wires by name (``equiv_make``) and proves every next state and
+output from equal register values (``equiv_simple``). ``SEQ=2`` lets it look
+one clock back through registers that only one version has, and ``BLACKBOX``
+keeps named modules (the solver, the buffer, the clock gates) as black boxes.
+
+Step 1, root picks in parallel
+------------------------------
+
+The root queue gave unit 0 the lowest root, unit 1 the highest, unit 2 the
+lowest of those left and so on, each pick waiting for the one before it from
+the same end, so six units made three picks in series from each end before
+the issue multiplexers. The worst evaluation-unit path ran through them:
+
+.. code-block:: text
+
+    1.168 ^ u_fec/root_queue/_16184_/Q (sky130_fd_sc_hd__sdfxtp_4)
+    ...
+   13.216 v u_fec/root_queue/_11520_/X (sky130_fd_sc_hd__or4_4)
+    ...
+   17.998 v u_fec/g_unit[3].unit/_1084_/D (sky130_fd_sc_hd__sdfxtp_1)
+          -6.128   slack (VIOLATED)
+
+Each lane now gets the number of roots below it and above it, saturating at
+three, from a parallel prefix. Unit 2m takes the root with m roots below it
+and unit 2a + 1 the root with a roots above it, unless the other end reached
+that root with a lower-numbered unit. The lanes that no unit takes form the
+remaining roots. No register changes.
+
+The proof was run on the root queue alone, whose ports are unchanged, for
+each accepted unit count::
+
+   PARAMS="-G EVAL_UNITS=6" scripts/fec_timing/equiv.sh V0 V1 fec_root_queue rq_equiv_6.log gf_pkg.sv fec_root_queue.sv
+
+   Found 1295 unproven $equiv cells (30 groups) in equiv:
+   Proved 1295 previously unproven $equiv cells.
+   Of those cells 1295 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+The proofs for 2, 3, 4 and 5 units also passed, in under a minute each.
+
+After the step the evaluation units' worst path still starts in the root
+queue, but the picks end at 9.6 ns. The rest is the inverse table, which
+synthesis moved in front of the evaluation unit's register (step 2).
