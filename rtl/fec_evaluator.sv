@@ -40,7 +40,19 @@ module fec_evaluator (
 
   // SECOND CLOCK: quotient into the corrector
   // The inverse comes last, so it only gates the shifted copies of the
-  // numerator that are formed from the register.
-  assign error_value = multiply(INVERSE[held_odd], held_numerator);
+  // numerator that are formed from the register. The table is read as a sum
+  // of decoded terms rather than by index, because synthesis turns an indexed
+  // constant table into a ROM and moves the register to its output, which put
+  // the table behind the root picks in the issue clock.
+  logic [7:0] inverse;
+
+  always_comb begin
+    inverse = 8'h00;
+    for (int value = 1; value < 256; value++) begin
+      inverse = inverse | (INVERSE[value] & {8{held_odd == 8'(value)}});
+    end
+  end
+
+  assign error_value = multiply(inverse, held_numerator);
 
 endmodule

@@ -108,3 +108,32 @@ The proofs for 2, 3, 4 and 5 units also passed, in under a minute each.
 After the step the evaluation units' worst path still starts in the root
 queue, but the picks end at 9.6 ns. The rest is the inverse table, which
 synthesis moved in front of the evaluation unit's register (step 2).
+
+Step 2, inverse table after the register
+----------------------------------------
+
+The evaluation unit registers the issued odd sum and looks up its inverse in
+the second clock. Synthesis turned the indexed constant table into a ROM,
+merged the odd-sum register into its read port and put the register at the
+ROM's output (``memory_dff``: "merged address FF to cell"), so the table sat
+behind the root picks in the issue clock. The table is now read as an OR of
+decoded terms, which synthesis keeps as logic after the register. The RTL
+registers are unchanged, and the evaluation unit drops from 34 to 26 flops in
+synthesis.
+
+Proved on the evaluation unit alone, two-valued (``UNDEF=``). With undefined
+values modelled, the eight ``error_value`` bits stay unproven, because an
+undefined odd sum gives an undefined table word in the old form and defined
+zero bits in the new one::
+
+   UNDEF= scripts/fec_timing/equiv.sh V1 V2 fec_evaluator ev_equiv.log gf_pkg.sv fec_evaluator.sv
+
+   Found 34 unproven $equiv cells (6 groups) in equiv:
+   Proved 34 previously unproven $equiv cells.
+   Of those cells 34 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+The evaluation units' worst path now starts at the head select of the root
+queue's evaluator terms, whose 128 loads take 2.7 ns of buffering before the
+per-lane numerator trees.
