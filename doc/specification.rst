@@ -193,8 +193,8 @@ Upstream pipeline
 The burst aligner registers ``brx_data`` each clock, searches ``BD`` at every bit offset, and holds the offset found until the end of the burst.
 It stamps each aligned word with the low 16 bits of the local time of the cycle in which ``brx_data`` carries the first bit of the aligned word's block 0.
 The stamp travels with the word through the codeword buffer to MPCP receive.
-The aligner holds each aligned word for one clock, until the headers of the next word settle whether one of its blocks starts the parity, and then hands it on with the codeword position of each block.
-The FEC decoder takes the syndrome steps from these registered positions.
+The aligner holds each aligned word for one clock, until the headers of the next word settle whether one of its blocks starts the parity, and then hands it on.
+It also shows the held word and the codeword position of each of its blocks to the FEC decoder in the clock before, so the decoder registers the syndrome steps and the syndrome unit's byte lanes in time for the word.
 
 Each aligned word is written into the codeword buffer as it arrives, and the syndrome unit accumulates the 32 syndromes over 16 or 17 byte lanes per clock.
 A two-entry syndrome queue feeds the key-equation solver.
@@ -682,6 +682,7 @@ Aligned stream
 ~~~~~~~~~~~~~~
 
 The aligner hands the FEC decoder one word per clock, one clock after it has aligned the word.
+The ``ahead`` signals show the same word a clock earlier, from the held word's registers and the parity-start logic rather than from output registers, and the decoder registers all it takes from them.
 
 .. list-table::
    :header-rows: 1
@@ -689,15 +690,9 @@ The aligner hands the FEC decoder one word per clock, one clock after it has ali
    * - Signal
      - Width
      - Meaning
-   * - ``aligned_valid``
-     - 1
-     - at least one block is valid
    * - ``aligned_blocks``
      - 132
      - two 66b blocks of the burst after ``BD``, block 0 first
-   * - ``aligned_block_valid``
-     - 2
-     - which blocks are valid; only the last word of a burst can have block 0 alone
    * - ``aligned_start``
      - 1
      - block 0 is the first block after ``BD``
@@ -710,12 +705,24 @@ The aligner hands the FEC decoder one word per clock, one clock after it has ali
    * - ``aligned_truncated``
      - 1
      - with ``aligned_end``: the burst ended before ``EBD``
-   * - ``aligned_position``
-     - 10
-     - codeword position of each block, block 0 in bits 4 to 0: data blocks 0 to 26, parity blocks P0 to P3 27 to 30
    * - ``aligned_data_blocks``
      - 5
      - ``m`` of the codeword whose P0 is in the word
+   * - ``ahead_blocks``
+     - 132
+     - the word that is ``aligned_blocks`` in the next clock
+   * - ``ahead_block_valid``
+     - 2
+     - which blocks of that word are valid; only the last word of a burst can have block 0 alone
+   * - ``ahead_position``
+     - 10
+     - codeword position of each block of that word, block 0 in bits 4 to 0: data blocks 0 to 26, parity blocks P0 to P3 27 to 30
+   * - ``ahead_phase``
+     - 6
+     - position mod 8 of each block of that word that is a data block, block 0 in bits 2 to 0; it does not wait for the parity-start decision
+   * - ``ahead_data_blocks``
+     - 5
+     - ``aligned_data_blocks`` of the next clock
 
 Corrected stream
 ~~~~~~~~~~~~~~~~

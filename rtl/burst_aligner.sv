@@ -5,15 +5,17 @@ module burst_aligner (
   input  logic [131:0] brx_data,
   input  logic         brx_valid,
   input  logic [15:0]  local_time,
-  output logic         aligned_valid,
   output logic [131:0] aligned_blocks,
-  output logic [1:0]   aligned_block_valid,
   output logic         aligned_start,
   output logic [15:0]  aligned_stamp,
   output logic         aligned_end,
   output logic         aligned_truncated,
-  output logic [1:0][4:0] aligned_position,
   output logic [4:0]   aligned_data_blocks,
+  output logic [131:0] ahead_blocks,           // word aligned in the next clock
+  output logic [1:0]   ahead_block_valid,
+  output logic [1:0][4:0] ahead_position,
+  output logic [1:0][2:0] ahead_phase,      // position mod 8 of the blocks that are data
+  output logic [4:0]   ahead_data_blocks,
   output logic         event_burst,
   output logic         event_truncated
 );
@@ -351,13 +353,15 @@ module burst_aligner (
   logic       start0;              // held block 0 is P0 of a shortened codeword
   logic       start1;
   logic [4:0] position1;           // of held block 1
+  logic [4:0] position_step;       // of held block 1 when block 0 starts no parity
   logic [4:0] next_position;
 
   assign ahead = {locked && block1_ready, locked && block0_ready} & {2{!first_word}};
 
   assign start0 = (&held_block_valid) && ahead[0] && position >= 5'd1 && position <= 5'd26
                   && parity_start(held_header[0], held_header[1], header[0]);
-  assign position1 = start0 ? 5'd28 : step_position(position);
+  assign position_step = step_position(position);
+  assign position1 = start0 ? 5'd28 : position_step;
   assign start1 = held_block_valid[1] && (&ahead) && !start0 && position <= 5'd25
                   && parity_start(held_header[1], header[0], header[1]);
   assign next_position = first_word ? 5'd0 : start1 ? 5'd28 : step_position(position1);
@@ -372,24 +376,30 @@ module burst_aligner (
 
   // ALIGNED STREAM REGISTERS
   // Positions 0 to 26 are data blocks and 27 to 30 the parity blocks P0 to P3.
+  // The held word and its positions are also shown a clock ahead, so that the
+  // decoder can register its own decode of them. A data block's position mod 8
+  // does not depend on the parity-start decisions, which come late, so it is
+  // shown apart from the position.
+  assign ahead_blocks = held_blocks;
+  assign ahead_block_valid = held_block_valid & {2{held_valid}};
+  assign ahead_position[0] = start0 ? 5'd27 : position;
+  assign ahead_position[1] = start1 ? 5'd27 : position1;
+  assign ahead_phase[0] = position[2:0];
+  assign ahead_phase[1] = position_step[2:0];
+  assign ahead_data_blocks = (position1 == 5'd28) ? position : position1;
+
   always_ff @(posedge clk) begin
     aligned_blocks <= held_blocks;
     aligned_stamp <= held_stamp;
-    aligned_position[0] <= start0 ? 5'd27 : position;
-    aligned_position[1] <= start1 ? 5'd27 : position1;
-    aligned_data_blocks <= (position1 == 5'd28) ? position : position1;
+    aligned_data_blocks <= ahead_data_blocks;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aligned_valid <= 1'b0;
-      aligned_block_valid <= 2'b00;
       aligned_start <= 1'b0;
       aligned_end <= 1'b0;
       aligned_truncated <= 1'b0;
     end else begin
-      aligned_valid <= held_valid;
-      aligned_block_valid <= held_block_valid;
       aligned_start <= held_start;
       aligned_end <= held_end;
       aligned_truncated <= held_truncated;

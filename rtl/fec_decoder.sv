@@ -5,15 +5,17 @@ module fec_decoder #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         aligned_valid,
   input  logic [131:0] aligned_blocks,
-  input  logic [1:0]   aligned_block_valid,
   input  logic         aligned_start,
   input  logic [15:0]  aligned_stamp,
   input  logic         aligned_end,
   input  logic         aligned_truncated,
-  input  logic [1:0][4:0] aligned_position,
   input  logic [4:0]   aligned_data_blocks,
+  input  logic [131:0] ahead_blocks,
+  input  logic [1:0]   ahead_block_valid,
+  input  logic [1:0][4:0] ahead_position,
+  input  logic [1:0][2:0] ahead_phase,
+  input  logic [4:0]   ahead_data_blocks,
   input  logic         correct_enable,
   output logic         corrected_valid,
   output logic [131:0] corrected_blocks,
@@ -70,8 +72,9 @@ module fec_decoder #(
   end
 
   // CODEWORD STRUCTURE
-  // The aligner gives every block its codeword position, so the syndrome
-  // steps decode from registers alone.
+  // The aligner shows every block's codeword position a clock ahead, so the
+  // syndrome steps are decoded then and registered. The reset is part of the
+  // next state because the syndrome's lane register takes next_data as well.
   logic [4:0] parity_blocks;       // m of the open codeword, from P0 on
   logic       open_first;          // open codeword starts its burst
   logic [7:0] open_address;
@@ -79,35 +82,45 @@ module fec_decoder #(
   logic       burst_first;         // no codeword of the burst has started yet
   logic       burst_has_codeword;
 
-  logic [1:0]      block_present;
-  logic [1:0]      block_data;
-  logic [1:0][2:0] block_phase;
+  logic [1:0]      next_present;
+  logic [1:0]      next_data;
+  logic [1:0][2:0] next_step;
+  logic [1:0]      next_parity_start;
+  logic [1:0]      next_last;
+  logic [1:0]      next_start;
+
+  assign next_present = ahead_block_valid & {2{rst_n}};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      next_data[b] = next_present[b] && ahead_position[b] < 5'd27;
+      next_parity_start[b] = next_present[b] && ahead_position[b] == 5'd27;
+      next_last[b] = next_present[b] && ahead_position[b] == 5'd30;
+      next_start[b] = next_present[b] && ahead_position[b] == 5'd0;
+      if (!next_present[b]) begin
+        next_step[b] = STEP_HOLD;
+      end else if (ahead_position[b] == 5'd0) begin
+        next_step[b] = STEP_START;
+      end else if (ahead_position[b] == 5'd27) begin
+        next_step[b] = LONG_PAD[ahead_data_blocks] ? STEP_12 : STEP_11;
+      end else if (ahead_position[b] < 5'd27 && ahead_position[b][2:0] == 3'd0) begin
+        next_step[b] = STEP_9;
+      end else begin
+        next_step[b] = STEP_8;
+      end
+    end
+  end
+
   logic [1:0][2:0] block_step;
   logic [1:0]      block_parity_start;
   logic [1:0]      block_last;
   logic [1:0]      block_start;    // first data block of a codeword
 
-  assign block_present = aligned_block_valid & {2{aligned_valid}};
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      block_data[b] = block_present[b] && aligned_position[b] < 5'd27;
-      block_phase[b] = aligned_position[b][2:0];
-      block_parity_start[b] = block_present[b] && aligned_position[b] == 5'd27;
-      block_last[b] = block_present[b] && aligned_position[b] == 5'd30;
-      block_start[b] = block_present[b] && aligned_position[b] == 5'd0;
-      if (!block_present[b]) begin
-        block_step[b] = STEP_HOLD;
-      end else if (aligned_position[b] == 5'd0) begin
-        block_step[b] = STEP_START;
-      end else if (aligned_position[b] == 5'd27) begin
-        block_step[b] = LONG_PAD[aligned_data_blocks] ? STEP_12 : STEP_11;
-      end else if (aligned_position[b] < 5'd27 && aligned_position[b][2:0] == 3'd0) begin
-        block_step[b] = STEP_9;
-      end else begin
-        block_step[b] = STEP_8;
-      end
-    end
+  always_ff @(posedge clk) begin
+    block_step <= next_step;
+    block_parity_start <= next_parity_start;
+    block_last <= next_last;
+    block_start <= next_start;
   end
 
   logic codeword_done;             // P3 in this word
@@ -159,9 +172,9 @@ module fec_decoder #(
 
   fec_syndrome syndrome (
     .clk             (clk),
-    .blocks          (aligned_blocks),
-    .data_block      (block_data),
-    .phase           (block_phase),
+    .next_blocks     (ahead_blocks),
+    .next_data_block (next_data),
+    .next_phase      (ahead_phase),
     .step            (block_step),
     .last_parity     (block_last),
     .final_valid     (final_valid),

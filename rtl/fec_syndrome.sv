@@ -1,9 +1,9 @@
 // Syndrome accumulator of the RS(255,223) decoder, one block stage per aligned block.
 module fec_syndrome (
   input  logic         clk,
-  input  logic [131:0] blocks,
-  input  logic [1:0]   data_block,      // block holds a data block, else a parity block
-  input  logic [1:0][2:0] phase,        // data block index mod 8
+  input  logic [131:0] next_blocks,     // word of the next clock
+  input  logic [1:0]   next_data_block, // block holds a data block, else a parity block
+  input  logic [1:0][2:0] next_phase,   // data block index mod 8, for data blocks only
   input  logic [1:0][2:0] step,         // fec_syndrome step code of each block
   input  logic [1:0]   last_parity,     // block is P3
   output logic         final_valid,
@@ -24,19 +24,20 @@ module fec_syndrome (
   logic [255:0] accumulator;
 
   // BYTE LANES
-  // Lane q of a block stage has the weight alpha^(i*(8-q)).
+  // Lane q of a block stage has the weight alpha^(i*(8-q)). The lanes are
+  // formed and registered a clock ahead, from the word the aligner holds.
   logic [1:0][71:0] lanes;
 
   for (genvar b = 0; b < 2; b++) begin : g_lanes
-    logic [64:0] form;
+    logic [64:0] next_form;
 
-    assign form = {blocks[66*b+65:66*b+2], blocks[66*b]};
+    assign next_form = {next_blocks[66*b+65:66*b+2], next_blocks[66*b]};
 
-    always_comb begin
-      if (data_block[b]) begin
-        lanes[b] = {7'd0, form} << phase[b];
+    always_ff @(posedge clk) begin
+      if (next_data_block[b]) begin
+        lanes[b] <= {7'd0, next_form} << next_phase[b];
       end else begin
-        lanes[b] = {blocks[66*b+65:66*b+2], 8'h00};
+        lanes[b] <= {next_blocks[66*b+65:66*b+2], 8'h00};
       end
     end
   end

@@ -92,15 +92,17 @@ module mpcp #(
   logic         event_gate;
 
   // UPSTREAM STREAMS
-  logic         aligned_valid;
   logic [131:0] aligned_blocks;
-  logic [1:0]   aligned_block_valid;
   logic         aligned_start;
   logic [15:0]  aligned_stamp;
   logic         aligned_end;
   logic         aligned_truncated;
-  logic [1:0][4:0] aligned_position;
   logic [4:0]   aligned_data_blocks;
+  logic [131:0] ahead_blocks;
+  logic [1:0]   ahead_block_valid;
+  logic [1:0][4:0] ahead_position;
+  logic [1:0][2:0] ahead_phase;
+  logic [4:0]   ahead_data_blocks;
 
   logic         corrected_valid;
   logic [131:0] corrected_blocks;
@@ -168,15 +170,17 @@ module mpcp #(
     .brx_data            (brx_data),
     .brx_valid           (brx_valid),
     .local_time          (local_time[15:0]),
-    .aligned_valid       (aligned_valid),
     .aligned_blocks      (aligned_blocks),
-    .aligned_block_valid (aligned_block_valid),
     .aligned_start       (aligned_start),
     .aligned_stamp       (aligned_stamp),
     .aligned_end         (aligned_end),
     .aligned_truncated   (aligned_truncated),
-    .aligned_position    (aligned_position),
     .aligned_data_blocks (aligned_data_blocks),
+    .ahead_blocks        (ahead_blocks),
+    .ahead_block_valid   (ahead_block_valid),
+    .ahead_position      (ahead_position),
+    .ahead_phase         (ahead_phase),
+    .ahead_data_blocks   (ahead_data_blocks),
     .event_burst         (event_burst),
     .event_truncated     (event_truncated)
   );
@@ -187,15 +191,17 @@ module mpcp #(
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
-    .aligned_valid           (aligned_valid),
     .aligned_blocks          (aligned_blocks),
-    .aligned_block_valid     (aligned_block_valid),
     .aligned_start           (aligned_start),
     .aligned_stamp           (aligned_stamp),
     .aligned_end             (aligned_end),
     .aligned_truncated       (aligned_truncated),
-    .aligned_position        (aligned_position),
     .aligned_data_blocks     (aligned_data_blocks),
+    .ahead_blocks            (ahead_blocks),
+    .ahead_block_valid       (ahead_block_valid),
+    .ahead_position          (ahead_position),
+    .ahead_phase             (ahead_phase),
+    .ahead_data_blocks       (ahead_data_blocks),
     .correct_enable          (correct_enable),
     .corrected_valid         (corrected_valid),
     .corrected_blocks        (corrected_blocks),

@@ -137,3 +137,65 @@ zero bits in the new one::
 The evaluation units' worst path now starts at the head select of the root
 queue's evaluator terms, whose 128 loads take 2.7 ns of buffering before the
 per-lane numerator trees.
+
+Step 3, syndrome lanes a clock ahead
+------------------------------------
+
+The syndrome chain started at the aligner's ``aligned_valid`` and
+``aligned_position`` registers. The decoder decoded each block's step, data
+flag and phase from them, the phase shifted the block into its byte lanes,
+and each lane bit then fanned out to the constant multipliers of all 32
+syndromes, before two block stages and the accumulator or queue select:
+
+.. code-block:: text
+
+    0.919 ^ u_aligner/_24761_/Q (sky130_fd_sc_hd__sdfxtp_1)      aligned_valid
+    2.508 ^ u_fec/_19186_/Y (sky130_fd_sc_hd__nor3_4)            block decode
+    4.423 ^ u_fec/syndrome/_13123_/Y (sky130_fd_sc_hd__a222oi_1) lane shift
+    8.953 ^ u_fec/syndrome/wire2394/X (sky130_fd_sc_hd__clkbuf_4) end of the lane wire
+   14.074 ^ u_fec/syndrome/_21125_/Y (sky130_fd_sc_hd__mux2i_1)  block 1 step
+          -6.704   slack (VIOLATED)
+
+The aligner already holds every word for a clock before it hands it on, so it
+now also shows the held word (``ahead_blocks``), its valid blocks and the
+positions it will carry (``ahead_position``, ``ahead_data_blocks``) a clock
+early. The decoder registers the step codes and the parity, last and start
+flags from them, and the syndrome unit registers its byte lanes (144 flops)
+from the held word. The aligned stream loses ``aligned_valid``,
+``aligned_block_valid`` and ``aligned_position``, which nothing else used.
+
+The parity-start decisions arrive late in the aligner (about 9 ns), and the
+first form of this step took the lane shift from ``ahead_position``, so the
+lane register's select missed by 0.95 ns. The aligner now also shows each
+data block's position mod 8 (``ahead_phase``), which does not depend on
+those decisions, and the late data-or-parity flag selects only between the
+shifted and the parity form. The next-state values of the decoder's new
+registers include the reset, because the lane register takes the same data
+flag.
+
+The proof covers the aligner and the decoder together under the measurement
+wrapper, with the solver, the codeword buffer and the clock gates cut out
+(their outputs are free inputs shared by both versions), and looks one clock
+back through the registers that only one version has::
+
+   UNDEF= SEQ=2 BLACKBOX="fec_solver* fec_buffer* clock_gate*" \
+     scripts/fec_timing/equiv.sh V2 V3 upstream_front lanes_equiv.log FILES...
+
+   Found 17785 unproven $equiv cells (624 groups) in equiv:
+   Proved 17785 previously unproven $equiv cells.
+   Of those cells 17785 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+A first run, with the lane form wire named ``form`` in both versions, proved
+every cell except the 130 bits of that wire, which holds the current word in
+one version and the next word in the other. The wire was renamed
+``next_form`` and the proof run again. It takes about 25 minutes of one
+thread.
+
+After the step the syndromes' worst path starts at the registered step codes
+and runs through block 1's step select into the accumulator (step 4). The FEC
+control figure is now the corrector's: the lateness register selects three of
+the correction windows for 408 mask bits, and its load takes 6.3 ns of
+buffering before the mask shifter (step 7).
+

@@ -7,7 +7,8 @@
 # it look that many clocks back through registers that only one version has.
 # PARAMS passes parameter overrides to read_slang (-G NAME=VALUE).
 # BLACKBOX names modules (with wildcards, as the hierarchy names them) that
-# are kept as black boxes, identical in both versions.
+# are cut out of both versions: their outputs become free inputs, shared by
+# the two versions, and their inputs are compared like any other wire.
 # UNDEF= (empty) proves two-valued, without modelling undefined values.
 # Anything left unproven fails, as does a time-out.
 gold=$(cd "$1" && pwd)
@@ -20,10 +21,14 @@ script=${log%.log}.ys
 gold_files=$(for file in $files; do printf '%s ' "$gold/$file"; done)
 gate_files=$(for file in $files; do printf '%s ' "$gate/$file"; done)
 blackbox=""
+cut=""
 for module in ${BLACKBOX:-}; do
   blackbox="$blackbox
 select -assert-min 1 $module
 blackbox $module"
+  cut="$cut
+expose -cut t:$module %co t:$module %d
+delete t:$module"
 done
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib
@@ -36,6 +41,7 @@ hierarchy -top $top
 $blackbox
 prep -top $top
 flatten
+$cut
 rename $top gold
 design -stash gold
 
@@ -47,12 +53,12 @@ hierarchy -top $top
 $blackbox
 prep -top $top
 flatten
+$cut
 rename $top gate
 design -stash gate
 
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
-design -copy-from gold A:blackbox
 equiv_make gold gate equiv
 hierarchy -top equiv
 async2sync
