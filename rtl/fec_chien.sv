@@ -8,7 +8,7 @@ module fec_chien (
   input  logic [127:0]     evaluator,
   input  logic [5:0]       locator_degree,
   input  logic [4:0]       data_blocks,
-  input  logic [16:1][7:0] locator_offsets,  // registered before load
+  input  logic [16:1][7:0][7:0] locator_columns,  // offset multipliers, registered before load
   output logic             active,
   output logic             record_valid,     // a window is live in this cycle
   output logic             record_first,
@@ -25,8 +25,8 @@ module fec_chien (
   // OFFSET TABLES
   // The first transmitted position of a codeword with m data blocks is
   // 254 - s, so lane l of window w evaluates at alpha^(s + 1 + 17w + l).
-  // The evaluator offsets are kept as eight shifted copies, so the solver's
-  // outputs only pass the AND and XOR levels of the multiply.
+  // The locator and evaluator offsets are kept as eight shifted copies, so
+  // the solver's outputs only pass the AND and XOR levels of the multiply.
   function automatic logic [31:0][15:0][7:0][7:0] build_evaluator_offsets();
     logic [31:0][15:0][7:0][7:0] table_value;
     table_value = '0;
@@ -118,7 +118,7 @@ module fec_chien (
   logic [7:0]       constant_term;
 
   for (genvar j = 1; j < 17; j++) begin : g_offset
-    assign offset_product[j] = multiply(locator[8*j+:8], locator_offsets[j]);
+    assign offset_product[j] = column_product(locator[8*j+:8], locator_columns[j]);
 
     assign coefficient[j] = first_window ? offset_product[j] : next_coefficient[j];
 

@@ -59,7 +59,7 @@ module fec_decoder #(
   endfunction
 
   localparam logic [31:0] LONG_PAD = build_long_pad();
-  localparam logic [31:0][16:1][7:0] LOCATOR_OFFSET = build_locator_offsets();
+  localparam logic [31:0][16:1][7:0][7:0] LOCATOR_COLUMNS = build_locator_columns();
 
   logic [7:0] now;                 // free-running clock count, also the write address
 
@@ -289,7 +289,7 @@ module fec_decoder #(
   logic [3:0] done_index;
   logic [4:0] done_data_blocks;
   logic       done_enable;
-  logic [16:1][7:0] done_offsets;  // locator offsets, looked up ahead of the sweep
+  logic [16:1][7:0][7:0] done_columns;  // locator offsets as multiplier columns, looked up ahead of the sweep
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +313,7 @@ module fec_decoder #(
     done_index <= solver_index;
     done_data_blocks <= solver_blocks;
     done_enable <= solver_enable;
-    done_offsets <= LOCATOR_OFFSET[solver_blocks];
+    done_columns <= LOCATOR_COLUMNS[solver_blocks];
   end
 
   // CHIEN SEARCH AND EVALUATION
@@ -366,7 +366,7 @@ module fec_decoder #(
     .evaluator        (evaluator),
     .locator_degree   (locator_degree),
     .data_blocks      (done_data_blocks),
-    .locator_offsets  (done_offsets),
+    .locator_columns  (done_columns),
     .active           (chien_active),
     .record_valid     (record_valid),
     .record_first     (record_first),

@@ -81,12 +81,13 @@ package gf_pkg;
   // TABLES
   // Offset of locator coefficient j for a codeword with the given number of
   // data blocks, so that the Chien search starts at the first sent position.
-  function automatic logic [31:0][16:1][7:0] build_locator_offsets();
-    logic [31:0][16:1][7:0] table_value;
+  // Each offset is kept as the eight columns of its multiplier.
+  function automatic logic [31:0][16:1][7:0][7:0] build_locator_columns();
+    logic [31:0][16:1][7:0][7:0] table_value;
     table_value = '0;
     for (int blocks = 1; blocks < 28; blocks++) begin
       for (int j = 1; j < 17; j++) begin
-        table_value[blocks][j] = alpha_power(j * (leading_zeros(blocks) + 1));
+        table_value[blocks][j] = multiplier_columns(j * (leading_zeros(blocks) + 1));
       end
     end
     return table_value;

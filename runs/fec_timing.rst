@@ -199,3 +199,104 @@ control figure is now the corrector's: the lateness register selects three of
 the correction windows for 408 mask bits, and its load takes 6.3 ns of
 buffering before the mask shifter (step 7).
 
+Step 4, expanded block stages (not landed)
+------------------------------------------
+
+The two block stages were expanded so that block 0's tree, the latest
+operand, passes only block 1's step multiply and one XOR, with the step code
+that zeroes it taken from registers. The syndrome unit alone was proved
+equivalent to the first form of step 3's, two-valued (1305 ``$equiv`` cells
+proven). A random co-simulation of the two in Verilator (4,000 clocks, all
+step codes) agreed as well.
+
+Measured on top of step 3, the syndromes went from -0.415 ns to -0.926 ns and
+the unit from 14,127 to 17,321 cells. The new step select for block 0's tree
+drives all 256 of its multiplier outputs, and its load took 6.1 ns of
+buffering. The step is not in ``rtl/``.
+
+Step 5, Chien offsets as multiplier columns
+-------------------------------------------
+
+Window 0 of a sweep multiplies each locator coefficient by its offset for the
+codeword's length, in the clock in which the solver reports done. The offsets
+came from a register, so the multiply formed the offset's shifted copies
+(three XOR levels) before its AND and XOR tree, and a second path, as long
+as the worst, ran from the offset register through the multiply, the
+coefficient select, the lane sums and the root detection.
+
+The decoder now registers the eight columns of each offset's multiplier
+(``LOCATOR_COLUMNS``, 1024 bits in place of 128), as the Chien unit already
+does for the evaluator offsets, and the locator passes only the AND and XOR
+levels. Synthesis keeps 265 more flops in the decoder than before, because
+many column bits are the same for every length, and the whole wrapper drops
+from 69,001 to 67,849 cells.
+
+The proof covers the decoder alone, whose ports are unchanged::
+
+   UNDEF= SEQ=2 BLACKBOX="fec_solver* fec_buffer* clock_gate*" \
+     scripts/fec_timing/equiv.sh V3 V5 fec_decoder chien_equiv.log FILES...
+
+   Found 12852 unproven $equiv cells (532 groups) in equiv:
+   Proved 12852 previously unproven $equiv cells.
+   Of those cells 12852 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+The measurement script now also prints the worst path into each unit from
+each unit (``FROM`` lines), and the netlists of step 3 and this step were
+placed again with it (``REUSE=1``, same figures as their first placement).
+The offset path gains 1.08 ns, but the Chien unit's worst path is another
+one and does not move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path into the Chien search
+     - Step 3 (ns)
+     - Step 5 (ns)
+   * - from the decoder's offset registers
+     - -1.865
+     - -0.786
+   * - from the solver's done register (worst)
+     - -2.326
+     - -2.310
+
+The worst path starts at the solver's ``done`` flop, which selects window 0's
+coefficients (``first_window``) in front of the lane sums, and its 136 loads
+take 4 ns of buffering. The solver is not changed here, and a copy of that
+flop in the decoder would have to predict the solver's state from its
+``ready`` output, which the unit proofs with the solver cut out cannot show.
+
+Step 6, head evaluator terms registered
+---------------------------------------
+
+The root queue selected the head window's 16 evaluator terms from the live
+window or the oldest held one, and the per-lane numerator trees (16 constant
+multiplies per lane) followed that select. Its 128 loads took 2.7 ns of
+buffering. The head terms are now a register loaded from next-clock values:
+the Chien unit shows the next value of its evaluator terms
+(``next_evaluator``), the queue forms the next value of its held entries, and
+the head is the live window in the next clock when no window is held then,
+and after a reset. The 128 selects move to the register's input, and the
+numerator trees start at flops. The inverted copy of the head flag that
+halved the select's fanout is no longer needed.
+
+HEAD_PROOF
+
+HEAD_RESULT
+
+Step 7, correction window select split
+--------------------------------------
+
+The corrector selects three of the correction windows by the word's lateness
+(``read_late``) for the 408 mask bits and shifts them by the word's offset.
+The lateness register's 408 loads took 6.3 ns of buffering before the
+shifter. Each of the three windows now takes the lateness from its own
+register, in a form of its own so that synthesis keeps them apart:
+one-hot for the newest window, inverted one-hot for the middle one, and the
+binary ``read_late`` for the oldest. Each drives 136 selects.
+
+WINDOW_PROOF
+
+WINDOW_RESULT
+

@@ -4,8 +4,10 @@
 # Synthesizes the aligner and the FEC decoder from RTL_DIR with the hierarchy
 # kept, the solver and the codeword buffer replaced by the register stubs in
 # this folder, maps every flop to a scan flop, places the netlist alone in
-# OpenROAD and prints UNIT lines. WRAPPER names another top-level wrapper,
-# for a version whose aligner ports differ. Results go to build/fec_timing/NAME.
+# OpenROAD and prints UNIT lines, and FROM lines with the worst path into
+# each unit from each unit. WRAPPER names another top-level wrapper, for a
+# version whose aligner ports differ. REUSE=1 places the netlist of an
+# earlier run again. Results go to build/fec_timing/NAME.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 name=$1
@@ -13,12 +15,15 @@ rtl=$(cd "$2" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=$root/build/fec_timing/$name
 wrapper=${WRAPPER:-$here/upstream_front.sv}
-rm -rf "$out"
+if [ "${REUSE:-0}" != 1 ]; then
+  rm -rf "$out"
+fi
 mkdir -p "$out"
 cd "$out"
 lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # SYNTHESIS
+if [ "${REUSE:-0}" != 1 ]; then
 files="$rtl/gf_pkg.sv $rtl/burst_aligner.sv $rtl/clock_gate.sv $here/buffer_stub.sv $rtl/fec_chien.sv \
 $rtl/fec_decoder.sv $rtl/fec_evaluator.sv $rtl/fec_root_queue.sv $rtl/fec_syndrome.sv $here/solver_stub.sv $wrapper"
 cat > synth.ys <<YOSYS
@@ -41,8 +46,9 @@ if grep -Eq "__(dfxtp|edfxtp|dfrtp|dfstp|dfbbn|dfbbp|dfrbp|dfsbp|dfxbp|dlx)|\\\$
   exit 1
 fi
 awk '/^=== /{module=$2} / cells$/{print module, $1}' stat.txt > cells.txt
+fi
 
 # PLACEMENT AND REPAIR
 UNIT_DIR=$out openroad -exit -no_init -threads 2 $here/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
-grep -E "^(UNIT|INSTANCES)" place.log
+grep -E "^(UNIT|FROM|INSTANCES)" place.log
 grep -q "^INSTANCES" place.log

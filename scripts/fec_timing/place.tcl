@@ -55,6 +55,11 @@ foreach {name pattern} $groups {
     exit 1
   }
   set ::unit_pins($name) $pins
+  set clocks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp $pattern [get_full_name [get_cells -of_objects $pin]]]} { lappend clocks $pin }
+  }
+  set ::unit_clocks($name) $clocks
 }
 
 proc report_units {stage} {
@@ -72,6 +77,16 @@ report_units placed
 repair_design
 estimate_parasitics -placement
 report_units repaired
+
+# The worst path into each unit from the flops of each unit, so that a path
+# behind the worst one can be followed from version to version.
+foreach name [lsort [array names ::unit_pins]] {
+  foreach source [lsort [array names ::unit_clocks]] {
+    set path [find_timing_paths -path_delay max -from $::unit_clocks($source) -to $::unit_pins($name) -group_path_count 1]
+    if {$path == ""} continue
+    puts [format "FROM repaired %-12s from %-12s slack %7.3f" $name $source [get_property $path slack]]
+  }
+}
 
 # REPORTS
 foreach name [lsort [array names ::unit_pins]] {
