@@ -15,6 +15,7 @@ module fec_chien (
   output logic [16:0]      record_roots,     // roots at data positions
   output logic [16:0][7:0] record_odd,       // odd part of the locator at each lane
   output logic [15:0][7:0] record_evaluator, // evaluator terms scaled to this window
+  output logic [15:0][7:0] next_evaluator,   // record_evaluator of the next clock
   output logic             sweep_end,
   output logic             sweep_failed,     // root count differs from L
   output logic [4:0]       sweep_degree
@@ -199,12 +200,18 @@ module fec_chien (
   for (genvar i = 0; i < 16; i++) begin : g_evaluator
     assign evaluator_product[i] = column_product(evaluator[8*i+:8], EVALUATOR_OFFSET[data_blocks][i]);
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (load) begin
-        record_evaluator[i] <= evaluator_product[i];
+        next_evaluator[i] = evaluator_product[i];
       end else if (running) begin
-        record_evaluator[i] <= constant_multiply(record_evaluator[i], 17 * (i + 32));
+        next_evaluator[i] = constant_multiply(record_evaluator[i], 17 * (i + 32));
+      end else begin
+        next_evaluator[i] = record_evaluator[i];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      record_evaluator[i] <= next_evaluator[i];
     end
   end
 

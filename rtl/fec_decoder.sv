@@ -334,6 +334,7 @@ module fec_decoder #(
   logic [16:0]      record_roots;
   logic [16:0][7:0] record_odd;
   logic [15:0][7:0] record_evaluator;
+  logic [15:0][7:0] next_evaluator;
   logic             sweep_end;
   logic             sweep_failed;
   logic [4:0]       sweep_degree;
@@ -373,6 +374,7 @@ module fec_decoder #(
     .record_roots     (record_roots),
     .record_odd       (record_odd),
     .record_evaluator (record_evaluator),
+    .next_evaluator   (next_evaluator),
     .sweep_end        (sweep_end),
     .sweep_failed     (sweep_failed),
     .sweep_degree     (sweep_degree)
@@ -388,6 +390,7 @@ module fec_decoder #(
     .live_roots      (record_roots),
     .live_odd        (record_odd),
     .live_evaluator  (record_evaluator),
+    .next_live_evaluator (next_evaluator),
     .carry           (carry),
     .pending         (roots_pending),
     .issue           (issue),

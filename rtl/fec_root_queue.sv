@@ -9,6 +9,7 @@ module fec_root_queue #(
   input  logic [16:0]                     live_roots,
   input  logic [16:0][7:0]                live_odd,
   input  logic [15:0][7:0]                live_evaluator,
+  input  logic [15:0][7:0]                next_live_evaluator,  // live_evaluator of the next clock
   output logic [3:0]                      carry,        // clocks owed to held windows
   output logic                            pending,
   output logic [EVAL_UNITS-1:0]           issue,
@@ -91,6 +92,7 @@ module fec_root_queue #(
   logic [HELD-1:0][3:0]             held_owed;       // clocks to serve the roots left
   logic [HELD-1:0][16:0][7:0]       held_odd;
   logic [HELD-1:0][15:0][7:0]       held_evaluator;
+  logic [HELD-1:0][15:0][7:0]       next_held_evaluator;
   logic [HELD-1:0][3:0]             held_age;
 
   // HEAD SELECTION
@@ -100,14 +102,9 @@ module fec_root_queue #(
   logic [15:0][7:0] head_evaluator;
   logic [3:0]       head_age;
 
-  // The evaluator terms take their select from a second copy of the head flag,
-  // stored inverted so that synthesis keeps it, to halve the select's fanout.
-  logic from_live;
-
   assign from_held = held_valid[0];
   assign head_roots = from_held ? held_roots[0] : (live_valid ? live_roots : 17'd0);
   assign head_odd = from_held ? held_odd[0] : live_odd;
-  assign head_evaluator = from_live ? live_evaluator : held_evaluator[0];
   assign head_age = from_held ? held_age[0] : 4'd0;
   assign issue_slot = head_age + 4'd2;
 
@@ -217,16 +214,6 @@ module fec_root_queue #(
       end
     end
 
-    if (k == 0) begin : g_copy
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          from_live <= 1'b1;
-        end else begin
-          from_live <= !(kept_valid[k] || (push && free_next[k]));
-        end
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (push && free_next[k]) begin
         held_roots[k] <= push_roots;
@@ -245,15 +232,37 @@ module fec_root_queue #(
       end
     end
 
+    always_comb begin
+      if (live_any && free_next[k]) begin
+        next_held_evaluator[k] = live_evaluator;
+      end else if (pop && k + 1 < HELD) begin
+        next_held_evaluator[k] = held_evaluator[(k + 1) % HELD];
+      end else begin
+        next_held_evaluator[k] = held_evaluator[k];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (live_any && free_next[k]) begin
         held_odd[k] <= live_odd;
-        held_evaluator[k] <= live_evaluator;
       end else if (pop && k + 1 < HELD) begin
         held_odd[k] <= held_odd[(k + 1) % HELD];
-        held_evaluator[k] <= held_evaluator[(k + 1) % HELD];
       end
+      held_evaluator[k] <= next_held_evaluator[k];
     end
+  end
+
+  // HEAD EVALUATOR TERMS
+  // The head window's evaluator terms are registered from next-clock values,
+  // so that the per-lane numerator trees start at flops rather than behind
+  // a select with 128 loads. The live window is the head in the next clock
+  // when no window is held then, and after a reset.
+  logic next_from_live;
+
+  assign next_from_live = !rst_n || !(kept_valid[0] || (push && free_next[0]));
+
+  always_ff @(posedge clk) begin
+    head_evaluator <= next_from_live ? next_live_evaluator : next_held_evaluator[0];
   end
 
   // BACKLOG OF OLDER WINDOWS

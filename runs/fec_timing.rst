@@ -281,9 +281,33 @@ and after a reset. The 128 selects move to the register's input, and the
 numerator trees start at flops. The inverted copy of the head flag that
 halved the select's fanout is no longer needed.
 
-HEAD_PROOF
+Proved on the decoder alone::
 
-HEAD_RESULT
+   UNDEF= SEQ=2 BLACKBOX="fec_solver* fec_buffer* clock_gate*" \
+     scripts/fec_timing/equiv.sh V5 V6 fec_decoder head_equiv.log FILES...
+
+   Found 14899 unproven $equiv cells (533 groups) in equiv:
+   Proved 14899 previously unproven $equiv cells.
+   Of those cells 14899 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Step 5 (ns)
+     - Step 6 (ns)
+   * - evaluation units
+     - -1.385
+     - -0.269
+   * - root queue
+     - +0.808
+     - +0.116
+
+The root queue's own worst path is now the head register's input, from the
+Chien unit's next evaluator terms. The root queue grows from 8,875 to 9,384
+cells.
 
 Step 7, correction window select split
 --------------------------------------
