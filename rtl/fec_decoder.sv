@@ -437,6 +437,7 @@ module fec_decoder #(
   // window's age, and the corrector reads the three windows under a word.
   logic [135:0] placed;
   logic [OLDEST_SLOT:2][135:0] slot;
+  logic [OLDEST_SLOT:2][135:0] next_slot;
 
   always_comb begin
     placed = '0;
@@ -460,9 +461,10 @@ module fec_decoder #(
     end
 
     assign landing = (|error_valid) && error_slot[0] == 4'(g);
+    assign next_slot[g] = landing ? older | placed : older;
 
     always_ff @(posedge clk) begin
-      slot[g] <= landing ? older | placed : older;
+      slot[g] <= next_slot[g];
     end
   end
 
@@ -527,7 +529,6 @@ module fec_decoder #(
   logic       read_valid;
   logic [3:0] read_word;
   logic [3:0] open_index;          // descriptor of the word being corrected
-  logic [2:0] read_late;
   logic       read_corrects;
   logic [8:0] read_offset;
 
@@ -542,7 +543,6 @@ module fec_decoder #(
   always_ff @(posedge clk) begin
     read_word <= address_word;
     open_index <= address_index;
-    read_late <= address_late;
     read_corrects <= address_corrects;
     read_offset <= address_offset;
   end
@@ -551,11 +551,14 @@ module fec_decoder #(
   logic [407:0] window_bits;
   logic [129:0] mask;
 
-  always_comb begin
-    window_bits = '0;
+  // The three windows under the word are registered from the slots' next
+  // values, so the lateness select and its 408 loads sit in the clock
+  // before the mask shifter.
+  always_ff @(posedge clk) begin
+    window_bits <= '0;
     for (int late = 0; late <= LATE_LIMIT; late++) begin
-      if (read_late == 3'(late)) begin
-        window_bits = {slot[1 + SPREAD + late], slot[2 + SPREAD + late], slot[3 + SPREAD + late]};
+      if (address_late == 3'(late)) begin
+        window_bits <= {next_slot[1 + SPREAD + late], next_slot[2 + SPREAD + late], next_slot[3 + SPREAD + late]};
       end
     end
   end

@@ -309,18 +309,63 @@ The root queue's own worst path is now the head register's input, from the
 Chien unit's next evaluator terms. The root queue grows from 8,875 to 9,384
 cells.
 
-Step 7, correction window select split
---------------------------------------
+Step 7, correction windows registered
+-------------------------------------
 
 The corrector selects three of the correction windows by the word's lateness
 (``read_late``) for the 408 mask bits and shifts them by the word's offset.
 The lateness register's 408 loads took 6.3 ns of buffering before the
-shifter. Each of the three windows now takes the lateness from its own
-register, in a form of its own so that synthesis keeps them apart:
-one-hot for the newest window, inverted one-hot for the middle one, and the
-binary ``read_late`` for the oldest. Each drives 136 selects.
+shifter:
 
-WINDOW_PROOF
+.. code-block:: text
 
-WINDOW_RESULT
+    1.143 ^ u_fec/_23061_/Q (sky130_fd_sc_hd__sdfxtp_4)          read_late
+    7.427 ^ u_fec/load_slew4131/X (sky130_fd_sc_hd__buf_4)      end of the select's buffers
+    9.401 v u_fec/_15340_/X (sky130_fd_sc_hd__mux4_2)           mask shifter
+   13.713 v u_fec/_16064_/Y (sky130_fd_sc_hd__xnor2_1)          read data XOR mask
+          -1.791   slack (VIOLATED)
+
+The three windows under the word (``window_bits``, 408 flops) are now
+registered from the slots' next values with the address stage's lateness, so
+the select and its loads sit in the clock before, whose other input, the
+error values landing in the young slots, had 1.2 ns to spare. ``read_late``
+goes.
+
+A first form kept the select combinational and gave each window its own
+lateness register, in a form of its own (one-hot, inverted one-hot, binary)
+so that synthesis would keep the three apart. It was proved (15,540
+``$equiv`` cells), but each third of the selects still took 4.6 ns of
+buffering, and the corrector's path stayed at -0.919 ns. It is not in
+``rtl/``.
+
+Proved on the decoder alone::
+
+   UNDEF= SEQ=2 BLACKBOX="fec_solver* fec_buffer* clock_gate*" \
+     scripts/fec_timing/equiv.sh V6 V8 fec_decoder window8_equiv.log FILES...
+
+   Found 15401 unproven $equiv cells (537 groups) in equiv:
+   Proved 15401 previously unproven $equiv cells.
+   Of those cells 15401 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path into the FEC control flops
+     - Step 6 (ns)
+     - Step 7 (ns)
+   * - from the FEC control flops (corrector)
+     - -3.112
+     - -0.413
+   * - from the syndrome unit (syndrome queue, worst after the step)
+     - -0.827
+     - -1.055
+   * - unit worst
+     - -3.112
+     - -1.055
+
+The path from the syndrome unit into the syndrome queue is not changed by the
+step. It was -0.373, -0.175 and -0.827 ns in the placements of steps 3, 5
+and 6, so its -1.055 ns here is the spread between placements.
 
