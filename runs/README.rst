@@ -74,3 +74,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - not sized
+   * - `fec_timing <fec_timing.rst>`_
+     - aligner and FEC decoder placed alone
+     - 69,176 (wrapper)
+     - -3.958 (Chien search)
+     - not recorded
+     - not run
+     - not routed
+     - not routed
+     - not sized

@@ -369,3 +369,83 @@ The path from the syndrome unit into the syndrome queue is not changed by the
 step. It was -0.373, -0.175 and -0.827 ns in the placements of steps 3, 5
 and 6, so its -1.055 ns here is the spread between placements.
 
+Results
+-------
+
+Worst placed slack per unit in ns, after ``repair_design``, at target density
+0.65 with the 0.60 and 0.70 placements of the last netlist in brackets. The
+first column is the starting point with the corrected wrapper. Cells, flops
+and area are Yosys's counts for the whole wrapper after mapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Start (``v0``)
+     - After step 7
+   * - FEC control
+     - -6.646
+     - -1.055 (-0.514, -0.774)
+   * - syndromes
+     - -6.667
+     - -0.493 (-0.206, -0.346)
+   * - evaluation units
+     - -6.980
+     - +1.183 (+1.318, +0.741)
+   * - Chien search
+     - -1.914
+     - -3.958 (-3.033, -2.732)
+   * - aligner
+     - +0.293
+     - +0.887 (+0.264, +0.607)
+   * - root queue
+     - +0.892
+     - +0.819 (+0.673, +1.042)
+   * - cells
+     - 69,087
+     - 69,176
+   * - flops
+     - 5,158
+     - 5,914
+   * - area (um^2)
+     - 589,428
+     - 602,087
+
+The top-level testbench passes on the RTL of step 7 under sign-off
+(``signoff run signoff/mpcp.toml --only design,bench``): design 14 of 14,
+bench 13 of 13, with ``codeword_clocks`` 15.5 and ``latency_clocks`` 27 as
+before.
+
+What failed or went unchecked
+-----------------------------
+
+* The Chien search misses by 2.7 to 4.0 ns. Its worst path starts at the
+  solver's ``done`` flop, which selects window 0's coefficients in front of
+  the lane sums, and the select's buffering alone varies by more than 1 ns
+  between placements. Its offset path is at -0.77 to -0.88 ns after step 5.
+  A decoder copy of ``done`` would need ``ready`` and the solver's busy state
+  to predict it, which only a proof that includes the solver's control can
+  show, and was not tried.
+* FEC control misses by 0.5 to 1.1 ns on the path from the syndrome unit into
+  the syndrome queue (tree, two block stages, queue select). Step 4 attacked
+  it and lost more on its step select's fanout.
+* The syndromes meet -0.5 ns in all three placements, with 0.03 ns to spare
+  in the worst.
+* Unchanged logic moves by up to 2 ns between placements (the Chien path
+  above, the syndrome queue path from -0.175 to -1.055 ns), so single
+  figures below that are not a verdict.
+* Every figure is from global placement of the aligner and decoder alone with
+  estimated parasitics and electrical repair only, with register stubs for
+  the solver and the buffer, not from the block's floorplan, clock tree or
+  timing repair.
+* The proofs are two-valued. With undefined values modelled, the evaluation
+  unit's table read (step 2) differs on an undefined odd sum.
+* The proofs of steps 3 to 7 cut the solver, the codeword buffer and the
+  clock gates out, so they hold for any behaviour of those and say nothing
+  about them. The gated clocks become free inputs, so the proofs treat every
+  register as loaded at every clock. That carries over to the gated clocks
+  because each register that only one version has is on the same clock as
+  the registers it is computed from, so when that clock stops both sides
+  hold.
+* The Chien search proof (step 5) was first run on the versions that still
+  had step 4's syndrome unit and then again on the landed files; both passed.

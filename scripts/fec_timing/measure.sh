@@ -7,7 +7,8 @@
 # OpenROAD and prints UNIT lines, and FROM lines with the worst path into
 # each unit from each unit. WRAPPER names another top-level wrapper, for a
 # version whose aligner ports differ. REUSE=1 places the netlist of an
-# earlier run again. Results go to build/fec_timing/NAME.
+# earlier run again, and DENSITY sets the global placement target density
+# (0.65 unless given). Results go to build/fec_timing/NAME.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 name=$1

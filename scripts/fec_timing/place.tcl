@@ -30,7 +30,12 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__prob
 place_pins -hor_layers met3 -ver_layers met2
 
 # PLACEMENT
-global_placement -skip_io -density 0.65
+# DENSITY varies the placement to show the spread of the result.
+set density 0.65
+if {[info exists ::env(DENSITY)]} {
+  set density $::env(DENSITY)
+}
+global_placement -skip_io -density $density
 estimate_parasitics -placement
 
 # UNIT ENDPOINTS
