@@ -168,7 +168,7 @@ module fec_decoder #(
 
   // SYNDROMES
   logic         final_valid;
-  logic [255:0] final_syndromes;
+  logic [255:0] codeword_syndromes;
 
   fec_syndrome syndrome (
     .clk             (clk),
@@ -178,7 +178,7 @@ module fec_decoder #(
     .step            (block_step),
     .last_parity     (block_last),
     .final_valid     (final_valid),
-    .final_syndromes (final_syndromes)
+    .codeword_syndromes (codeword_syndromes)
   );
 
   // DESCRIPTORS, one for each complete codeword in output order
@@ -240,11 +240,11 @@ module fec_decoder #(
     end
     if (final_valid && !overrun) begin
       if (!queue_valid[0] || (solver_start && !queue_valid[1])) begin
-        queue_syndromes[0] <= final_syndromes;
+        queue_syndromes[0] <= codeword_syndromes;
         queue_index[0] <= write_index;
         queue_blocks[0] <= done_blocks;
       end else begin
-        queue_syndromes[1] <= final_syndromes;
+        queue_syndromes[1] <= codeword_syndromes;
         queue_index[1] <= write_index;
         queue_blocks[1] <= done_blocks;
       end

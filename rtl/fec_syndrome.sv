@@ -7,7 +7,7 @@ module fec_syndrome (
   input  logic [1:0][2:0] step,         // fec_syndrome step code of each block
   input  logic [1:0]   last_parity,     // block is P3
   output logic         final_valid,
-  output logic [255:0] final_syndromes  // S_i in [8i+7:8i]
+  output logic [255:0] codeword_syndromes  // S_i in [8i+7:8i], while final_valid
 );
 
   import gf_pkg::*;
@@ -83,8 +83,17 @@ module fec_syndrome (
   end
 
   // FINAL VALUES
+  // A codeword ends with P3 after P2, and both advance by 8 bytes, so the
+  // finished syndromes take fixed multiplies instead of the step selects.
+  // They hold only while final_valid is set.
   assign final_valid = |last_parity;
-  assign final_syndromes = stage[2];
+
+  for (genvar i = 0; i < 32; i++) begin : g_final
+    logic [7:0] through_block0;
+
+    assign through_block0 = constant_multiply(accumulator[8*i+:8], 8 * i) ^ tree[0][8*i+:8];
+    assign codeword_syndromes[8*i+:8] = last_parity[0] ? through_block0 : constant_multiply(through_block0, 8 * i) ^ tree[1][8*i+:8];
+  end
 
   always_ff @(posedge clk) begin
     if (last_parity[0]) begin

@@ -369,6 +369,49 @@ The path from the syndrome unit into the syndrome queue is not changed by the
 step. It was -0.373, -0.175 and -0.827 ns in the placements of steps 3, 5
 and 6, so its -1.055 ns here is the spread between placements.
 
+Step 8, finished syndromes from fixed steps
+-------------------------------------------
+
+After step 7 the worst FEC control path ran from the syndrome unit's lane
+registers through block 0's tree, both block stages with their step selects
+and the queue select into the syndrome queue (-1.055 ns). The queue takes the
+syndromes only in a clock with P3, and a codeword ends with P2 and P3, both
+of which advance the chain by 8 bytes. So the syndrome unit now gives the
+queue a value of its own (``codeword_syndromes``) formed with those fixed
+multiplies and no step select: block 0's tree added to the accumulator times
+alpha^8i, and, when P3 is block 1, that times alpha^8i plus block 1's tree.
+The value differs from the old ``final_syndromes`` in clocks without P3,
+which nobody reads, and the accumulator keeps the full stages.
+
+That the steps are fixed holds only for what the aligner hands on (a word
+with P3 in block 1 has P2 in block 0), so the proof covers the aligner and
+the decoder together and looks two clocks back::
+
+   UNDEF= SEQ=3 BLACKBOX="fec_solver* fec_buffer* clock_gate*" \
+     scripts/fec_timing/equiv.sh V8 V9 upstream_front final_equiv.log FILES...
+
+   Found 21274 unproven $equiv cells (653 groups) in equiv:
+   Proved 21274 previously unproven $equiv cells.
+   Of those cells 21274 are proven and 0 are unproven.
+   Equivalence successfully proven!
+   VERDICT PROVEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path into the FEC control flops
+     - Step 7 (ns)
+     - Step 8 (ns)
+   * - from the syndrome unit (syndrome queue)
+     - -1.055
+     - +1.654
+   * - unit worst
+     - -1.055
+     - -0.353 (from the Chien search)
+
+The syndrome unit grows from 14,113 to 15,086 cells and the wrapper's area
+by 2.2%.
+
 Results
 -------
 
