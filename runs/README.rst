@@ -76,8 +76,8 @@ so every slack that touches them is an estimate.
      - not sized
    * - `fec_timing <fec_timing.rst>`_
      - aligner and FEC decoder placed alone
-     - 69,176 (wrapper)
-     - -3.958 (Chien search)
+     - 70,056 (wrapper)
+     - -1.836 (Chien search)
      - not recorded
      - not run
      - not routed

@@ -416,7 +416,7 @@ Results
 -------
 
 Worst placed slack per unit in ns, after ``repair_design``, at target density
-0.65 with the 0.60 and 0.70 placements of the last netlist in brackets. The
+0.65 with the 0.60 and 0.70 placements of the same netlist in brackets. The
 first column is the starting point with the corrected wrapper. Cells, flops
 and area are Yosys's counts for the whole wrapper after mapping.
 
@@ -426,35 +426,45 @@ and area are Yosys's counts for the whole wrapper after mapping.
    * - Unit
      - Start (``v0``)
      - After step 7
+     - After step 8
    * - FEC control
      - -6.646
      - -1.055 (-0.514, -0.774)
+     - -0.353 (-0.222, -0.214)
    * - syndromes
      - -6.667
      - -0.493 (-0.206, -0.346)
+     - +0.537 (+0.620, +1.044)
    * - evaluation units
      - -6.980
      - +1.183 (+1.318, +0.741)
+     - +0.004 (+0.858, +0.553)
    * - Chien search
      - -1.914
      - -3.958 (-3.033, -2.732)
+     - -1.836 (-1.607, -2.492)
    * - aligner
      - +0.293
      - +0.887 (+0.264, +0.607)
+     - +0.687 (+0.435, +0.848)
    * - root queue
      - +0.892
      - +0.819 (+0.673, +1.042)
+     - +0.295 (+0.679, +0.977)
    * - cells
      - 69,087
      - 69,176
+     - 70,056
    * - flops
      - 5,158
+     - 5,914
      - 5,914
    * - area (um^2)
      - 589,428
      - 602,087
+     - 615,448
 
-The top-level testbench passes on the RTL of step 7 under sign-off
+The top-level testbench passes on the RTL of steps 7 and 8 under sign-off
 (``signoff run signoff/mpcp.toml --only design,bench``): design 14 of 14,
 bench 13 of 13, with ``codeword_clocks`` 15.5 and ``latency_clocks`` 27 as
 before.
@@ -462,18 +472,20 @@ before.
 What failed or went unchecked
 -----------------------------
 
-* The Chien search misses by 2.7 to 4.0 ns. Its worst path starts at the
+* The Chien search misses by 1.6 to 2.5 ns after step 8 (2.7 to 4.0 ns
+  after step 7, with the same Chien logic). Its worst path starts at the
   solver's ``done`` flop, which selects window 0's coefficients in front of
-  the lane sums, and the select's buffering alone varies by more than 1 ns
-  between placements. Its offset path is at -0.77 to -0.88 ns after step 5.
+  the lane sums, and that select's buffering alone moves by more than 1 ns
+  between placements. Its offset path is at -0.11 to -0.43 ns after step 8.
   A decoder copy of ``done`` would need ``ready`` and the solver's busy state
   to predict it, which only a proof that includes the solver's control can
   show, and was not tried.
-* FEC control misses by 0.5 to 1.1 ns on the path from the syndrome unit into
-  the syndrome queue (tree, two block stages, queue select). Step 4 attacked
-  it and lost more on its step select's fanout.
-* The syndromes meet -0.5 ns in all three placements, with 0.03 ns to spare
-  in the worst.
+* FEC control and the syndromes meet -0.5 ns in all three placements after
+  step 8, FEC control with 0.15 ns to spare. Its worst path now runs from the
+  Chien search's root count (``sweep_failed``) into the corrected blocks'
+  error flags.
+* Step 4 (expanded block stages) was dropped, and the first form of step 7
+  (three select registers) was replaced, both after measurement.
 * Unchanged logic moves by up to 2 ns between placements (the Chien path
   above, the syndrome queue path from -0.175 to -1.055 ns), so single
   figures below that are not a verdict.
@@ -483,7 +495,7 @@ What failed or went unchecked
   timing repair.
 * The proofs are two-valued. With undefined values modelled, the evaluation
   unit's table read (step 2) differs on an undefined odd sum.
-* The proofs of steps 3 to 7 cut the solver, the codeword buffer and the
+* The proofs of steps 3 to 8 cut the solver, the codeword buffer and the
   clock gates out, so they hold for any behaviour of those and say nothing
   about them. The gated clocks become free inputs, so the proofs treat every
   register as loaded at every clock. That carries over to the gated clocks
