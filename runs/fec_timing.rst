@@ -464,6 +464,53 @@ and area are Yosys's counts for the whole wrapper after mapping.
      - 602,087
      - 615,448
 
+Each landed step against the version before it, for the unit it aimed at
+(worst placed slack in ns at density 0.65):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Before
+     - After
+   * - 1, root picks in parallel
+     - evaluation units
+     - -6.980
+     - -3.096
+   * - 2, inverse table after the register
+     - evaluation units
+     - -3.096
+     - -1.040
+   * - 3, syndrome lanes a clock ahead
+     - syndromes
+     - -6.704
+     - -0.415
+   * - 3, syndrome lanes a clock ahead
+     - FEC control
+     - -6.670
+     - -1.337
+   * - 5, Chien offsets as multiplier columns
+     - Chien search (offset path)
+     - -1.865
+     - -0.786
+   * - 5, Chien offsets as multiplier columns
+     - Chien search (worst)
+     - -2.326
+     - -2.310
+   * - 6, head evaluator terms registered
+     - evaluation units
+     - -1.385
+     - -0.269
+   * - 7, correction windows registered
+     - FEC control
+     - -3.112
+     - -1.055
+   * - 8, finished syndromes from fixed steps
+     - FEC control
+     - -1.055
+     - -0.353
+
 The top-level testbench passes on the RTL of steps 7 and 8 under sign-off
 (``signoff run signoff/mpcp.toml --only design,bench``): design 14 of 14,
 bench 13 of 13, with ``codeword_clocks`` 15.5 and ``latency_clocks`` 27 as
