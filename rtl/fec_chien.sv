@@ -8,13 +8,14 @@ module fec_chien (
   input  logic [127:0]     evaluator,
   input  logic [5:0]       locator_degree,
   input  logic [4:0]       data_blocks,
-  input  logic [16:1][7:0] locator_offsets,  // registered before load
+  input  logic [16:1][7:0][7:0] locator_columns,  // offset multipliers, registered before load
   output logic             active,
   output logic             record_valid,     // a window is live in this cycle
   output logic             record_first,
   output logic [16:0]      record_roots,     // roots at data positions
   output logic [16:0][7:0] record_odd,       // odd part of the locator at each lane
   output logic [15:0][7:0] record_evaluator, // evaluator terms scaled to this window
+  output logic [15:0][7:0] next_evaluator,   // record_evaluator of the next clock
   output logic             sweep_end,
   output logic             sweep_failed,     // root count differs from L
   output logic [4:0]       sweep_degree
@@ -25,8 +26,8 @@ module fec_chien (
   // OFFSET TABLES
   // The first transmitted position of a codeword with m data blocks is
   // 254 - s, so lane l of window w evaluates at alpha^(s + 1 + 17w + l).
-  // The evaluator offsets are kept as eight shifted copies, so the solver's
-  // outputs only pass the AND and XOR levels of the multiply.
+  // The locator and evaluator offsets are kept as eight shifted copies, so
+  // the solver's outputs only pass the AND and XOR levels of the multiply.
   function automatic logic [31:0][15:0][7:0][7:0] build_evaluator_offsets();
     logic [31:0][15:0][7:0][7:0] table_value;
     table_value = '0;
@@ -118,7 +119,7 @@ module fec_chien (
   logic [7:0]       constant_term;
 
   for (genvar j = 1; j < 17; j++) begin : g_offset
-    assign offset_product[j] = multiply(locator[8*j+:8], locator_offsets[j]);
+    assign offset_product[j] = column_product(locator[8*j+:8], locator_columns[j]);
 
     assign coefficient[j] = first_window ? offset_product[j] : next_coefficient[j];
 
@@ -199,12 +200,18 @@ module fec_chien (
   for (genvar i = 0; i < 16; i++) begin : g_evaluator
     assign evaluator_product[i] = column_product(evaluator[8*i+:8], EVALUATOR_OFFSET[data_blocks][i]);
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (load) begin
-        record_evaluator[i] <= evaluator_product[i];
+        next_evaluator[i] = evaluator_product[i];
       end else if (running) begin
-        record_evaluator[i] <= constant_multiply(record_evaluator[i], 17 * (i + 32));
+        next_evaluator[i] = constant_multiply(record_evaluator[i], 17 * (i + 32));
+      end else begin
+        next_evaluator[i] = record_evaluator[i];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      record_evaluator[i] <= next_evaluator[i];
     end
   end
 

@@ -5,15 +5,17 @@ module fec_decoder #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         aligned_valid,
   input  logic [131:0] aligned_blocks,
-  input  logic [1:0]   aligned_block_valid,
   input  logic         aligned_start,
   input  logic [15:0]  aligned_stamp,
   input  logic         aligned_end,
   input  logic         aligned_truncated,
-  input  logic [1:0][4:0] aligned_position,
   input  logic [4:0]   aligned_data_blocks,
+  input  logic [131:0] ahead_blocks,
+  input  logic [1:0]   ahead_block_valid,
+  input  logic [1:0][4:0] ahead_position,
+  input  logic [1:0][2:0] ahead_phase,
+  input  logic [4:0]   ahead_data_blocks,
   input  logic         correct_enable,
   output logic         corrected_valid,
   output logic [131:0] corrected_blocks,
@@ -57,7 +59,7 @@ module fec_decoder #(
   endfunction
 
   localparam logic [31:0] LONG_PAD = build_long_pad();
-  localparam logic [31:0][16:1][7:0] LOCATOR_OFFSET = build_locator_offsets();
+  localparam logic [31:0][16:1][7:0][7:0] LOCATOR_COLUMNS = build_locator_columns();
 
   logic [7:0] now;                 // free-running clock count, also the write address
 
@@ -70,8 +72,9 @@ module fec_decoder #(
   end
 
   // CODEWORD STRUCTURE
-  // The aligner gives every block its codeword position, so the syndrome
-  // steps decode from registers alone.
+  // The aligner shows every block's codeword position a clock ahead, so the
+  // syndrome steps are decoded then and registered. The reset is part of the
+  // next state because the syndrome's lane register takes next_data as well.
   logic [4:0] parity_blocks;       // m of the open codeword, from P0 on
   logic       open_first;          // open codeword starts its burst
   logic [7:0] open_address;
@@ -79,35 +82,45 @@ module fec_decoder #(
   logic       burst_first;         // no codeword of the burst has started yet
   logic       burst_has_codeword;
 
-  logic [1:0]      block_present;
-  logic [1:0]      block_data;
-  logic [1:0][2:0] block_phase;
+  logic [1:0]      next_present;
+  logic [1:0]      next_data;
+  logic [1:0][2:0] next_step;
+  logic [1:0]      next_parity_start;
+  logic [1:0]      next_last;
+  logic [1:0]      next_start;
+
+  assign next_present = ahead_block_valid & {2{rst_n}};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      next_data[b] = next_present[b] && ahead_position[b] < 5'd27;
+      next_parity_start[b] = next_present[b] && ahead_position[b] == 5'd27;
+      next_last[b] = next_present[b] && ahead_position[b] == 5'd30;
+      next_start[b] = next_present[b] && ahead_position[b] == 5'd0;
+      if (!next_present[b]) begin
+        next_step[b] = STEP_HOLD;
+      end else if (ahead_position[b] == 5'd0) begin
+        next_step[b] = STEP_START;
+      end else if (ahead_position[b] == 5'd27) begin
+        next_step[b] = LONG_PAD[ahead_data_blocks] ? STEP_12 : STEP_11;
+      end else if (ahead_position[b] < 5'd27 && ahead_position[b][2:0] == 3'd0) begin
+        next_step[b] = STEP_9;
+      end else begin
+        next_step[b] = STEP_8;
+      end
+    end
+  end
+
   logic [1:0][2:0] block_step;
   logic [1:0]      block_parity_start;
   logic [1:0]      block_last;
   logic [1:0]      block_start;    // first data block of a codeword
 
-  assign block_present = aligned_block_valid & {2{aligned_valid}};
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      block_data[b] = block_present[b] && aligned_position[b] < 5'd27;
-      block_phase[b] = aligned_position[b][2:0];
-      block_parity_start[b] = block_present[b] && aligned_position[b] == 5'd27;
-      block_last[b] = block_present[b] && aligned_position[b] == 5'd30;
-      block_start[b] = block_present[b] && aligned_position[b] == 5'd0;
-      if (!block_present[b]) begin
-        block_step[b] = STEP_HOLD;
-      end else if (aligned_position[b] == 5'd0) begin
-        block_step[b] = STEP_START;
-      end else if (aligned_position[b] == 5'd27) begin
-        block_step[b] = LONG_PAD[aligned_data_blocks] ? STEP_12 : STEP_11;
-      end else if (aligned_position[b] < 5'd27 && aligned_position[b][2:0] == 3'd0) begin
-        block_step[b] = STEP_9;
-      end else begin
-        block_step[b] = STEP_8;
-      end
-    end
+  always_ff @(posedge clk) begin
+    block_step <= next_step;
+    block_parity_start <= next_parity_start;
+    block_last <= next_last;
+    block_start <= next_start;
   end
 
   logic codeword_done;             // P3 in this word
@@ -155,17 +168,17 @@ module fec_decoder #(
 
   // SYNDROMES
   logic         final_valid;
-  logic [255:0] final_syndromes;
+  logic [255:0] codeword_syndromes;
 
   fec_syndrome syndrome (
     .clk             (clk),
-    .blocks          (aligned_blocks),
-    .data_block      (block_data),
-    .phase           (block_phase),
+    .next_blocks     (ahead_blocks),
+    .next_data_block (next_data),
+    .next_phase      (ahead_phase),
     .step            (block_step),
     .last_parity     (block_last),
     .final_valid     (final_valid),
-    .final_syndromes (final_syndromes)
+    .codeword_syndromes (codeword_syndromes)
   );
 
   // DESCRIPTORS, one for each complete codeword in output order
@@ -227,11 +240,11 @@ module fec_decoder #(
     end
     if (final_valid && !overrun) begin
       if (!queue_valid[0] || (solver_start && !queue_valid[1])) begin
-        queue_syndromes[0] <= final_syndromes;
+        queue_syndromes[0] <= codeword_syndromes;
         queue_index[0] <= write_index;
         queue_blocks[0] <= done_blocks;
       end else begin
-        queue_syndromes[1] <= final_syndromes;
+        queue_syndromes[1] <= codeword_syndromes;
         queue_index[1] <= write_index;
         queue_blocks[1] <= done_blocks;
       end
@@ -276,7 +289,7 @@ module fec_decoder #(
   logic [3:0] done_index;
   logic [4:0] done_data_blocks;
   logic       done_enable;
-  logic [16:1][7:0] done_offsets;  // locator offsets, looked up ahead of the sweep
+  logic [16:1][7:0][7:0] done_columns;  // locator offsets as multiplier columns, looked up ahead of the sweep
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,7 +313,7 @@ module fec_decoder #(
     done_index <= solver_index;
     done_data_blocks <= solver_blocks;
     done_enable <= solver_enable;
-    done_offsets <= LOCATOR_OFFSET[solver_blocks];
+    done_columns <= LOCATOR_COLUMNS[solver_blocks];
   end
 
   // CHIEN SEARCH AND EVALUATION
@@ -321,6 +334,7 @@ module fec_decoder #(
   logic [16:0]      record_roots;
   logic [16:0][7:0] record_odd;
   logic [15:0][7:0] record_evaluator;
+  logic [15:0][7:0] next_evaluator;
   logic             sweep_end;
   logic             sweep_failed;
   logic [4:0]       sweep_degree;
@@ -353,13 +367,14 @@ module fec_decoder #(
     .evaluator        (evaluator),
     .locator_degree   (locator_degree),
     .data_blocks      (done_data_blocks),
-    .locator_offsets  (done_offsets),
+    .locator_columns  (done_columns),
     .active           (chien_active),
     .record_valid     (record_valid),
     .record_first     (record_first),
     .record_roots     (record_roots),
     .record_odd       (record_odd),
     .record_evaluator (record_evaluator),
+    .next_evaluator   (next_evaluator),
     .sweep_end        (sweep_end),
     .sweep_failed     (sweep_failed),
     .sweep_degree     (sweep_degree)
@@ -375,6 +390,7 @@ module fec_decoder #(
     .live_roots      (record_roots),
     .live_odd        (record_odd),
     .live_evaluator  (record_evaluator),
+    .next_live_evaluator (next_evaluator),
     .carry           (carry),
     .pending         (roots_pending),
     .issue           (issue),
@@ -421,6 +437,7 @@ module fec_decoder #(
   // window's age, and the corrector reads the three windows under a word.
   logic [135:0] placed;
   logic [OLDEST_SLOT:2][135:0] slot;
+  logic [OLDEST_SLOT:2][135:0] next_slot;
 
   always_comb begin
     placed = '0;
@@ -444,9 +461,10 @@ module fec_decoder #(
     end
 
     assign landing = (|error_valid) && error_slot[0] == 4'(g);
+    assign next_slot[g] = landing ? older | placed : older;
 
     always_ff @(posedge clk) begin
-      slot[g] <= landing ? older | placed : older;
+      slot[g] <= next_slot[g];
     end
   end
 
@@ -511,7 +529,6 @@ module fec_decoder #(
   logic       read_valid;
   logic [3:0] read_word;
   logic [3:0] open_index;          // descriptor of the word being corrected
-  logic [2:0] read_late;
   logic       read_corrects;
   logic [8:0] read_offset;
 
@@ -526,7 +543,6 @@ module fec_decoder #(
   always_ff @(posedge clk) begin
     read_word <= address_word;
     open_index <= address_index;
-    read_late <= address_late;
     read_corrects <= address_corrects;
     read_offset <= address_offset;
   end
@@ -535,11 +551,14 @@ module fec_decoder #(
   logic [407:0] window_bits;
   logic [129:0] mask;
 
-  always_comb begin
-    window_bits = '0;
+  // The three windows under the word are registered from the slots' next
+  // values, so the lateness select and its 408 loads sit in the clock
+  // before the mask shifter.
+  always_ff @(posedge clk) begin
+    window_bits <= '0;
     for (int late = 0; late <= LATE_LIMIT; late++) begin
-      if (read_late == 3'(late)) begin
-        window_bits = {slot[1 + SPREAD + late], slot[2 + SPREAD + late], slot[3 + SPREAD + late]};
+      if (address_late == 3'(late)) begin
+        window_bits <= {next_slot[1 + SPREAD + late], next_slot[2 + SPREAD + late], next_slot[3 + SPREAD + late]};
       end
     end
   end

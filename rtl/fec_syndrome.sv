@@ -1,13 +1,13 @@
 // Syndrome accumulator of the RS(255,223) decoder, one block stage per aligned block.
 module fec_syndrome (
   input  logic         clk,
-  input  logic [131:0] blocks,
-  input  logic [1:0]   data_block,      // block holds a data block, else a parity block
-  input  logic [1:0][2:0] phase,        // data block index mod 8
+  input  logic [131:0] next_blocks,     // word of the next clock
+  input  logic [1:0]   next_data_block, // block holds a data block, else a parity block
+  input  logic [1:0][2:0] next_phase,   // data block index mod 8, for data blocks only
   input  logic [1:0][2:0] step,         // fec_syndrome step code of each block
   input  logic [1:0]   last_parity,     // block is P3
   output logic         final_valid,
-  output logic [255:0] final_syndromes  // S_i in [8i+7:8i]
+  output logic [255:0] codeword_syndromes  // S_i in [8i+7:8i], while final_valid
 );
 
   import gf_pkg::*;
@@ -24,19 +24,20 @@ module fec_syndrome (
   logic [255:0] accumulator;
 
   // BYTE LANES
-  // Lane q of a block stage has the weight alpha^(i*(8-q)).
+  // Lane q of a block stage has the weight alpha^(i*(8-q)). The lanes are
+  // formed and registered a clock ahead, from the word the aligner holds.
   logic [1:0][71:0] lanes;
 
   for (genvar b = 0; b < 2; b++) begin : g_lanes
-    logic [64:0] form;
+    logic [64:0] next_form;
 
-    assign form = {blocks[66*b+65:66*b+2], blocks[66*b]};
+    assign next_form = {next_blocks[66*b+65:66*b+2], next_blocks[66*b]};
 
-    always_comb begin
-      if (data_block[b]) begin
-        lanes[b] = {7'd0, form} << phase[b];
+    always_ff @(posedge clk) begin
+      if (next_data_block[b]) begin
+        lanes[b] <= {7'd0, next_form} << next_phase[b];
       end else begin
-        lanes[b] = {blocks[66*b+65:66*b+2], 8'h00};
+        lanes[b] <= {next_blocks[66*b+65:66*b+2], 8'h00};
       end
     end
   end
@@ -82,8 +83,17 @@ module fec_syndrome (
   end
 
   // FINAL VALUES
+  // A codeword ends with P3 after P2, and both advance by 8 bytes, so the
+  // finished syndromes take fixed multiplies instead of the step selects.
+  // They hold only while final_valid is set.
   assign final_valid = |last_parity;
-  assign final_syndromes = stage[2];
+
+  for (genvar i = 0; i < 32; i++) begin : g_final
+    logic [7:0] through_block0;
+
+    assign through_block0 = constant_multiply(accumulator[8*i+:8], 8 * i) ^ tree[0][8*i+:8];
+    assign codeword_syndromes[8*i+:8] = last_parity[0] ? through_block0 : constant_multiply(through_block0, 8 * i) ^ tree[1][8*i+:8];
+  end
 
   always_ff @(posedge clk) begin
     if (last_parity[0]) begin
