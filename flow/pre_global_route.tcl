@@ -1,12 +1,13 @@
 source $::env(MPCP_ROOT)/flow/padding.tcl
 
 # ROUTING RESOURCES
-# met1 and met2 carry the cells' pins and the rails' neighbours, so global
-# routing leaves them more room than the flow's flat 0.2, which keeps the
-# detailed router's work on those layers short. Set here, not at the
+# met1 and met2 carry the cells' pins, so global routing leaves them some
+# room for the detailed router's pin access. With 0.45 and 0.35 there the
+# solver's wiring overflowed by up to twice the capacity (first routing run),
+# so the upper layers give the router all they have. Set here, not at the
 # floorplan, because the placer reads them too and would inflate the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.15
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met5 0.05
