@@ -83,3 +83,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - not sized
+   * - `clock_tree_first <clock_tree_first.rst>`_
+     - clock tree and its repair (RTL of a2a0147)
+     - 145,532 synthesized
+     - -10.188
+     - -11,624
+     - +0.150
+     - not routed
+     - not routed
+     - 6.41
