@@ -91,4 +91,4 @@ so every slack that touches them is an estimate.
      - +0.150
      - not routed
      - not routed
-     - 6.41
+     - 6.39
