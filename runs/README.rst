@@ -92,3 +92,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - 6.39
+   * - `route_first <route_first.rst>`_
+     - global routing, stopped with congestion (RTL of a2a0147)
+     - 145,532 synthesized
+     - -10.188 (after the tree)
+     - -11,624
+     - +0.150
+     - 612,869
+     - not routed
+     - 6.39

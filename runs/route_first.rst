@@ -2,7 +2,7 @@ First global routing
 ====================
 
 This run took the clock tree database of runs/clock_tree_first.rst (RTL of
-commit a2a0147) into global routing with the flow of commit 0a3c2c4. It did
+commit a2a0147) into global routing with the flow of commit a03c732. It did
 not get further: the block does not route at the placer's density, so
 detailed routing, the GDS and the whole sign-off run were not started.
 
