@@ -9,9 +9,9 @@
 # ungated clk registers. Register fields cross between clk and axi_aclk as
 # timed paths (specification, Clocks: within 150 ps at both corners), and
 # gated and ungated clk registers talk to each other, so clock buffers go in
-# series ahead of each clock gate and at the axi_aclk root until each
-# branch's mean latency meets that of the ungated clk registers, measured at
-# the slow corner.
+# series ahead of each clock gate until its branch's mean latency meets that
+# of the ungated clk registers, and at the axi_aclk root until it meets the
+# clk registers on paths between the clocks, measured at the slow corner.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -90,7 +90,8 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} continue
-  dict set branch_of [$inst getName] [mpcp_branch $clock_pin]
+  # STA names carry no escapes before brackets, odb names do.
+  dict set branch_of [string map {\\ ""} [$inst getName]] [mpcp_branch $clock_pin]
 }
 
 # Mean slow-corner latency of each branch's registers, in ns
@@ -112,17 +113,45 @@ proc mpcp_branch_latency {branch_of} {
   return $means
 }
 
+# Registers on paths between the two clocks: the axi_aclk tree is balanced
+# against the clk registers among them, not against all of clk, because they
+# sit at the north-east leaves of the clk tree.
+proc mpcp_crossing_clk_registers {} {
+  set names {}
+  foreach {from to} {clk axi_aclk axi_aclk clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path_end $ends {
+      if {$from eq "clk"} {
+        set start [sta::get_full_name [lindex [[$path_end path] pins] 0]]
+        dict set names [file dirname $start] 1
+      } else {
+        dict set names [file dirname [sta::get_full_name [$path_end pin]]] 1
+      }
+    }
+  }
+  return $names
+}
+set crossing_clk [mpcp_crossing_clk_registers]
+foreach name [dict keys $crossing_clk] {
+  if {[dict exists $branch_of $name] && [dict get $branch_of $name] eq "clk"} {
+    dict set branch_of $name clk_crossing
+  }
+}
+puts "mpcp: [llength [lsearch -all [dict values $branch_of] clk_crossing]] clk registers on paths to or from axi_aclk"
+
 # DELAY STAGES
 # A branch gets one buffer at a time ahead of its gate or root until it is
 # within 0.1 ns of the ungated clk registers or would pass them.
 set stages {}
 for {set round 0} {$round < 12} {incr round} {
   set means [mpcp_branch_latency $branch_of]
-  set target [dict get $means clk]
-  set report [format "mpcp: clock balance round %d: clk %.3f ns" $round $target]
+  set report [format "mpcp: clock balance round %d: clk %.3f ns, clk at crossings %.3f" $round \
+    [dict get $means clk] [dict get $means clk_crossing]]
   set inserted 0
   dict for {branch mean} $means {
-    if {$branch eq "clk"} continue
+    if {$branch in {clk clk_crossing}} continue
+    set target [dict get $means [expr {$branch eq "axi_aclk" ? "clk_crossing" : "clk"}]]
     append report [format ", %s %.3f" $branch $mean]
     set step [mpcp_get $stages $branch step 0.4]
     if {$target - $mean < max(0.1, 0.5 * $step)} continue

@@ -35,34 +35,63 @@ Fix
 
 ``flow/clock_balance.tcl`` now puts a ``clkbuf_16`` at each clock pin, and
 then adds ``clkbuf_16`` stages in series ahead of each clock gate and at the
-axi_aclk root until each branch's mean latency meets that of the ungated
-clk registers. The SRAM clock pins are taken off the clock nets before the
-tree and put on the leaf net of the nearest register of their own clock
-after it (``flow/pre_cts.tcl``, ``flow/post_cts.tcl``), so no macro tree is
-built.
+axi_aclk root until each branch's mean latency meets its target. The SRAM
+clock pins are taken off the clock nets before the tree and put on the leaf
+net of the nearest register of their own clock after it
+(``flow/pre_cts.tcl``, ``flow/post_cts.tcl``), so no macro tree is built.
+
+In this run the balance matched odb's instance names, which escape
+brackets, against the timer's, which do not, so its means covered only the
+registers without a bus index, and it balanced every branch against all of
+clk. The project's own check (``make clock-balance``) on this run's
+``4_cts.odb`` found the axi_aclk tree 210 ps early at the crossing
+registers:
 
 .. code-block:: text
 
-   mpcp: clock balance round 0: clk 4.462 ns, u_fec/chien_gate.latch_gate 3.970, u_fec/solver_gate.latch_gate 4.069, axi_aclk 4.247
-   mpcp: clock balance round 2: clk 4.462 ns, u_fec/chien_gate.latch_gate 4.393, u_fec/solver_gate.latch_gate 4.496, axi_aclk 4.459
-   mpcp: clock latency at slow by branch: clk 4.122..4.756 ns (mean 4.462) u_fec/chien_gate.latch_gate 4.351..4.443 ns (mean 4.393) u_fec/solver_gate.latch_gate 4.477..4.515 ns (mean 4.496) axi_aclk 4.418..4.488 ns (mean 4.459)
-   mpcp: clock latency at fast by branch: clk 1.574..1.800 ns (mean 1.691) u_fec/chien_gate.latch_gate 1.633..1.666 ns (mean 1.648) u_fec/solver_gate.latch_gate 1.683..1.698 ns (mean 1.691) axi_aclk 1.625..1.658 ns (mean 1.643)
+   clock_balance: clk       crossing         580    4446.5    4668.5    4755.7
+   clock_balance: axi_aclk  crossing         139    4417.7    4458.7    4487.5
+   clock_balance: mean insertion delay axi_aclk - clk at the crossing registers -209.8 ps
+   clock_balance: worst crossing pair 337.9 ps against 150 ps at ss_100C_1v60
+   clock_balance: worst crossing pair 174.5 ps against 150 ps at ff_n40C_1v95
+
+The balance now strips the escapes, and balances the axi_aclk root against
+the clk registers on paths between the two clocks, which sit at the
+north-east leaves of the clk tree. A side session on the same placement
+(tree rebuilt the same way) gave:
+
+.. code-block:: text
+
+   mpcp: 520 clk registers on paths to or from axi_aclk
+   mpcp: clock balance round 0: clk 4.561 ns, clk at crossings 4.676, u_fec/chien_gate.latch_gate 3.984, u_fec/solver_gate.latch_gate 4.053, axi_aclk 4.250
+   mpcp: clock balance round 3: clk 4.561 ns, clk at crossings 4.676, u_fec/chien_gate.latch_gate 4.621, u_fec/solver_gate.latch_gate 4.481, axi_aclk 4.666
+   mpcp: clock latency at slow by branch: clk 4.122..4.843 ns (mean 4.561) u_fec/chien_gate.latch_gate 4.554..4.682 ns (mean 4.621) clk_crossing 4.447..4.756 ns (mean 4.676) u_fec/solver_gate.latch_gate 4.334..4.644 ns (mean 4.481) axi_aclk 4.621..4.692 ns (mean 4.666)
+   mpcp: clock latency at fast by branch: clk 1.574..1.833 ns (mean 1.728) u_fec/chien_gate.latch_gate 1.709..1.758 ns (mean 1.735) clk_crossing 1.687..1.799 ns (mean 1.770) u_fec/solver_gate.latch_gate 1.628..1.744 ns (mean 1.684) axi_aclk 1.702..1.735 ns (mean 1.722)
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, slow corner unless named
      - Builder alone (side session)
-     - With pin buffers and balance
+     - This run
+     - Balance as fixed (side session)
    * - clk insertion delay at the registers
      - 6.5 to 8.1 ns
-     - 4.12 to 4.76 ns
-   * - axi_aclk insertion delay at the crossing registers, mean
-     - 4.15 ns
-     - 4.46 ns (clk 4.46 ns)
-   * - branch means apart, slow / fast
-     - up to 1.6 ns
-     - 0.10 ns / 0.05 ns
+     - 4.36 to 4.76 ns (port registers)
+     - 4.12 to 4.84 ns
+   * - crossing registers, clk mean against axi_aclk mean
+     - not measured
+     - 4.668 / 4.459 ns
+     - 4.676 / 4.666 ns (fast: 1.770 / 1.722 ns)
+   * - worst crossing pair
+     - not measured
+     - 338 ps (fast: 175 ps)
+     - about 245 ps by the ranges above
+
+The means now meet, but the clk registers on crossing paths spread over
+309 ps at the slow corner, so the worst pair stays above 150 ps. That spread
+is the tree builder's skew at the north-east leaves, and the own check stays
+a listed miss until the tree is built tighter there.
 
 Timing after the tree
 ---------------------
