@@ -55,11 +55,11 @@ proc mpcp_band_order {insts} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along [$inst getName] $inst]
   }
+  # lsort is stable, so the last sort, by band, is the first key.
   set order {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 2 $keyed]]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
     lappend order [lindex $item 3]
   }
-  # lsort is stable, so sorting by the minor key first gives band, then place.
   return $order
 }
 
