@@ -83,6 +83,35 @@ in about 880 x 580 um (5 % to 95 % of its cells). The placer's routability
 mode inflated the cells by 144 % and spread the solver over 2,000 um, with
 its loop at -66 ns before repair.
 
+Scan chain order
+----------------
+
+A later look at the wire showed a fault of the flow's own. The scan chains
+were meant to follow horizontal bands 40 um high, but ``flow/scan_chains.tcl``
+sorted the flops by their place along the band first and by band second, so
+each chain went up and down the die at almost every flop: 6.2 m of chain
+wire on the placed block of commit a66cb28, against 0.26 m once the keys
+were the right way round (commit 439f3aa). The chains had been stitched
+after global placement, so the placer never saw them, but the repair step
+buffered every one of those nets, which is most of its 17,000 buffers and
+its 40 minutes. The same global routing on that placement, without repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of commit a66cb28, density 0.60
+     - Wire length (m)
+     - Total overflow
+   * - chains in the wrong order
+     - 24.7
+     - 637,874
+   * - chains by band
+     - 16.3
+     - 189,405
+
+The first routing run above therefore carried the fault too. Without it the
+overflow is about three times smaller, and still far from routable.
+
 Cause and what follows
 ----------------------
 
