@@ -101,3 +101,12 @@ so every slack that touches them is an estimate.
      - 612,869
      - not routed
      - 6.39
+   * - `place_third <place_third.rst>`_
+     - detailed placement (RTL of a66cb28)
+     - 157,014 synthesized
+     - -5.488
+     - -6,872
+     - +0.053
+     - not routed
+     - not routed
+     - 6.58
