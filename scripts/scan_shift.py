@@ -45,6 +45,19 @@ def flip_flop_cells(path):
     return cells
 
 
+# OpenROAD writes a bracket or other special character in a name with a
+# backslash before it (word\[3\]), so a backslash is dropped and the
+# character after it kept as it stands.
+def odb_name(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+# A Verilog escaped identifier runs from its backslash to the next white
+# space and names the same object as the text between them.
+def verilog_name(text):
+    return text[1:] if text.startswith("\\") else text
+
+
 def read_chains(path):
     chains = {}
     current = None
@@ -62,7 +75,7 @@ def read_chains(path):
                 current = {"clock": words[2], "length": int(words[3]), "flops": [], "line": number}
                 chains[index] = current
             elif len(words) == 1 and current is not None:
-                current["flops"].append(words[0].lstrip("\\"))
+                current["flops"].append(odb_name(words[0]))
             else:
                 raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
     if not chains:
@@ -84,8 +97,8 @@ def read_netlist(path, top):
         for cell, instance in re.findall(r"(?:^|;)\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(",
                                          body, flags=re.M):
             if cell not in ("module", "assign", "input", "output", "inout", "wire", "reg"):
-                instances.append((cell.lstrip("\\"), instance.lstrip("\\")))
-        modules[name.lstrip("\\")] = (body, instances)
+                instances.append((verilog_name(cell), verilog_name(instance)))
+        modules[verilog_name(name)] = (body, instances)
     if top not in modules:
         raise CheckError(f"module {top} not found in {path}")
 
@@ -107,6 +120,8 @@ def read_netlist(path, top):
         for cell, instance in modules[module][1]:
             if cell in modules:
                 pending.append((prefix + instance + "/", cell))
+            elif prefix + instance in leaves:
+                raise CheckError(f"two instances of {path} are both named {prefix + instance}")
             else:
                 leaves[prefix + instance] = cell
     return ports, leaves
