@@ -30,19 +30,55 @@ class CheckError(Exception):
     pass
 
 
-def flip_flop_cells(path):
-    cells = set()
+def read_library(path):
+    cells = {}
     cell = None
+    pin = None
+    depth = 0
+    test_depth = None
     with open(path) as handle:
         for line in handle:
-            match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
-            if match:
-                cell = match.group(1)
-            elif cell and re.match(r"\s*ff\s*\(", line):
-                cells.add(cell)
-    if not cells:
+            group = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+            if group and test_depth is None:
+                kind, name = group.groups()
+                if kind == "cell":
+                    cell = {"pins": {}, "functions": {}, "clock": None, "gate": {}}
+                    cells[name] = cell
+                    cell_depth = depth
+                elif kind == "pin" and cell is not None:
+                    pin = name
+                elif kind == "test_cell":
+                    test_depth = depth
+            attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+            if attribute and cell is not None and test_depth is None:
+                key, value = attribute.groups()
+                if key == "direction" and pin:
+                    cell["pins"][pin] = value
+                elif key == "function" and pin:
+                    cell["functions"][pin] = value.replace(" ", "")
+                elif key == "clocked_on":
+                    cell["clock"] = value.replace(" ", "")
+                elif key == "clock_gating_integrated_cell":
+                    cell["gate"]["type"] = value
+                elif key.startswith("clock_gate_") and value == "true" and pin:
+                    cell["gate"][key[len("clock_gate_"):-len("_pin")]] = pin
+            depth += line.count("{") - line.count("}")
+            if test_depth is not None and depth <= test_depth:
+                test_depth = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+                pin = None
+    if not any(cell["clock"] for cell in cells.values()):
         raise CheckError(f"no flip-flop cell found in {path}")
     return cells
+
+
+def buffer_input(cell):
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    if len(inputs) == 1 and len(outputs) == 1 and cell["functions"].get(outputs[0], "").strip("()") == inputs[0]:
+        return inputs[0]
+    return None
 
 
 # OpenROAD writes a bracket or other special character in a name with a
@@ -83,29 +119,34 @@ def read_chains(path):
     return chains
 
 
+IDENTIFIER = r"\\\S+|[A-Za-z_][\w$]*"
+NOT_INSTANCES = ("module", "assign", "input", "output", "inout", "wire", "reg", "supply0", "supply1")
+
+
+def net_key(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        name, _, rest = text.partition(" ")
+        return verilog_name(name) + re.sub(r"\s+", "", rest)
+    return re.sub(r"\s+", "", text)
+
+
 def read_netlist(path, top):
-    # Instances of a hierarchical netlist are named by their path, joined
-    # with "/" as OpenROAD names them.
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    modules = {}
-    for name, body in re.findall(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, flags=re.S):
-        instances = []
-        for cell, instance in re.findall(r"(?:^|;)\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(",
-                                         body, flags=re.M):
-            if cell not in ("module", "assign", "input", "output", "inout", "wire", "reg"):
-                instances.append((verilog_name(cell), verilog_name(instance)))
-        modules[verilog_name(name)] = (body, instances)
+    modules = {verilog_name(name): body for name, body in
+               re.findall(rf"\bmodule\s+({IDENTIFIER})(.*?)\bendmodule\b", text, flags=re.S)}
     if top not in modules:
         raise CheckError(f"module {top} not found in {path}")
+    body = modules[top]
 
     ports = []
     for direction, msb, lsb, names in re.findall(
             r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);",
-            modules[top][0], flags=re.M):
+            body, flags=re.M):
         for name in names.split(","):
             name = name.strip()
             if name:
@@ -113,21 +154,143 @@ def read_netlist(path, top):
     if not ports:
         raise CheckError(f"no port declarations found in module {top} of {path}")
 
-    leaves = {}
-    pending = [("", top)]
-    while pending:
-        prefix, module = pending.pop()
-        for cell, instance in modules[module][1]:
-            if cell in modules:
-                pending.append((prefix + instance + "/", cell))
-            elif prefix + instance in leaves:
-                raise CheckError(f"two instances of {path} are both named {prefix + instance}")
+    # The clock trace follows nets inside one module, so a netlist with
+    # hierarchy is refused rather than traced in part.
+    cells = {}
+    connections = {}
+    spans = {}
+    for match in re.finditer(rf"(?:(?<=;)|^)\s*({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*?)\)\s*;", body, flags=re.S | re.M):
+        cell, instance = verilog_name(match.group(1)), verilog_name(match.group(2))
+        if cell in NOT_INSTANCES:
+            continue
+        if cell in modules:
+            raise CheckError(f"{path} is hierarchical ({instance} of module {cell}); the check reads a flat netlist")
+        if instance in cells:
+            raise CheckError(f"two instances of {path} are both named {instance}")
+        cells[instance] = cell
+        connections[instance] = {pin: net_key(net) for pin, net in
+                                 re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s*(?:\[[^]]*\])?|[^()]*?)\s*\)", match.group(3))}
+        spans[instance] = match.span(3)
+    aliases = {net_key(left): net_key(right) for left, right in
+               re.findall(rf"\bassign\s+((?:{IDENTIFIER})\s*(?:\[[^]]*\])?)\s*=\s*([^;]+?)\s*;", body)}
+    return {"top": top, "body": body, "ports": ports, "cells": cells, "connections": connections,
+            "spans": spans, "aliases": aliases}
+
+
+# CLOCK NETWORK IN SHIFT
+# The simulation clocks every flip-flop straight from its clock port, as
+# static timing does with ideal clocks. Run through the tree at zero delay
+# under Verilator, a flip-flop that feeds a clock gate's enable hands its
+# new value to the next flip-flop of its chain in the same edge, a race of
+# the simulation's scheduling that silicon with met hold does not have.
+# Moving the clock pins is valid only where each one reaches its port
+# through non-inverting buffers and clock gates held open by scan_en, which
+# is checked here. Skew and hold in shift are left to static timing.
+def trace_clocks(netlist, library):
+    cells = netlist["cells"]
+    connections = netlist["connections"]
+    inputs = set()
+    for direction, name, msb, lsb in netlist["ports"]:
+        if direction == "input":
+            if msb is None:
+                inputs.add(name)
             else:
-                leaves[prefix + instance] = cell
-    return ports, leaves
+                inputs.update(f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1))
+    drivers = {}
+    for instance, pins in connections.items():
+        cell = library.get(cells[instance])
+        if cell:
+            for pin, net in pins.items():
+                if cell["pins"].get(pin) == "output" and net:
+                    drivers[net] = (instance, pin)
+
+    known = {}
+
+    def source(net, through_gates):
+        # Port the net reaches, with the buffers and gates on the way
+        key = (net, through_gates)
+        if key in known:
+            return known[key]
+        path = []
+        for _ in range(1000):
+            if net in netlist["aliases"]:
+                net = netlist["aliases"][net]
+                continue
+            if net in inputs:
+                result = (net, path, None)
+                break
+            if net not in drivers:
+                result = (None, path, f"net {net or '(none)'} has no driver among the kit's cells")
+                break
+            instance, pin = drivers[net]
+            cell = library[cells[instance]]
+            buffer = buffer_input(cell)
+            gate = cell["gate"]
+            if buffer:
+                path.append(instance)
+                net = connections[instance].get(buffer)
+            elif through_gates and gate.get("out") == pin and gate.get("clock") in connections[instance]:
+                enable = source(connections[instance].get(gate.get("test")), False)[0] if gate.get("test") else None
+                if enable != "scan_en":
+                    result = (None, path, f"clock gate {instance} ({cells[instance]}) is not held open by scan_en "
+                                          f"(its test enable comes from {enable or 'no port'})")
+                    break
+                path.append(instance)
+                net = connections[instance][gate["clock"]]
+            else:
+                result = (None, path, f"net {net} is driven by {instance} ({cells[instance]}), "
+                                      f"neither a buffer nor a clock gate")
+                break
+        else:
+            result = (None, path, f"net {net} runs in a loop")
+        known[key] = result
+        return result
+
+    ports = {}
+    depths = {}
+    gated = {}
+    problems = []
+    faults = {}
+    for instance, name in sorted(cells.items()):
+        clock = library.get(name, {}).get("clock")
+        if not clock:
+            continue
+        if not re.fullmatch(r"\w+", clock):
+            problems.append(f"{instance} ({name}) is clocked on {clock}, not on a rising clock pin")
+            continue
+        port, path, fault = source(connections[instance].get(clock), True)
+        if fault:
+            faults.setdefault(fault, []).append(instance)
+            continue
+        ports[instance] = port
+        depths[port] = max(depths.get(port, 0), len(path))
+        if any(library[cells[cell]]["gate"] for cell in path):
+            gated[port] = gated.get(port, 0) + 1
+    for fault, instances in faults.items():
+        problems.append(f"{fault}, above {len(instances)} flip-flops ({instances[0]} first)")
+    return ports, depths, gated, problems
 
 
-def check_chains(chains, instances, flops):
+def write_shift_netlist(netlist, library, ports, path):
+    body = netlist["body"]
+    pieces = []
+    done = 0
+    for instance, port in sorted(ports.items(), key=lambda item: netlist["spans"][item[0]]):
+        start, end = netlist["spans"][instance]
+        clock = library[netlist["cells"][instance]]["clock"]
+        text, count = re.subn(rf"\.{clock}\s*\(\s*(?:\\\S+\s*(?:\[[^]]*\])?|[^()]*?)\s*\)", f".{clock}({port})",
+                              body[start:end])
+        if count != 1:
+            raise CheckError(f"cannot reconnect the clock pin of {instance}")
+        pieces += [body[done:start], text]
+        done = end
+    pieces.append(body[done:])
+    with open(path, "w") as handle:
+        handle.write(f"module {netlist['top']}" + "".join(pieces) + "endmodule\n")
+
+
+def check_chains(chains, instances, library):
+    flops = {name for name, cell in library.items() if cell["clock"]}
     problems = []
     expected = sorted(CHAIN_CLOCKS)
     if sorted(chains) != expected:
@@ -184,8 +347,6 @@ def write_bench(path, ports):
         "  // SHIFT MODE",
         "  // Both clock ports carry the same shift clock, resets stay inactive and",
         "  // every other input is held at 0.",
-        "  always_comb axi_aclk = clk;",
-        "",
         "  initial begin",
     ]
     for direction, name, _, _ in ports:
@@ -194,6 +355,7 @@ def write_bench(path, ports):
             lines.append(f"    {name} = {value};")
     lines += [
         "    clk = 1'b0;",
+        "    axi_aclk = 1'b0;",
         '    $readmemh("pattern.hex", pattern);',
         '    output_file = $fopen("scan_out.hex", "w");',
         "    for (int step = 0; step < STEPS; step++) begin",
@@ -202,8 +364,10 @@ def write_bench(path, ports):
         "      scan_in = pattern[step];",
         f"      #({SHIFT_PERIOD_NS / 2});",
         "      clk = 1'b1;",
+        "      axi_aclk = 1'b1;",
         f"      #({SHIFT_PERIOD_NS / 2});",
         "      clk = 1'b0;",
+        "      axi_aclk = 1'b0;",
         f"      #({SHIFT_PERIOD_NS / 2});",
         "    end",
         "    $fclose(output_file);",
@@ -250,17 +414,35 @@ def main():
     if not shutil.which("verilator"):
         raise CheckError("verilator is not installed")
 
-    flops = flip_flop_cells(LIBERTY)
+    library = read_library(LIBERTY)
     chains = read_chains(args.chains)
-    ports, instances = read_netlist(args.netlist, TOP)
-    print(f"scan_shift: netlist {args.netlist}, {len(instances)} instances")
+    netlist = read_netlist(args.netlist, TOP)
+    print(f"scan_shift: netlist {args.netlist}, {len(netlist['cells'])} instances")
     print(f"scan_shift: chains {args.chains}, {len(chains)} chains")
 
-    netlist_flops, problems = check_chains(chains, instances, flops)
+    netlist_flops, problems = check_chains(chains, netlist["cells"], library)
     print(f"scan_shift: {len(netlist_flops)} flip-flops in the netlist, "
           f"{sum(len(chain['flops']) for chain in chains.values())} in the chain file")
     for problem in problems:
         print(f"FAIL chain file: {problem}")
+
+    # CLOCKS
+    clock_of, depths, gated, clock_problems = trace_clocks(netlist, library)
+    for port in sorted(depths):
+        count = sum(1 for value in clock_of.values() if value == port)
+        print(f"scan_shift: {count} flip-flops reach {port} through up to {depths[port]} buffers and gates, "
+              f"{gated.get(port, 0)} of them behind clock gates held open by scan_en")
+    for index, chain in sorted(chains.items()):
+        wrong = [name for name in chain["flops"] if name in clock_of and clock_of[name] != chain["clock"]]
+        for name in wrong[:10]:
+            clock_problems.append(f"{name} of chain {index} is clocked from {clock_of[name]}, not {chain['clock']}")
+        if len(wrong) > 10:
+            clock_problems.append(f"... {len(wrong) - 10} more flip-flops of chain {index} on another clock")
+    for problem in clock_problems[:20]:
+        print(f"FAIL clock network: {problem}")
+    if len(clock_problems) > 20:
+        print(f"FAIL clock network: ... {len(clock_problems) - 20} more")
+    problems += clock_problems
 
     # STIMULUS
     random.seed(SEED)
@@ -272,7 +454,9 @@ def main():
         for k in range(steps):
             word = sum(stimulus[index][k] << index for index in stimulus if index < 8)
             handle.write(f"{word:02x}\n")
-    write_bench(os.path.join(args.out, "scan_shift_tb.sv"), ports)
+    write_bench(os.path.join(args.out, "scan_shift_tb.sv"), netlist["ports"])
+    shift_netlist = os.path.join(args.out, "shift_netlist.v")
+    write_shift_netlist(netlist, library, clock_of, shift_netlist)
 
     # BUILD AND RUN
     # The kit's model of the clock gate is skipped through its include guard,
@@ -282,7 +466,7 @@ def main():
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                 "-DFUNCTIONAL", "-DUNIT_DELAY=", f"-DSTEPS={steps}"] + guards +
                ["--top-module", "scan_shift_tb", "--Mdir", os.path.join(args.out, "obj"),
-                "-o", "scan_shift_sim", "scan_shift_tb.sv", os.path.abspath(args.netlist)] + OWN_MODELS + CELL_MODELS)
+                "-o", "scan_shift_sim", "scan_shift_tb.sv", shift_netlist] + OWN_MODELS + CELL_MODELS)
     start = time.time()
     with open(os.path.join(args.out, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=args.out, stdout=log, stderr=subprocess.STDOUT)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The scan shift check must pass a small stitched netlist and fail the same
-# netlist with two chain connections swapped, with a flip-flop left out of
-# the chain file, or with a bracketed name written without its brackets.
+# netlist with two chain connections swapped, with its clock gate open only
+# by a data input, with a flip-flop left out of the chain file, or with a
+# bracketed name written without its brackets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,7 @@ run() {
 
 run stitched stitched.v chains.txt 0 "^scan_shift: passed"
 run swapped swapped.v chains.txt 1 "3 clk *6  FAIL, pattern out after 5 clocks"
+run gate_enable gate_enable.v chains.txt 1 "clock gate clk_gate (sky130_fd_sc_hd__sdlclkp_1) is not held open by scan_en (its test enable comes from brx_valid), above 18 flip-flops"
 run unlisted stitched.v chains_unlisted.txt 1 "chain5_flop7 (sky130_fd_sc_hd__sdfxtp_1) is in no chain"
 run renamed stitched.v chains_renamed.txt 1 "chain4_word\[2\] (sky130_fd_sc_hd__sdfxtp_1) is in no chain"
 
