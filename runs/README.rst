@@ -110,3 +110,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - 6.58
+   * - `place_third <place_third.rst>`_ (clock tree)
+     - clock tree and its repair (RTL of a66cb28)
+     - 157,014 synthesized
+     - -0.925
+     - -436
+     - +0.150
+     - not routed
+     - not routed
+     - 6.58

@@ -114,3 +114,72 @@ measurements did not have.
 
 Not checked here: the clock tree (next run), routing, and the SRAMs beyond
 their typical view.
+
+Clock tree
+----------
+
+``make cts FLOW_DIR=build/flow3 NUM_CORES=8`` then built the tree with the
+pin buffers and the branch balance of commit 5ae9ca4 and repaired timing
+(20 minutes in all):
+
+.. code-block:: text
+
+   mpcp: clock balance round 0: clk 4.816 ns, clk at crossings 4.990, u_fec/chien_gate.latch_gate 4.881, u_fec/solver_gate.latch_gate 4.925, axi_aclk 4.283
+   mpcp: clock balance round 3: clk 4.816 ns, clk at crossings 4.990, u_fec/chien_gate.latch_gate 4.881, u_fec/solver_gate.latch_gate 4.925, axi_aclk 4.896
+   mpcp: clock latency at slow by branch: clk 4.222..5.185 ns (mean 4.816) u_fec/chien_gate.latch_gate 4.697..4.992 ns (mean 4.881) clk_crossing 4.610..5.169 ns (mean 4.990) u_fec/solver_gate.latch_gate 4.760..5.025 ns (mean 4.925) axi_aclk 4.819..5.309 ns (mean 4.896)
+   mpcp: clock latency at fast by branch: clk 1.626..1.960 ns (mean 1.828) u_fec/chien_gate.latch_gate 1.764..1.878 ns (mean 1.837) clk_crossing 1.755..1.952 ns (mean 1.893) u_fec/solver_gate.latch_gate 1.791..1.893 ns (mean 1.856) axi_aclk 1.778..1.997 ns (mean 1.810)
+   [INFO RSZ-0094] Found 4325 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 184 buffers.
+   [INFO RSZ-0051] Resized 2263 instances: 2259 up, 4 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 937 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS, fast (ns)
+   * - tree built, before repair
+     - -6.272
+     - -8,429
+     - -0.247
+   * - after ``repair_timing`` (962 s)
+     - -0.925
+     - -436
+     - +0.150
+
+Worst slack by unit after the repair (side session, ``func`` mode, clocks
+propagated, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - WNS (ns)
+   * - FEC control
+     - -0.92 (syndrome lanes into the syndrome queue)
+   * - syndromes
+     - -0.86
+   * - GATE builder
+     - -0.74
+   * - solver
+     - -0.73 (``start_gamma`` into a cell's start state)
+   * - block decoder, aligner, Chien search
+     - -0.72, -0.72, -0.70
+   * - insertion mux
+     - -0.67 (``mac_tx_ctrl`` into ``mac_tx_ready``)
+   * - evaluation units, round-trip table, root queue
+     - -0.66, -0.59, -0.53
+   * - MPCP receive, grant queue
+     - +0.55, +1.42
+
+The worst path of the block starts at the core reset register at the south
+pins and ends at the AXI read registers in the north-east, half an
+``axi_aclk`` period later and across the die (-0.925 ns). A copy of the
+reset register for the AXI side, placed with the AXI block, would take it
+off. Every unit is now within 0.93 ns (7 % of the period) at placement, with
+the requirements' 0.4 ns uncertainty and 5 % derates, against the trial
+netlist's aim of 0.64 ns. Routing will move these figures, and the block
+does not route yet (runs/route_first.rst).
