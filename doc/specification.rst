@@ -652,7 +652,8 @@ Cell estimate
      - 82,000
 
 This is about twice the requirements' estimate of 40,000 cells.
-The synthesized block measures 143,116 cells (flow run place_second): the solver 46,409, the syndromes 15,226, the FEC control, corrector and syndrome queue 16,221, the aligner 13,238, the Chien search 12,763, the root queue 8,256, the four evaluation units 2,577 and all other units 28,426.
+The synthesized block measures 157,014 cells (flow run place_third): the solver 48,384, the FEC control, corrector and syndrome queue 18,441, the syndromes 17,148, the aligner 14,560, the Chien search 13,761, the root queue 9,529, the six evaluation units 4,907 and all other units 30,284.
+At that size the block does not yet route in the outline that the 46% definition gives (flow run route_first), so the size is also the main routing problem.
 The solver's two GF(2^8) multiply-adds per cell and iteration, the aligner's delimiter compares at every offset and the syndrome and Chien constant multipliers over 17 lanes are what the estimate underrated.
 The number of evaluation units is the only sizing parameter, and the 27-clock latency with the parity look-ahead sets it to 6.
 The first synthesis reports cells by unit, and the planned size is corrected from the measurement rather than by cutting function.
