@@ -119,3 +119,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - 6.58
+   * - `route_first <route_first.rst>`_ (third placement)
+     - global routing, stopped with congestion (RTL of a66cb28)
+     - 157,014 synthesized
+     - -0.925 (after the tree)
+     - -436
+     - +0.150
+     - 215,506
+     - not routed
+     - 6.58

@@ -112,6 +112,27 @@ its 40 minutes. The same global routing on that placement, without repair:
 The first routing run above therefore carried the fault too. Without it the
 overflow is about three times smaller, and still far from routable.
 
+The third placement's clock tree database (runs/place_third.rst: RTL of
+commit a66cb28, chains in band order, flow of commit 5ae9ca4) went through
+the same global routing step, ``make grt FLOW_DIR=build/flow3
+SKIP_INCREMENTAL_REPAIR=1`` with three extra iterations allowed to end with
+congestion, and stopped at the same incremental routing:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            966737        564672           58.41%            16 /  3 / 81893
+   met2            959097        560409           58.43%             2 / 22 / 61522
+   met3            867217        470607           54.27%            10 /  1 / 44770
+   met4            552835        243960           44.13%             1 / 10 / 23311
+   met5            104280         46242           44.34%             3 /  1 / 4010
+   Total          3450166       1885890           54.66%            32 / 37 / 215506
+
+So the whole flow without the chain fault overflows by 215,506 tracks, a
+third of the first run, with the demand at 55 % of the resource. A side run
+of the same netlist at a placement density of 0.35, chains included and
+without repair, gave 74,001 (19.0 m of wire) against 189,405 at 0.60.
+
 Cause and what follows
 ----------------------
 
