@@ -12,9 +12,9 @@ GPL_TIMING_DRIVEN=0``; synthesis and floorplan ran with 4 threads.
 .. image:: place_third_units.png
    :width: 600
 
-The picture is drawn by ``scripts/unit_map.py`` from the placement of the
-same RTL with the earlier chain order (the chains do not move cells): each
-4 um pixel takes the colour of the unit with most cells in it. Solver red,
+The picture is drawn by ``scripts/unit_map.py`` from this run's clock tree
+database: each 4 um pixel takes the colour of the unit with most cells in
+it. Solver red,
 syndromes green, aligner cyan, Chien search blue, root queue orange,
 evaluation units yellow, FEC control purple, MPCP receive pink, block
 decoder olive, macros grey.

@@ -128,7 +128,7 @@ congestion, and stopped at the same incremental routing:
    met5            104280         46242           44.34%             3 /  1 / 4010
    Total          3450166       1885890           54.66%            32 / 37 / 215506
 
-So the whole flow without the chain fault overflows by 215,506 tracks, a
+So the whole flow without the chain fault overflows by 215,506 tracks (16.6 m of wire), a
 third of the first run, with the demand at 55 % of the resource. A side run
 of the same netlist at a placement density of 0.35, chains included and
 without repair, gave 74,001 (19.0 m of wire) against 189,405 at 0.60.
