@@ -73,12 +73,12 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - Second review. A shortened codeword's P0 was the first block with header 00 at data position 1 to 26. One header bit error in P0 makes the parity look like data, or one in a control block (10 to 00) makes data look like parity, and the whole codeword is lost although the code would correct that bit.
      - serious
      - The parity start is decided from the headers of three blocks, at most one of six bits off 00, 11, 11, with one clock of look-ahead in the aligner. Six evaluation units win the clock back. Two header errors within three blocks can still move a parity start.
-     - bench run ``shortened`` (one header bit error at each bit from the block before P0 to P3, and at a full codeword's parity headers)
+     - bench runs ``sync_headers`` (one header bit flipped in P0, P1, P2 and the two data blocks before P0 of codewords of 1, 2, 11, 25 and 26 data blocks, with and without 16 symbol errors) and ``shortened``
    * - R13
      - Second review. An unregistered ONU sends REGISTER_REQ on the broadcast LLID, so its round-trip time has no entry to go to, and the assigned LLID's entry stays empty or stale until that LLID reports, while its first GATEs are shifted wrongly. The table could only be read over AXI.
      - serious
      - Only a REPORT from LLID 0 to 255 writes the table, as before. ``ROUND_TRIP`` entries are writable over AXI, so software loads the assigned LLID's entry from the REGISTER_REQ report, which carries the source address and round-trip time. Discovery grants and every grant for the broadcast LLID 7FFEh, which has its own two-grant entry, are sent unshifted.
-     - bench runs ``round_trip`` and ``gate_train`` (REGISTER_REQ on 7FFEh, ``ROUND_TRIP`` write then a shifted GATE, discovery and broadcast grants unshifted, the new port-0 collisions)
+     - bench run ``registration`` (REGISTER_REQ on 7FFEh from 20 km, ``ROUND_TRIP`` write then GATEs shifted by it, discovery and broadcast grants unshifted, AXI and MPCP writes of one entry swept clock by clock)
    * - R14
      - Second review. Register fields cross between ``clk`` and ``axi_aclk``, which enter at separate ports. Block timing took their arrival difference as zero, so a chip that delivers ``axi_aclk`` 0.2 ns after ``clk`` breaks hold on a crossing that signs off with 0.02 ns, and chip timing with the block's Liberty view cannot see it.
      - serious
@@ -93,6 +93,6 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - Second review. A core reset that starts while an AXI read of the round-trip table is accepted or waiting for the table's port could leave the read without a response, and the AXI master would hang.
      - serious
      - No change was needed. Every accepted access is answered: a ``ROUND_TRIP`` access that waits for the table when the core reset takes effect is closed with OKAY (a read returns 0), and an address accepted at the edge where the ready signals fall completes normally. The interface document states both.
-     - bench run ``core_reset`` (a read handshake at the edge where ``axi_arready`` falls, and reads and writes waiting for port 0 when the reset takes effect)
+     - bench run ``registration`` (52 core resets: ``ROUND_TRIP`` reads and writes whose address is taken at the edge where the ready signals fall, in both phases of ``axi_aclk``, and reads waiting for port 0 when the reset takes effect)
 
 The outline, the macro area, the pin pitch per edge, the port budgets, the SRAM half-cycle read path (about 4.5 ns of slack with the typical view plus 10%) and the IR drop with edge-fed met5 straps were found within budget and not changed.
