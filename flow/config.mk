@@ -61,7 +61,13 @@ export MAX_ROUTING_LAYER   = met5
 export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
-export PRE_GLOBAL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
+# The buffers that ABC adds for fanout come out at the floorplan, and repair
+# after global placement buffers those nets by location. Kept, ABC's trees
+# tie cells together by logic alone: with them global routing needed 19.7 m
+# of wire and overflowed by 62,580 tracks, without them 13.4 m and 16,222
+# (runs/route_third.rst).
+export REMOVE_ABC_BUFFERS     = 1
+export PRE_GLOBAL_PLACE_TCL   = $(MPCP_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MPCP_ROOT)/flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(MPCP_ROOT)/flow/detail_place.tcl

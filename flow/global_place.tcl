@@ -1,6 +1,17 @@
 source $::env(MPCP_ROOT)/flow/checks.tcl
 source $::env(MPCP_ROOT)/flow/timing_report.tcl
 
+# SYNDROME REGION
+# Held only for global placement (flow/regions.tcl).
+set group [[ord::get_db_block] findGroup syndrome]
+if {$group ne "NULL"} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [[ord::get_db_block] findRegion syndrome]
+}
+
 # SCAN
 source $::env(MPCP_ROOT)/flow/scan_chains.tcl
 

@@ -1,15 +1,15 @@
 source $::env(MPCP_ROOT)/flow/padding.tcl
 
 # ROUTING RESOURCES
-# The block's wiring fills about 60 % of the routing resource even with the
-# cells spread over the whole core, so global routing keeps back little. met1
-# and met2 keep some room for the detailed router's pin access. On met3 to
-# met5 even 0.05 cost a sixth to a third of the tracks, because each gcell
-# edge's capacity is rounded down, and overflowed four times as much. Set
-# here, not at the floorplan, because the placer reads them too and would
+# The detailed router needs much of met1 and met2 for pin access. With only
+# 0.15 and 0.10 kept back there, global routing planned 5.8 m of met1 that
+# the detailed router could not build (509,247 shorts on met1 and met2), so
+# 0.45 and 0.35 are kept back now. On met3 to met5 even 0.05 cost a sixth to
+# a third of the tracks, because each gcell edge's capacity is rounded down.
+# Set here, not at the floorplan, because the placer reads them too and would
 # inflate the cells.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
 set_global_routing_layer_adjustment met5 0
