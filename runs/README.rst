@@ -173,3 +173,48 @@ so every slack that touches them is an estimate.
      - 14,190 (global)
      - 678,036 after three iterations
      - 6.58
+   * - `signoff_first <signoff_first.rst>`_
+     - whole sign-off run on the second routing's layout after one detailed-routing iteration (flow of 37ddcff)
+     - 157,014 synthesized, 177,273 placed
+     - -10.041 (extracted)
+     - -15,730
+     - -0.244 (ss)
+     - 14,190 (global)
+     - 677,138 router violations; 82,259 deck markers
+     - 6.58
+   * - `route_third <route_third.rst>`_ (side runs)
+     - global placement and routing without repair buffers or clock tree, 0.45 / 0.35 kept back on met1 / met2
+     - 157,014 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - 62,580 as synthesized; 1,443 without ABC's buffers and with the syndrome region
+     - not routed
+     - 6.58
+   * - `route_third <route_third.rst>`_ (placement)
+     - detailed placement without ABC's buffers, syndrome region (flow of ca8f9e6)
+     - 157,014 synthesized; 33,208 ABC buffers removed, 16,845 repair buffers added
+     - -11.018
+     - -5,164
+     - +0.053
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_third <route_third.rst>`_ (clock tree)
+     - clock tree and its repair (flow of ca8f9e6)
+     - 157,014 synthesized
+     - -2.444
+     - -889
+     - +0.150
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_third <route_third.rst>`_ (global routing)
+     - global routing without repair, ended with congestion (flow of ca8f9e6)
+     - 157,014 synthesized
+     - -4.504
+     - -5,671
+     - -0.027
+     - 5,360
+     - not routed
+     - 6.58

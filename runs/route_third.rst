@@ -117,3 +117,76 @@ What changed
   takes the region off before any legalization, because the detailed
   placer crashed on it (signal 11 in ``PlacementDRC::checkPadding``).
 * flow/pre_global_route.tcl keeps back 0.45 of met1 and 0.35 of met2.
+
+Placement and clock tree
+------------------------
+
+The ORFS steps from ``do-floorplan`` to ``do-cts`` with the flow of commit
+ca8f9e6 (6 threads for placement, 8 for the tree). A first pass without the
+syndrome region (same commit otherwise) is shown beside it. Slow corner
+ss_100C_1v60 with placement parasitics, hold at ff_n40C_1v95:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Without region: WNS / TNS (ns)
+     - With region: WNS / TNS (ns)
+     - Hold WNS, with region (ns)
+   * - placement, after repair
+     - -17.109 / -12,660
+     - -11.018 / -5,164
+     - +0.053
+   * - clock tree, after repair
+     - -5.987 / -5,181
+     - -2.444 / -889
+     - +0.150
+   * - the second record's flow, for comparison
+     - -6.848 / -9,661 and -0.682 / -524
+     -
+     -
+
+Removing ABC's buffers cost timing. Repair after placement inserted 16,845
+buffers by location in place of the 33,208 removed, but it buffers a
+net with hundreds of loads as a chain of ``load_slew`` buffers, and the
+solver's discrepancy sum is a chain of XOR gates that now sits spread over
+the solver's band, with four to ten wire buffers between neighbours:
+
+.. code-block:: text
+
+   0.784  7.640 v u_fec/solver/_34622_/Y (sky130_fd_sc_hd__nor4_4)
+   0.512  8.152 v u_fec/solver/_34626_/X (sky130_fd_sc_hd__a21o_4)
+   0.290  8.451 v u_fec/solver/load_slew9246/X (sky130_fd_sc_hd__buf_16)
+   ...                                   (nine more buffers)
+   0.245 12.818 v u_fec/solver/_38229_/Y (sky130_fd_sc_hd__xnor2_4)
+   ...                                   (seven wire buffers)
+   0.260 15.147 v u_fec/solver/_38230_/Y (sky130_fd_sc_hd__xnor2_4)
+
+The repair after the tree stopped there (``RSZ-0062 Unable to repair all
+setup violations``) after 22 minutes; the whole step took 27. The syndrome region shortened the
+paths as well as the wires. The resizer's ``-buffer_gain`` option, which
+builds fanout trees, is deprecated in this OpenROAD and failed with
+EST-0104 in a side session, so it was not followed up.
+
+Global routing
+--------------
+
+``do-5_1_grt`` with ten extra iterations, 12 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            746929        430212           57.60%             4 /  1 / 923
+   met2            811454        462476           56.99%             1 /  6 / 1852
+   met3            969578        482494           49.76%             4 /  1 / 1055
+   met4            654823        225448           34.43%             1 /  6 / 1441
+   met5            158278         50368           31.82%             2 /  0 / 89
+   Total          3341062       1650998           49.42%            12 / 14 / 5360
+   [INFO GRT-0018] Total wirelength: 14651218 um
+
+Against the second record's database under the same adjustments (147,036
+tracks, 22.9 m), the overflow fell by a factor of 27 and the wire by 36 %.
+It is still not zero. Antenna repair was left out (2,373 nets break a rule
+at this stage), as was the repair after global routing. With global
+routing's parasitics the slow corner reads -4.504 ns (TNS -5,671 ns) and
+the fast corner's hold -0.027 ns.
