@@ -78,7 +78,7 @@ finish: route
 # verdict, and the target fails if any of them fails.
 signoff: finish
 	status=0; \
-	signoff run signoff/mpcp.toml --out build/signoff/mpcp -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mpcp.toml -D flow=$(FLOW_DIR) --out build/signoff/mpcp -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory syndrome-start-proof || status=1; \
@@ -95,7 +95,7 @@ power-sources: $(RESULTS)/2_floorplan.odb
 
 # CI CHECKS
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/mpcp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/mpcp.early.ci -j $(NUM_CORES)
+	signoff run signoff/mpcp.toml -D flow=$(FLOW_DIR) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/mpcp.early.ci -j $(NUM_CORES)
 
 # At the placer's density of 0.33 global placement leaves some cells up to
 # about 110 um inside the keep-out, whose rows are cut, so the check judges a

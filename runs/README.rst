@@ -218,3 +218,12 @@ so every slack that touches them is an estimate.
      - 5,360
      - not routed
      - 6.58
+   * - `route_third <route_third.rst>`_ (detailed routing)
+     - five detailed-routing iterations, then fill, final report and GDS (flow of ca8f9e6)
+     - 157,014 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - 5,360 (global)
+     - 34,382 after five iterations
+     - 6.58

@@ -121,6 +121,13 @@ What changed
 Placement and clock tree
 ------------------------
 
+.. image:: route_third_units.png
+   :width: 600
+
+The clock-tree database with each unit in its own colour: the syndromes
+(green) in their band above the upper codeword buffers, the solver (red)
+round them, the aligner (cyan) in the west strip.
+
 The ORFS steps from ``do-floorplan`` to ``do-cts`` with the flow of commit
 ca8f9e6 (6 threads for placement, 8 for the tree). A first pass without the
 syndrome region (same commit otherwise) is shown beside it. Slow corner
@@ -190,3 +197,96 @@ It is still not zero. Antenna repair was left out (2,373 nets break a rule
 at this stage), as was the repair after global routing. With global
 routing's parasitics the slow corner reads -4.504 ns (TNS -5,671 ns) and
 the fast corner's hold -0.027 ns.
+
+Detailed routing
+----------------
+
+The brief's rule is to start detailed routing only once global routing is
+clean and timing nearly met. Neither holds yet, but the second record's
+router never got below 677,000 violations, so we ran five iterations on
+this global routing to see whether the router now converges:
+``DETAILED_ROUTE_END_ITERATION=4 do-5_2_route`` on 12 threads, 87 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - met1 shorts
+     - Minutes
+   * - 0
+     - 176,085
+     - 55,331
+     - 19
+   * - 1
+     - 98,433
+     - 50,738
+     - 16
+   * - 2
+     - 93,773
+     - 48,537
+     - 17
+   * - 3
+     - 46,327
+     - 21,611
+     - 18
+   * - 4
+     - 34,382
+     - 15,609
+     - 12
+
+The same first iteration had left 677,138 on the second record's database,
+and the wire fell from 17.1 m to 11.7 m. The router converges now, but 34,382
+violations were left when it stopped. Its report, summed over 100 um tiles
+(``.`` under 20 markers, ``o`` under 200, ``O`` under 1,000, ``#`` more),
+puts 14,236 of its 16,437 markers on the aligner's nets, in the west strip
+between 400 and 900 um from the south edge:
+
+.. code-block:: text
+
+   .oo..                 ..o
+   oOOo.          .o     .o.
+   oO#o...      ..oo.. .      .
+   oO###o       ....    o.
+    o###o               .. .  o
+    ..o                     .
+
+So the aligner is now what the west strip cannot hold: 13,854 cells whose
+132-bit shift network needs more tracks than a strip 450 um wide gives.
+The fill, final report and GDS steps then ran on this database
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``).
+
+.. image:: route_third_layout.png
+   :width: 600
+
+What follows
+------------
+
+* Give the aligner room: a wider west strip, which in the second record's
+  side run moved most of the aligner's overflow away, now that the
+  syndromes no longer share that strip; or a band of its own, as for the
+  syndromes. Judge it by global routing with the present adjustments and by
+  the first detailed-routing iteration.
+* Antenna repair at global routing once the overflow is gone, and the
+  repair after global routing.
+* The solver's timing without ABC's buffers: the discrepancy chain crosses
+  the solver's band, so the solver needs a more compact area or the
+  repair a better buffering of its high-fanout nets.
+* The clk tree's spread at the crossing and port registers.
+
+Own checks on this tree
+-----------------------
+
+``make clock-balance FLOW_DIR=build/flow4`` on the clock-tree database:
+
+.. code-block:: text
+
+   clock_balance: clk       crossing         882    4867.6    5022.7    5249.3
+   clock_balance: axi_aclk  crossing         169    4938.0    4976.9    5092.5
+   clock_balance: mean insertion delay axi_aclk - clk at the crossing registers -45.8 ps
+   clock_balance: worst crossing pair 311.3 ps against 150 ps at ss_100C_1v60
+   clock_balance: worst crossing pair 167.3 ps against 150 ps at ff_n40C_1v95
+
+The means are close, but the clk tree spreads 382 ps over its crossing
+registers at ss, as in the second record, so the check still fails at both
+corners.
