@@ -221,9 +221,9 @@ so every slack that touches them is an estimate.
    * - `route_third <route_third.rst>`_ (detailed routing)
      - five detailed-routing iterations, then fill, final report and GDS (flow of ca8f9e6)
      - 157,014 synthesized
-     - not timed
-     - not timed
-     - not timed
+     - -6.047 (extracted)
+     - -6,311
+     - -0.067
      - 5,360 (global)
      - 34,382 after five iterations
      - 6.58

@@ -259,6 +259,47 @@ The fill, final report and GDS steps then ran on this database
 .. image:: route_third_layout.png
    :width: 600
 
+Sign-off checks on this layout
+------------------------------
+
+``signoff run signoff/mpcp.toml -D flow=build/flow4 --only
+slack,clocks,electrical,antenna,routing -j 6`` on the final database, with
+the command's own extraction, against the whole run on the second routing's
+layout (runs/signoff_first.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second routing's layout
+     - This layout
+   * - setup WNS at ss (func)
+     - -10.041 ns, 7,117 endpoints
+     - -6.047 ns, 4,632 endpoints, TNS -6,311 ns
+   * - hold WNS (func)
+     - -0.244 ns at ss, -0.106 ns at ff
+     - -0.022 ns at ss, -0.067 ns at ff, 2 endpoints
+   * - slew and capacitance misses at ss
+     - 44,027 and 1,267
+     - 21,561 and 570
+   * - antenna
+     - 3,619 nets
+     - 1,844 nets
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -6.0474 ns (at least 0), u_fec/solver/done$_SDFF_PN0_/Q
+        to u_fec/chien/counted[2]$_SDFF_PN0_/D; 4632 of 27101 endpoints miss, by 6311 ns in all
+   fail hold/func/ff_n40C_1v95: -0.066604 ns (at least 0), u_fec/g_unit[5].unit/held_odd[1]$_DFFE_PP_/Q
+        to u_fec/corrected_blocks[37]$_DFF_P_/SCD; 2 of 27101 endpoints miss
+
+The clocks check ended with 13 of 16 items passed: port register skew
+0.800 ns at ss against 0.5 ns, but on 2 of 850 port registers only (the
+core reset register at 6.518 ns against a mean of 5.718 ns), where the
+second layout had 1.084 ns, and clock slew 325 ps at typical on 13 pins
+(the AXI reset register's clock pin worst) against 439 ps on 31. The routing
+check had not ended after 50 minutes and was stopped, so that the record
+could land. DRC, LVS and the other checks were not run on this layout.
 What follows
 ------------
 

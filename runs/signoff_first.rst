@@ -12,7 +12,7 @@ command on it in both modes at every corner:
    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
    signoff run signoff/mpcp.toml --out build/signoff/mpcp -j 4   (79 minutes)
 
-The layout is dirty on purpose: global routing had overflowed by 14,190
+The layout is unfinished: global routing had overflowed by 14,190
 tracks and the router stopped after its first iteration with 677,138
 violations. The point was to see each check's verdict on the real design.
 
@@ -97,5 +97,10 @@ apart from the two configuration gaps (structure, rtl) and the size. The
 next layout has to route before its timing, slew, skew and antenna figures
 mean anything, which is what runs/route_third.rst is about.
 
-Not checked here: ``[[retimed]]`` and ``[[allow]]`` were added after this
-run, so rtl and structure have not yet been run with them.
+The ``[[retimed]]`` and ``[[allow]]`` entries were added after this run.
+A run of rtl and structure alone with them (``--only rtl,structure``)
+passed both. Two of its notes stay as weaknesses: 1,433 of 36,962 compare
+points rest on 20,000 random cycles rather than a proof (1,296 undecided
+registers, most of them in the FEC decoder, and 137 unmatched points in the AXI register
+block), and ``irq_status`` bits 0, 1, 2 and 4, which depend on
+the recoded state machine, never changed in those cycles.
