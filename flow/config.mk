@@ -67,15 +67,17 @@ export SKIP_REPORT_METRICS = 1
 # of wire and overflowed by 62,580 tracks, without them 13.4 m and 16,222
 # (runs/route_third.rst).
 export REMOVE_ABC_BUFFERS     = 1
-export PRE_GLOBAL_PLACE_TCL   = $(MPCP_ROOT)/flow/regions.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(MPCP_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MPCP_ROOT)/flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MPCP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(MPCP_ROOT)/flow/detail_place.tcl
 # The cells fill about a third of the free core, and 0.33 spreads them over
 # nearly all of it (the placer gives 0.41 for 80 % of the free space). The
 # logic's wiring needs that: at 0.60 and 0.45 global routing overflowed by
-# several times more (runs/route_second.rst).
-export PLACE_DENSITY          = 0.33
+# several times more (runs/route_second.rst). The aligner's cells count 1.6
+# times their area during global placement (flow/pre_global_place.tcl), 5 %
+# more in all, so the density is 0.34 and the other units keep their spread.
+export PLACE_DENSITY          = 0.34
 # Left to itself, port buffering picks the smallest buffer of the library,
 # a clock delay cell of about 0.6 ns at the slow corner.
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
@@ -98,24 +100,24 @@ export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 
 # ROUTING
-# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin. The
-# timing repair after global routing is off, because at the present slack it
-# costs hours and changes no verdict. The block still overflows, so global
-# routing may end with congestion (flow/pre_global_route.tcl) and stops after
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in
+# place of the flow's own repair (SKIP_ANTENNA_REPAIR), and the flow's
+# repair after global routing fixes slew, capacitance and timing with global
+# routing's parasitics. Global routing may end with a little congestion for
+# the detailed router to resolve (flow/pre_global_route.tcl). It stops after
 # 10 of its extra iterations, which took about two minutes each and removed
 # little after the fifth.
 export PRE_GLOBAL_ROUTE_TCL    = $(MPCP_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(MPCP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_ALLOW_CONGESTION    ?= 1
 export SKIP_ANTENNA_REPAIR     = 1
 export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
-# Over the remaining overflow the router's first iteration alone takes about
-# 40 minutes on 14 threads and leaves several hundred thousand violations, so
-# while global routing overflows it stops after three iterations, and the
-# dirty layout still reaches the GDS and sign-off.
-export DETAILED_ROUTE_END_ITERATION ?= 3
-# Each round of the antenna repair after detailed routing runs the router
-# again over the whole block, so it waits until global routing is clean.
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= $(GRT_ALLOW_CONGESTION)
+# On the third routing the router's violations fell fivefold in its first
+# five iterations (runs/route_third.rst). Thirty bound a run that does not
+# converge, so that the layout still reaches the GDS and sign-off.
+export DETAILED_ROUTE_END_ITERATION ?= 30
+# Each round of antenna repair after detailed routing runs the router again
+# over the whole block, so the repair at global routing does the work.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

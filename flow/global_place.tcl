@@ -1,8 +1,19 @@
 source $::env(MPCP_ROOT)/flow/checks.tcl
 source $::env(MPCP_ROOT)/flow/timing_report.tcl
 
+# ALIGNER SPREAD
+# Every aligner cell gets its own master back (flow/pre_global_place.tcl).
+if {[info exists ::mpcp_spread_cells]} {
+  foreach entry $::mpcp_spread_cells {
+    lassign $entry inst master
+    $inst swapMaster $master
+  }
+  puts "mpcp: [llength $::mpcp_spread_cells] aligner cells back to their own masters"
+  estimate_parasitics -placement
+}
+
 # SYNDROME REGION
-# Held only for global placement (flow/regions.tcl).
+# Held only for global placement (flow/pre_global_place.tcl).
 set group [[ord::get_db_block] findGroup syndrome]
 if {$group ne "NULL"} {
   foreach inst [$group getInsts] {

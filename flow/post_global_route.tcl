@@ -3,16 +3,9 @@ source $::env(MPCP_ROOT)/flow/timing_report.tcl
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
 # nets into the macros are repaired too. A 30 % ratio margin leaves room for
-# the detailed router's own wiring. While the block still overflows, the
-# repair is left out: its first round inserted 9,779 diodes, and the
-# incremental routing of their nets over the congested grid had not ended
-# after 25 minutes.
-if {$::env(GRT_ALLOW_CONGESTION)} {
-  puts "mpcp: antenna repair left out while global routing overflows"
-} else {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement -verbose
-}
+# the detailed router's own wiring.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/mpcp_grt_antennas.rpt
 global_connect
 

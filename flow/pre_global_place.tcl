@@ -54,3 +54,54 @@ foreach inst $members {
 puts [format "mpcp: %d syndrome cells held in %.1f %.1f %.1f %.1f during global placement" \
   [llength $members] [expr {double($x1) / $dbu}] [expr {double($y2 + $halo) / $dbu}] \
   [expr {double($x2) / $dbu}] [expr {double($y2 + $halo + $height) / $dbu}]]
+
+# ALIGNER SPREAD
+# The aligner's delimiter compares read a sliding window of 263 bits, so its
+# cells need more tracks per square micron than the rest of the block. At the
+# common density its nets overflowed global routing (2,791 of 3,329 tracks),
+# and detailed routing left most of its violations there. For global
+# placement alone each aligner cell takes the size of its own function with
+# the area nearest 1.6 times its own, so that the placer spreads the aligner
+# thinner. flow/global_place.tcl puts every cell back.
+set spread_factor 1.6
+set ::mpcp_spread_cells {}
+set families {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(sky130_fd_sc_hd__.*)_[0-9]+$} [$master getName] -> family]} {
+      dict lappend families $family $master
+    }
+  }
+}
+
+proc mpcp_master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+proc mpcp_pin_names {master} {
+  return [lsort [lmap term [$master getMTerms] {$term getName}]]
+}
+
+set spread_area 0.0
+set original_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match u_aligner/* [string map {. /} [$inst getName]]]} continue
+  if {![regexp {^(sky130_fd_sc_hd__.*)_[0-9]+$} [$master getName] -> family]} continue
+  set target [expr {$spread_factor * [mpcp_master_area $master]}]
+  set best $master
+  foreach candidate [dict get $families $family] {
+    if {[mpcp_pin_names $candidate] ne [mpcp_pin_names $master]} continue
+    if {abs([mpcp_master_area $candidate] - $target) < abs([mpcp_master_area $best] - $target)} {
+      set best $candidate
+    }
+  }
+  set original_area [expr {$original_area + [mpcp_master_area $master]}]
+  set spread_area [expr {$spread_area + [mpcp_master_area $best]}]
+  if {$best ne $master} {
+    $inst swapMaster $best
+    lappend ::mpcp_spread_cells [list $inst $master]
+  }
+}
+puts [format "mpcp: %d aligner cells held at %.0f um2 in place of %.0f um2 during global placement" \
+  [llength $::mpcp_spread_cells] [expr {$spread_area / $dbu / $dbu}] [expr {$original_area / $dbu / $dbu}]]
