@@ -101,16 +101,18 @@ export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 
 # ROUTING
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in
-# place of the flow's own repair (SKIP_ANTENNA_REPAIR), and the flow's
-# repair after global routing fixes slew, capacitance and timing with global
-# routing's parasitics. Global routing may end with a little congestion for
-# the detailed router to resolve (flow/pre_global_route.tcl). It stops after
-# 10 of its extra iterations, which took about two minutes each and removed
-# little after the fifth.
+# place of the flow's own repair (SKIP_ANTENNA_REPAIR), once global routing
+# ends without overflow. Until then global routing may end with congestion
+# for the detailed router to resolve (flow/pre_global_route.tcl). It stops
+# after 10 of its extra iterations, which took about two minutes each and
+# removed little after the fifth. The flow's repair after global routing is
+# off: on the fourth routing its repair_design took 35 minutes, and its
+# repair_timing then held the worst slack at -2.655 ns for 3,000 moves
+# (runs/route_fourth.rst).
 export PRE_GLOBAL_ROUTE_TCL    = $(MPCP_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(MPCP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_ALLOW_CONGESTION    ?= 1
 export SKIP_ANTENNA_REPAIR     = 1
 export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
@@ -119,5 +121,5 @@ export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
 # converge, so that the layout still reaches the GDS and sign-off.
 export DETAILED_ROUTE_END_ITERATION ?= 30
 # Each round of antenna repair after detailed routing runs the router again
-# over the whole block, so the repair at global routing does the work.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# over the whole block, so it waits until global routing is clean.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= $(GRT_ALLOW_CONGESTION)

@@ -3,9 +3,16 @@ source $::env(MPCP_ROOT)/flow/timing_report.tcl
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
 # nets into the macros are repaired too. A 30 % ratio margin leaves room for
-# the detailed router's own wiring.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# the detailed router's own wiring. While global routing ends with overflow
+# the repair is left out: on the fourth routing its first round inserted
+# 6,179 diodes, and the incremental routing of their nets had not ended
+# after 25 minutes.
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  puts "mpcp: antenna repair left out while global routing overflows"
+} else {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/mpcp_grt_antennas.rpt
 global_connect
 

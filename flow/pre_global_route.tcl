@@ -42,9 +42,3 @@ if {$::env(GRT_ALLOW_CONGESTION) && [info commands ::mpcp_global_route] eq ""} {
   }
   puts "mpcp: global routing may end with congestion"
 }
-
-# REPAIR EFFORT
-# The repair after global routing reroutes each changed net, so it takes the
-# worst fifth of the failing endpoints only. The tree's repair has already
-# worked on all of them with placement parasitics.
-set ::env(TNS_END_PERCENT) 20
