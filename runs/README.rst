@@ -227,3 +227,48 @@ so every slack that touches them is an estimate.
      - 5,360 (global)
      - 34,382 after five iterations
      - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (side runs)
+     - global placement and routing without repair buffers or clock tree, aligner spread 1.6 times for global placement
+     - 157,014 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - 3,329 without the spread; 272 with it
+     - not routed
+     - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (gain-mode buffering)
+     - detailed placement with the resizer's gain mode ahead of repair_design, quick global routing (dropped)
+     - 157,014 synthesized; gain-mode trees and repair buffers
+     - -6.663
+     - -2,726
+     - +0.034
+     - 99,861 (quick, 19.29 m)
+     - not routed
+     - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (placement)
+     - detailed placement with the aligner spread (flow of 49b52b5)
+     - 157,014 synthesized; 16,822 repair buffers
+     - -11.944
+     - -5,598
+     - +0.034
+     - 4,663 (quick, three extra iterations)
+     - not routed
+     - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (clock tree)
+     - clock tree and its repair, isolated registers moved (flow of 49b52b5)
+     - 157,014 synthesized
+     - -2.077
+     - -1,193
+     - +0.150
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (global routing)
+     - global routing without repair, ended with congestion (flow of d07c576)
+     - 157,014 synthesized
+     - -4.853
+     - -6,062
+     - +0.062
+     - 1,858
+     - not routed
+     - 6.58

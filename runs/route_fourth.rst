@@ -60,9 +60,11 @@ The third routing's worst paths after the tree ran through chains of
 ``load_slew`` buffers, which repair_design builds for a net with hundreds of
 loads. Its gain mode (``repair_design -buffer_gain``, deprecated in this
 OpenROAD, and stopping with EST-0104 once placement parasitics exist) builds
-trees instead. Run ahead of the flow's own repair_design on the placed
-netlist, it inserted 10,949 buffers in 14,660 nets in 70 seconds, and the
-whole repair took 8 minutes instead of 32:
+trees instead. Run ahead of the flow's own repair_design on a copy of the
+third routing's global placement, it inserted 10,949 buffers in 14,660 nets
+in 70 seconds, the whole repair took 8 minutes instead of 32, and the slack
+after detailed placement was -5.984 ns instead of -11.018 ns. With the
+aligner spread as well:
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +85,107 @@ overflow spread over the solver (10,806 tracks), the aligner (9,514) and the
 syndromes (7,210). A gain of 12 in place of 4 inserted the same buffers
 (10,946 in 14,661 nets). The gain mode was dropped, and the flow keeps
 repair_design alone.
+
+Placement and clock tree
+------------------------
+
+The ORFS steps from ``do-3_3_place_gp`` on the third routing's pin
+placement to ``do-5_1_grt``, with the flow of commit 49b52b5 (8 threads).
+
+.. image:: route_fourth_units.png
+   :width: 600
+
+The placed database with each unit in its own colour: the aligner (cyan)
+now fills the west strip from the keep-out to the solver (red), the
+syndromes (green) stay in their band above the upper codeword buffers.
+
+Before the tree, a register more than 400 um from every other register on
+its clock net is now moved next to the nearest one (flow/pre_cts.tcl). Here
+that moved the AXI reset register by 1,432 um and the core reset register by
+458 um. Slow corner ss_100C_1v60 with placement parasitics, hold at
+ff_n40C_1v95:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third routing: WNS / TNS (ns)
+     - This run: WNS / TNS (ns)
+     - Hold WNS, this run (ns)
+   * - placement, after repair
+     - -11.018 / -5,164
+     - -11.944 / -5,598
+     - +0.034
+   * - clock tree, after repair
+     - -2.444 / -889
+     - -2.077 / -1,193
+     - +0.150
+
+The repair after the tree took 25 minutes and ended with ``RSZ-0062 Unable
+to repair all setup violations``. Its worst paths are the solver loop's, as
+before.
+
+``make clock-balance FLOW_DIR=build/flow6`` on the clock-tree database:
+
+.. code-block:: text
+
+   clock_balance: clk       crossing         882    4741.8    5102.9    5229.7
+   clock_balance: axi_aclk  crossing         169    5188.5    5206.1    5226.6
+   clock_balance: clk       port             843    4636.7    5036.6    5300.6 spread 663.9 ps
+   clock_balance: worst crossing pair 484.8 ps against 150 ps at ss_100C_1v60
+   clock_balance: worst crossing pair 133.3 ps against 150 ps at ff_n40C_1v95
+
+The check passes at the fast corner and fails at the slow one, where the clk
+tree spreads 488 ps over its crossing registers (382 ps on the third
+routing's tree).
+
+A side run with the syndromes spread as well (1.6 times their area, their
+band made 1.6 times taller, density 0.36), through placement repair and a
+quick global routing with three extra iterations, overflowed by 19,801
+tracks against 4,663 for this run's placement under the same quick routing.
+The taller band pushed the solver up against the grant queues, and the top
+band's units (the insertion mux alone 5,134 tracks) had no room left, so the
+syndromes keep their own size.
+
+Global routing
+--------------
+
+``do-5_1_grt`` with ten extra iterations, 19 minutes with pin access:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            746787        423145           56.66%             5 /  1 / 422
+   met2            811454        458840           56.55%             1 /  5 / 444
+   met3            969578        473818           48.87%             3 /  1 / 667
+   met4            654823        226931           34.66%             1 /  3 / 257
+   met5            158278         49511           31.28%             2 /  1 / 68
+   Total          3340920       1632245           48.86%            12 / 11 / 1858
+   [INFO GRT-0018] Total wirelength: 14494968 um
+
+Against the third routing's 5,360 tracks the overflow fell by a factor of
+2.9, for 0.16 m less wire. By unit, 757 tracks are the aligner's, still in
+the west strip between 500 and 800 um from the south edge, and 627 the
+syndromes', at the band's west end above the channel between the two upper
+codeword buffers. With global routing's parasitics and no repair, the slow
+corner reads -4.853 ns (TNS -6,062 ns) and the fast corner's hold +0.062 ns.
+
+The first attempt ran the flow's repair after global routing and antenna
+repair, as commit ced4978 had set. Its repair_design took 35 minutes (3,647
+slew and 83 capacitance misses, 844 buffers), and its repair_timing, on the
+worst fifth of 3,454 failing endpoints, took the worst slack from -4.656 ns
+to -2.655 ns in its first 1,000 moves and then held it there:
+
+.. code-block:: text
+
+       0* | ... |   -4.656 |    -1461.4 |    -4952.0 |   3454 | u_fec/syndrome/lanes\[111\]$_DFF_P_/D
+     960* | ... |   -2.655 |    -1156.6 |    -3640.4 |   3454 | u_gate_builder/gate_second_start\[30\]$_DFFE_PP_/D
+    3120* | ... |   -2.655 |    -1111.2 |    -2461.3 |   3454 | u_gate_builder/gate_second_start\[30\]$_DFFE_PP_/D
+
+A second copy ran global routing without the repair, and antenna repair
+inserted 6,179 diodes there. The incremental routing of their nets had not
+ended 25 minutes later. Both copies were stopped so that detailed routing
+could start within the session, and a third copy, with neither repair,
+went on to detailed routing. The flow as committed (d07c576) is that third
+copy: the repair after global routing is off, and antenna repair waits until
+global routing ends without overflow.
