@@ -189,3 +189,124 @@ could start within the session, and a third copy, with neither repair,
 went on to detailed routing. The flow as committed (d07c576) is that third
 copy: the repair after global routing is off, and antenna repair waits until
 global routing ends without overflow.
+
+Where the slack is missed at global routing, by unit, with global routing's
+parasitics at ss_100C_1v60 and no repair after global routing (a side
+session on the global-routing database, ``find_timing_paths`` with one path
+an endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (endpoint registers)
+     - Failing endpoints
+     - Worst slack (ns)
+   * - syndromes
+     - 298
+     - -4.853
+   * - solver
+     - 1,240
+     - -4.123
+   * - Chien search
+     - 71
+     - -4.070
+   * - FEC window registers (``u_fec/window_bits``)
+     - 408
+     - -3.777
+   * - round-trip table
+     - 256
+     - -3.438
+   * - FEC evaluation slots (``u_fec/g_slot``)
+     - 812
+     - -2.974
+   * - all others
+     - 730
+     - -3.392 (GATE builder)
+
+Of 3,815 failing endpoints, the solver's are a third. The others are spread
+over most units, which is what the missing slew and capacitance repair after
+global routing leaves, so the repair has to come back once it can finish in
+reasonable time.
+
+Detailed routing
+----------------
+
+``do-5_2_route`` on 14 threads, with at most 30 iterations, on the global
+routing above. Violations after each iteration, against the third
+routing's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Third routing
+     - This run
+     - Minutes, this run
+   * - 0
+     - 176,085
+     - 158,489
+     - 15
+   * - 1
+     - 98,433
+     - 78,536
+     - 13
+   * - 2
+     - 93,773
+     - 73,190
+     - 14
+   * - 3
+     - 46,327
+     - 21,989
+     - 13
+   * - 4
+     - 34,382 (stopped)
+     - 6,232
+     - 7
+   * - 5
+     -
+     - 4,540
+     - 4
+   * - 6
+     -
+     - 3,621
+     - 3
+   * - 7
+     -
+     - 3,059
+     - 5
+
+The first iterations' shorts on met1 and met3 are cleared far faster than
+on the third routing. After iteration 4 the router's report, summed over
+100 um tiles as in the third record, puts 2,649 of its 6,232 markers on the
+aligner's nets and 1,547 on the syndromes', at the same two places where
+global routing overflowed (the west strip between 400 and 900 um from the
+south edge, and the syndrome band's west end):
+
+.. code-block:: text
+
+           .ooo.
+          .oOOO..
+          .o ..           .o
+    oo.            o.     oo
+   ooo..o         .Oo    o..
+   ooOooo            o
+    oOOo                oo
+
+After iteration 7, 1,388 of the 3,059 violations were met1 shorts and 428
+met1 spacing.
+
+What follows
+------------
+
+* Let the router finish, then fill, final report, GDS, and sign-off's
+  slack, clocks, electrical and antenna checks on the layout, which the
+  flow's scripts run in that order.
+* The remaining overflow and violations sit in the aligner's strip and at
+  the syndrome band's west end, where the aligned words enter it. Both need
+  tracks there rather than a thinner spread: a wider west strip, or the
+  band moved east of the channel between the upper codeword buffers.
+* The repair after global routing has to come back for slew, capacitance
+  and the units other than the solver, once it finishes in reasonable time,
+  and antenna repair with it once global routing ends without overflow.
+* The solver loop stays the worst path after the tree, where it is
+  structural.
