@@ -274,6 +274,18 @@ routing's:
      -
      - 3,059
      - 5
+   * - 8
+     -
+     - 2,406
+     - 5
+   * - 9
+     -
+     - 1,017
+     - 9
+   * - 10
+     -
+     - 751
+     - 10
 
 The first iterations' shorts on met1 and met3 are cleared far faster than
 on the third routing. After iteration 4 the router's report, summed over
@@ -292,15 +304,18 @@ south edge, and the syndrome band's west end):
    ooOooo            o
     oOOo                oo
 
-After iteration 7, 1,388 of the 3,059 violations were met1 shorts and 428
-met1 spacing.
+After iteration 9 the report still puts 312 of its 1,017 markers on the
+aligner's nets and 292 on the syndromes'. After iteration 10, 252 of the 751
+violations were met1 shorts and 138 met3 shorts. The run was still going
+when this record was written; the flow's scripts then run fill, the final
+report, the GDS and sign-off's slack, clocks, electrical and antenna checks
+on it.
 
 What follows
 ------------
 
-* Let the router finish, then fill, final report, GDS, and sign-off's
-  slack, clocks, electrical and antenna checks on the layout, which the
-  flow's scripts run in that order.
+* Let the router finish, then read the fill, final report, GDS and
+  sign-off's checks on the layout, and run DRC and LVS on it.
 * The remaining overflow and violations sit in the aligner's strip and at
   the syndrome band's west end, where the aligned words enter it. Both need
   tracks there rather than a thinner spread: a wider west strip, or the
