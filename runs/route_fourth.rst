@@ -286,6 +286,14 @@ routing's:
      -
      - 751
      - 10
+   * - 11
+     -
+     - 576
+     - 8
+   * - 12
+     -
+     - 430
+     - 19
 
 The first iterations' shorts on met1 and met3 are cleared far faster than
 on the third routing. After iteration 4 the router's report, summed over
