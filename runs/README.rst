@@ -273,11 +273,11 @@ so every slack that touches them is an estimate.
      - not routed
      - 6.58
    * - `route_fourth <route_fourth.rst>`_ (detailed routing)
-     - detailed routing, still running after thirteen iterations (flow of d07c576)
+     - detailed routing, still running after fifteen iterations (flow of d07c576)
      - 157,014 synthesized
      - not extracted
      - not extracted
      - not extracted
      - 1,858 (global)
-     - 430 after thirteen iterations
+     - 334 after fifteen iterations
      - 6.58

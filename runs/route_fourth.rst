@@ -260,43 +260,51 @@ routing's:
      - 13
    * - 4
      - 34,382 (stopped)
-     - 6,232
+     - 9,960
      - 7
    * - 5
      -
-     - 4,540
+     - 6,232
      - 4
    * - 6
      -
-     - 3,621
+     - 4,540
      - 3
    * - 7
      -
-     - 3,059
+     - 3,621
      - 5
    * - 8
      -
-     - 2,406
+     - 3,059
      - 5
    * - 9
      -
+     - 2,406
+     - 6
+   * - 10
+     -
      - 1,017
      - 9
-   * - 10
+   * - 11
      -
      - 751
      - 10
-   * - 11
-     -
-     - 576
-     - 8
    * - 12
      -
+     - 576
+     - 7
+   * - 13
+     -
      - 430
-     - 19
+     - 9
+   * - 14
+     -
+     - 334
+     - 14
 
 The first iterations' shorts on met1 and met3 are cleared far faster than
-on the third routing. After iteration 4 the router's report, summed over
+on the third routing. After iteration 5 the router's report, summed over
 100 um tiles as in the third record, puts 2,649 of its 6,232 markers on the
 aligner's nets and 1,547 on the syndromes', at the same two places where
 global routing overflowed (the west strip between 400 and 900 um from the
@@ -312,9 +320,10 @@ south edge, and the syndrome band's west end):
    ooOooo            o
     oOOo                oo
 
-After iteration 9 the report still puts 312 of its 1,017 markers on the
-aligner's nets and 292 on the syndromes'. After iteration 10, 252 of the 751
-violations were met1 shorts and 138 met3 shorts. The run was still going
+After iteration 10 the report still puts 312 of its 1,017 markers on the
+aligner's nets and 292 on the syndromes'. After iteration 11, 252 of the 751
+violations were met1 shorts and 138 met3 shorts. From iteration 10 on, each
+iteration took 7 to 14 minutes for a quarter fewer violations. The run was still going
 when this record was written; the flow's scripts then run fill, the final
 report, the GDS and sign-off's slack, clocks, electrical and antenna checks
 on it.
