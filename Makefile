@@ -19,7 +19,7 @@ SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: all views synth outline floorplan place gp cts grt route finish power-sources early check-floorplan test-check-floorplan \
+.PHONY: handoff all views synth outline floorplan place gp cts grt route finish power-sources early check-floorplan test-check-floorplan \
         test-flow-checks ci-flow clean-flow signoff reset-xcheck scan-shift clock-balance test-scripts \
         syndrome-start-proof
 
@@ -85,6 +85,24 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-balance || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Views for chip integration from the finished layout, in build/handoff: GDS,
+# abstract LEF, netlist, pin order, and SPEF and Liberty for each sign-off
+# corner, with the constraints by mode.
+HANDOFF = build/handoff
+
+handoff: views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/mpcp.gds
+	set -o pipefail; first=1; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC="$(FUNC_SDC)" EXTRA_LIBS="$(SRAM_LIBS)" \
+	    OUT=$(HANDOFF) FIRST=$$first $(OPENROAD) scripts/handoff.tcl | grep -v '^\[INFO' || exit 1; \
+	  first=0; \
+	done
+	cp constraints/mpcp.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 
 # The feed points in signoff/mpcp.toml follow the outline, so they are
 # written from the floorplan; the [power] table stays last in that file.
