@@ -104,3 +104,30 @@ Power
 
 Supplies are the nets ``VDD`` and ``VSS`` (the cells' ``VPWR`` and ``VGND``, the SRAMs' ``vccd1`` and ``vssd1``), fed at the ends of the met5 straps on the east and west edges, where the chip's grid must join them.
 The block's own static IR drop is budgeted within the requirements' 2 % per rail, so the chip's grid must keep its own drop up to those strap ends within what remains of the 2 %.
+
+Views
+-----
+
+``make handoff`` writes the views from the finished layout into build/handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mpcp.gds``, ``mpcp.lef``
+     - layout and abstract, with every layer that the block uses blocked over its area
+   * - ``mpcp.v``
+     - netlist of the finished layout
+   * - ``mpcp_pins.txt``
+     - pin order: each port's edge, layer and position, edge by edge
+   * - ``mpcp_ss_100C_1v60.lib``, ``mpcp_ff_n40C_1v95.lib``
+     - timing views, each written in a session with only its own corner loaded
+   * - ``mpcp_ss_100C_1v60.spef``, ``mpcp_ff_n40C_1v95.spef``
+     - parasitics extracted with the kit's maximum and minimum rules
+   * - ``mpcp.sdc``, ``func.sdc``, ``shift.sdc``
+     - the block's constraints by mode
+
+The timing views are written from the functional constraints without their input driving cell, which belongs to the chip level.
+Their arcs include the block's clock insertion delay, 4.64 to 5.30 ns at the ``clk`` port registers at the slow corner on the fourth routing's clock tree (runs/route_fourth.rst).
+On the third routing's layout (runs/route_third.rst) the clock to ``mac_rx_valid`` reads 7.08 ns at ss_100C_1v60 and 2.49 ns at ff_n40C_1v95.
