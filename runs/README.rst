@@ -83,6 +83,15 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - not sized
+   * - `syndrome_lanes <syndrome_lanes.rst>`_
+     - aligner and FEC decoder synthesized, and placed alone
+     - 78,059 (wrapper)
+     - +3.331 (lane registers, worst of three placements; -1.365 before)
+     - not recorded
+     - not run
+     - not routed
+     - not routed
+     - not sized
    * - `clock_tree_first <clock_tree_first.rst>`_
      - clock tree and its repair (RTL of a2a0147)
      - 145,532 synthesized

@@ -91,3 +91,17 @@ the freeze. Each stays open with its reason:
   second register on ``rst_n`` beside the AXI block would cut it, but
   synthesis merges two equal registers, and a ``keep`` attribute on the
   register or its process did not stop it in a small test.
+
+Changes since the freeze
+------------------------
+
+* The aligner's parity-start look-ahead starts from registers
+  (runs/syndrome_lanes.rst), in the commit that adds this entry. Reason: the
+  repair after the fourth routing's global routing started from
+  ``u_fec/syndrome/lanes[111]`` at -4.656 ns (runs/route_fourth.rst), on a
+  path from the aligner's window through the header select, the
+  parity-start decisions, the decoder's position decode and the lane select.
+  The aligner registers the headers a clock early and ``ahead`` from the
+  clock before, and shows ``ahead_data`` to the decoder. Proved equivalent
+  cycle for cycle at mpcp; the bench runs ``workload``, ``shortened``,
+  ``uncorrectable`` and ``core_reset`` pass.
