@@ -328,6 +328,81 @@ when this record was written; the flow's scripts then run fill, the final
 report, the GDS and sign-off's slack, clocks, electrical and antenna checks
 on it.
 
+Repair after global routing, measured
+-------------------------------------
+
+A copy of the clock-tree database ran the flow's global routing stage with
+its repair switched on (``SKIP_INCREMENTAL_REPAIR=0``), timing repair bounded
+to the worst 5 % of endpoints (``TNS_END_PERCENT=5``, no last gasp), on two
+threads beside detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - global routing with pin access
+     - 30
+     - 1,858 tracks of overflow, WNS -4.853 ns
+   * - repair_design
+     - 42
+     - 3,647 slew and 83 capacitance misses, 844 buffers inserted, 3,411 cells resized
+   * - detailed placement and incremental global routing
+     - 2
+     - largest move 28.6 um, WNS -4.656 ns
+   * - repair_timing, 1,420 moves
+     - 35
+     - -2.655 ns from move 960 on, at ``u_gate_builder/gate_second_start[30]``; stopped
+
+So repair_design and the incremental routing after it fit in 45 minutes, and
+can come back. Timing repair cannot close what is left at this stage.
+
+Paths at global routing
+-----------------------
+
+The two endpoints that held the repair were timed on the global-routing
+database without repair, once with global routing's parasitics and once with
+placement parasitics (``estimate_parasitics``, ss_100C_1v60, same netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Placement parasitics (ns)
+     - Global routing (ns)
+   * - ``u_gate_builder/gate_second_start[30]``
+     - -1.533
+     - -3.392
+   * - ``u_fec/syndrome/lanes[111]``
+     - -1.499
+     - -4.641
+   * - whole block (WNS)
+     - -2.08
+     - -4.85
+
+Net by net, global routing gives the short nets on the GATE builder path
+6 to 50 % more capacitance than placement does (a third on most), and the
+path is a long chain of single-strength cells, so each stage loses 40 to
+230 ps. The GATE builder
+path is 17 levels of such cells between two enable scan flops
+(``sedfxbp``, 1.56 ns from clock to output and 0.98 ns of setup at ss):
+
+.. code-block:: text
+
+     2    0.087    0.515    1.561    6.616 v u_gate_builder/fetch_count[0]$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxbp_2)
+     2    0.012    0.964    1.008    8.486 ^ u_gate_builder/_1855_/Y (sky130_fd_sc_hd__nor4bb_1)
+     ...
+     1    0.015    0.268    0.377   19.675 v u_gate_builder/_1904_/Y (sky130_fd_sc_hd__nand2b_1)
+                                    -3.392   slack (VIOLATED)
+
+It is the start time's subtraction with the shift select in front of it, in
+the clock that offers the GATE. The syndrome lane path starts in the
+aligner's delimiter search and runs through the position decode into the
+lane register's shift select, because the lanes are registered a clock
+ahead of the blocks. Both are structural. Repair can size them only a little,
+so they have to be shortened in the RTL, cycle for cycle.
+
 What follows
 ------------
 
