@@ -263,6 +263,11 @@ module gate_builder (
   logic [49:0] fetch_second;
   logic [15:0] round_trip_read;      // the broadcast entry and a clear valid bit read 0
   logic [15:0] fetch_round_trip;
+  logic [49:0] second_read;          // a lone grant leaves the second field zero
+  logic [15:0] round_trip_fetched;
+
+  assign second_read = (fetch_count == 2'd2) ? grant_read_data : 50'd0;
+  assign round_trip_fetched = (round_trip_read_done && round_trip_read_valid) ? round_trip_read_time : round_trip_read;
 
   always_ff @(posedge clk) begin
     if (read_start) begin
@@ -277,24 +282,86 @@ module gate_builder (
       fetch_first <= grant_read_data;
     end
 
-    // a lone grant leaves the second field zero
     if (grant_read_second) begin
-      fetch_second <= (fetch_count == 2'd2) ? grant_read_data : 50'd0;
+      fetch_second <= second_read;
     end
 
     if (fetch_complete_now) begin
-      fetch_round_trip <= (round_trip_read_done && round_trip_read_valid) ? round_trip_read_time : round_trip_read;
+      fetch_round_trip <= round_trip_fetched;
     end
   end
+
+  // The same fields as they stand after this edge.
+  logic [49:0] first_next;
+  logic [1:0]  count_next;
+  logic [49:0] second_next;
+  logic [15:0] round_trip_next;
+
+  assign first_next = grant_read_first ? grant_read_data : fetch_first;
+  assign count_next = grant_read_first ? grant_read_count : fetch_count;
+  assign second_next = grant_read_second ? second_read : fetch_second;
+  assign round_trip_next = fetch_complete_now ? round_trip_fetched : fetch_round_trip;
 
   // OFFERED GATE
   // Each start time is shifted as the GATE is offered. A discovery grant is
   // sent unshifted, and a lone grant keeps the second field zero.
   logic [15:0] first_shift;
   logic [15:0] second_shift;
+  logic [15:0] first_shift_next;
+  logic [15:0] second_shift_next;
 
   assign first_shift = fetch_first[49] ? 16'h0000 : fetch_round_trip;
   assign second_shift = (fetch_second[49] || fetch_count != 2'd2) ? 16'h0000 : fetch_round_trip;
+  assign first_shift_next = first_next[49] ? 16'h0000 : round_trip_next;
+  assign second_shift_next = (second_next[49] || count_next != 2'd2) ? 16'h0000 : round_trip_next;
+
+  // SHIFT LOOKAHEAD
+  // The borrow chain of the shift is split over two clocks, so that the
+  // offer does not carry a 32-bit chain behind the shift select. At every
+  // edge, from the fields as they stand after it, each 4-bit group of a
+  // start's low half registers whether it borrows by itself (start below
+  // shift) and, above group 0, whether it passes a borrow on (start equal
+  // to shift), and each start registers whether its bits 23 to 16 are zero.
+  // These plain registers match the fetched fields from the first edge on,
+  // in whatever order the fields and the round-trip time are written before
+  // the offer. The offer then looks ahead over the four groups, borrows
+  // within one group and decrements the high half a byte at a time.
+  logic [3:0] first_group_borrow;
+  logic [3:1] first_group_pass;
+  logic       first_middle_zero;
+  logic [3:0] second_group_borrow;
+  logic [3:1] second_group_pass;
+  logic       second_middle_zero;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      first_group_borrow[g] <= first_next[4*g +: 4] < first_shift_next[4*g +: 4];
+      second_group_borrow[g] <= second_next[4*g +: 4] < second_shift_next[4*g +: 4];
+    end
+    for (int g = 1; g < 4; g++) begin
+      first_group_pass[g] <= first_next[4*g +: 4] == first_shift_next[4*g +: 4];
+      second_group_pass[g] <= second_next[4*g +: 4] == second_shift_next[4*g +: 4];
+    end
+    first_middle_zero <= first_next[23:16] == 8'h00;
+    second_middle_zero <= second_next[23:16] == 8'h00;
+  end
+
+  // start - {16'h0000, shift}, given the registered lookahead of the pair
+  function automatic logic [31:0] shifted_start(input logic [31:0] start, input logic [15:0] shift,
+                                                input logic [3:0] group_borrow, input logic [3:1] group_pass,
+                                                input logic middle_zero);
+    logic [4:1]  borrow;             // into groups 1 to 3, and out of the low half
+    logic [31:0] result;
+    result[3:0] = start[3:0] - shift[3:0];
+    borrow[1] = group_borrow[0];
+    for (int g = 1; g < 4; g++) begin
+      result[4*g +: 4] = start[4*g +: 4] - shift[4*g +: 4] - {3'd0, borrow[g]};
+      borrow[g+1] = group_borrow[g] | (group_pass[g] & borrow[g]);
+    end
+    result[23:16] = start[23:16] - {7'd0, borrow[4]};
+    result[31:24] = start[31:24] - {7'd0, borrow[4] & middle_zero};
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,9 +378,9 @@ module gate_builder (
       gate_llid <= fetch_llid;
       gate_source <= mac_address;
       gate_flags <= {1'b0, fetch_second[48], fetch_first[48], fetch_first[49], 2'b00, fetch_count};
-      gate_first_start <= fetch_first[31:0] - {16'h0000, first_shift};
+      gate_first_start <= shifted_start(fetch_first[31:0], first_shift, first_group_borrow, first_group_pass, first_middle_zero);
       gate_first_length <= fetch_first[47:32];
-      gate_second_start <= fetch_second[31:0] - {16'h0000, second_shift};
+      gate_second_start <= shifted_start(fetch_second[31:0], second_shift, second_group_borrow, second_group_pass, second_middle_zero);
       gate_second_length <= fetch_second[47:32];
     end
   end
