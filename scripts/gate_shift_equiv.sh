@@ -1,16 +1,9 @@
 #!/bin/sh
-# Sequential equivalence of two GATE builder versions, every output in every
-# cycle from the all-zero state, with every input free (rst_n included).
-# Usage: gate_shift_equiv.sh GOLD_SV GATE_SV LOG
-# Both files are read with read_slang, joined in a miter (miter -equiv
-# -flatten -make_assert) and proved by temporal induction (sat -tempinduct
-# -set-init-zero). Output equality alone is not inductive, because a fetched
-# GATE can wait any number of cycles before it is offered, so the induction
-# also proves, and assumes for its earlier steps, that every register of the
-# gold version equals the register of the same name in the gate version. The
-# gate version's own registers get no invariant: the induction length must
-# cover them. An induction that does not close within MAXSTEPS (default 8)
-# steps fails the proof, as does a counterexample or a time-out.
+# Usage: [MAXSTEPS=8] gate_shift_equiv.sh GOLD_SV GATE_SV LOG
+# A fetched GATE can wait any number of cycles before it is offered, so output
+# equality alone is not inductive. The induction also proves, and assumes for
+# its earlier steps, that each gold register equals the gate register of the
+# same name. An induction that does not close in MAXSTEPS fails.
 here=$(cd "$(dirname "$0")" && pwd)
 gold=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 gate=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")

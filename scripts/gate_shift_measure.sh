@@ -1,15 +1,7 @@
 #!/bin/sh
-# Worst register-to-register path of the GATE builder, synthesized alone.
-# Usage: gate_shift_measure.sh NAME GATE_BUILDER_SV
-# Synthesis follows flow/synth.tcl for one unit: read_slang, synth flat with
-# the Kogge-Stone adder map, dfflibmap and abc -D 12800 to the ss_100C_1v60
-# Liberty with the platform's don't-use cells, ABC's driver and load as the
-# flow sets them (buf_1, 5 fF). OpenSTA (openroad -threads 1) then times the
-# netlist without wires: 12.8 ns clock, 0.4 ns setup uncertainty, 5% OCV
-# derates as constraints/mpcp.sdc. Prints STAT, SLACK and DEPTH lines.
-# PLACE=1 adds a placement of the unit alone (see below).
-# ABC_D overrides the ABC delay target (12800 ps unless given).
-# Results go to build/gate_shift/NAME.
+# Usage: [PLACE=1] [ABC_D=12800] gate_shift_measure.sh NAME GATE_BUILDER_SV
+# Synthesis follows flow/synth.tcl for this one unit, and OpenSTA times it at
+# ss_100C_1v60 without wires, or with placement parasitics when PLACE=1.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
