@@ -48,8 +48,10 @@ synth: views
 	$(ORFS) synth
 	ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/cells_by_unit.txt
 
+# The outline is frozen with the RTL (flow/outline.mk); scripts/outline.tcl
+# then reports the netlist's starting utilization in it.
 outline: synth
-	ODB=$(RESULTS)/1_synth.odb OUTLINE=$(WORK_HOME)/outline.mk $(OPENROAD) scripts/outline.tcl
+	ODB=$(RESULTS)/1_synth.odb OUTLINE=$(WORK_HOME)/outline.mk FROZEN=flow/outline.mk $(OPENROAD) scripts/outline.tcl
 
 floorplan: outline
 	$(ORFS) floorplan

@@ -105,10 +105,10 @@ export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 # ends without overflow. Until then global routing may end with congestion
 # for the detailed router to resolve (flow/pre_global_route.tcl). It stops
 # after 10 of its extra iterations, which took about two minutes each and
-# removed little after the fifth. The flow's repair after global routing is
-# off: on the fourth routing its repair_design took 35 minutes, and its
-# repair_timing then held the worst slack at -2.655 ns for 3,000 moves
-# (runs/route_fourth.rst).
+# removed little after the fifth. The flow's own repair after global
+# routing is off, because its repair_timing held the worst slack at -2.655 ns
+# for 35 minutes on the fourth routing (runs/route_fourth.rst); the hook runs
+# repair_design alone with global routing's parasitics.
 export PRE_GLOBAL_ROUTE_TCL    = $(MPCP_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(MPCP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose

@@ -1,5 +1,15 @@
 source $::env(MPCP_ROOT)/flow/timing_report.tcl
 
+# SLEW AND CAPACITANCE REPAIR
+# repair_design runs on global routing's parasitics, and the nets of the cells
+# that it adds or moves are routed again. Timing repair is left out, because
+# at this stage it stopped gaining at -2.655 ns on the fourth routing.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
 # nets into the macros are repaired too. A 30 % ratio margin leaves room for
