@@ -272,6 +272,24 @@ so every slack that touches them is an estimate.
      - 1,858
      - not routed
      - 6.58
+   * - `route_fourth <route_fourth.rst>`_ (repair after global routing)
+     - repair_design and incremental global routing on a copy, then repair_timing on the worst 5 % of endpoints, stopped after 35 minutes
+     - 157,014 synthesized; 844 more buffers
+     - -2.655
+     - -1,155.7 (worst 5 %)
+     - not run
+     - not read after the incremental routing
+     - not routed
+     - 6.58
+   * - `gate_shift <gate_shift.rst>`_
+     - GATE builder synthesized and placed alone, before and after its shift lookahead
+     - 1,559 before, 1,737 after (unit)
+     - +1.502 before, +6.454 after (path, placed)
+     - not recorded
+     - not run
+     - not routed
+     - not routed
+     - not sized
    * - `route_fourth <route_fourth.rst>`_ (detailed routing)
      - detailed routing, still running after fifteen iterations (flow of d07c576)
      - 157,014 synthesized
