@@ -276,7 +276,7 @@ so every slack that touches them is an estimate.
      - repair_design and incremental global routing on a copy, then repair_timing on the worst 5 % of endpoints, stopped after 35 minutes
      - 157,014 synthesized; 844 more buffers
      - -2.655
-     - -1,155.7 (worst 5 %)
+     - -3,607 (endpoints)
      - not run
      - not read after the incremental routing
      - not routed
