@@ -302,6 +302,30 @@ routing's:
      -
      - 334
      - 14
+   * - 15
+     -
+     - 316
+     - 18
+   * - 16
+     -
+     - 265
+     - 12
+   * - 17
+     -
+     - 293
+     - 3
+   * - 18
+     -
+     - 164
+     - 13
+   * - 19
+     -
+     - 118
+     - 7
+   * - 20
+     -
+     - 111
+     - 5
 
 The first iterations' shorts on met1 and met3 are cleared far faster than
 on the third routing. After iteration 5 the router's report, summed over
@@ -322,11 +346,56 @@ south edge, and the syndrome band's west end):
 
 After iteration 10 the report still puts 312 of its 1,017 markers on the
 aligner's nets and 292 on the syndromes'. After iteration 11, 252 of the 751
-violations were met1 shorts and 138 met3 shorts. From iteration 10 on, each
-iteration took 7 to 14 minutes for a quarter fewer violations. The run was still going
-when this record was written; the flow's scripts then run fill, the final
-report, the GDS and sign-off's slack, clocks, electrical and antenna checks
-on it.
+violations were met1 shorts and 138 met3 shorts.
+
+The first run was stopped by the end of its session after iteration 14. The
+run was made again from the same global routing, with the router bounded at
+20 iterations (``DETAILED_ROUTE_END_ITERATION=20``) on 13 threads, and gave
+the same counts iteration for iteration. It ended after iteration 20 with
+111 violations, 3 hours 37 minutes after its start:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 111.
+   Viol/Layer        met1   met2   met3   met4   met5
+   Metal Spacing        0      2      0      3      0
+   Short                8     20     50     22      6
+   [INFO ANT-0002] Found 1909 net violations.
+   [INFO ANT-0001] Found 2650 pin violations.
+
+The 111 markers sit on a few nets next to the upper codeword buffers. 81 of
+them are shorts against the buffers' own metal and 15 against the supply
+nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Markers
+     - Where
+   * - ``ahead_phase[3]``
+     - 65
+     - a vertical run over codeword buffer 3 at x = 770 um, from 88 um below its top edge to the edge
+   * - ``u_aligner/net7625``
+     - 18
+     - at codeword buffer 3's bottom edge, x = 612 um
+   * - ``u_fec/net10692``
+     - 13
+     - just below codeword buffer 4's top edge, x = 1,258 um
+   * - 13 nets of the syndrome band
+     - 14
+     - at the mouth of the channel between the two upper buffers, x = 931 to 941 um
+   * - ``u_aligner/_01512_``
+     - 1
+     - met1 against VDD at x = 282 um
+
+The macros have no placement halo, so 58 cells stand in the first row
+above the upper buffers, and the router reached some of their pins, and
+crossed the buffers, through the macros' obstructions. The fill, the final
+report and the GDS followed without error (``6_final.gds``).
+
+.. image:: route_fourth_layout.png
+   :width: 600
 
 Repair after global routing, measured
 -------------------------------------
