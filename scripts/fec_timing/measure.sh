@@ -25,7 +25,7 @@ lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60
 
 # SYNTHESIS
 if [ "${REUSE:-0}" != 1 ]; then
-files="$rtl/gf_pkg.sv $rtl/burst_aligner.sv $rtl/clock_gate.sv $here/buffer_stub.sv $rtl/fec_chien.sv \
+files="$rtl/gf_pkg.sv $(ls $rtl/aligner_header_select.sv 2>/dev/null) $rtl/burst_aligner.sv $rtl/clock_gate.sv $here/buffer_stub.sv $rtl/fec_chien.sv \
 $rtl/fec_decoder.sv $rtl/fec_evaluator.sv $rtl/fec_root_queue.sv $rtl/fec_syndrome.sv $here/solver_stub.sv $wrapper"
 cat > synth.ys <<YOSYS
 read_liberty -lib $lib

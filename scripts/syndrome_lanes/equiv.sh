@@ -26,10 +26,15 @@ log=$3
 script=${log%.log}.ys
 keep="mpcp burst_aligner fec_decoder ${KEEP:-}"
 files=$(python3 -c "import json; print(' '.join(f.split('/', 1)[1] for f in json.load(open('$root/design.json'))['files']))")
-modules=$(cd "$gold" && sed -n 's/^ *module *\([A-Za-z0-9_]*\).*/\1/p' $files | sort -u)
+present() {
+  for file in $files; do
+    [ -f "$1/$file" ] && printf '%s ' "$1/$file"
+  done
+}
+modules=$(sed -n 's/^ *module *\([A-Za-z0-9_]*\).*/\1/p' $(present "$gold") | sort -u)
 blackbox=""
 cut=""
-kept_files=$(for module in $keep; do grep -l "^ *module *$module\b" $(for file in $files; do printf '%s ' "$gold/$file"; done); done)
+kept_files=$(for module in $keep; do grep -l "^ *module *$module\b" $(present "$gold"); done)
 for module in $modules; do
   case " $keep " in *" $module "*) continue ;; esac
   # Only modules that a kept module instantiates; the rest go with their parent.
@@ -48,7 +53,7 @@ read_version() {
 read_liberty -lib $cells
 read_liberty -lib $srams/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 read_liberty -lib $srams/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-read_slang --keep-hierarchy --unroll-limit=1000000 $(for file in $files; do printf '%s ' "$1/$file"; done) --top mpcp
+read_slang --keep-hierarchy --unroll-limit=1000000 $(present "$1") --top mpcp
 hierarchy -top mpcp
 $blackbox
 setattr -mod -unset keep_hierarchy

@@ -33,7 +33,7 @@ lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60
 
 # SYNTHESIS
 if [ "${REUSE:-0}" != 1 ]; then
-files="$rtl/gf_pkg.sv $rtl/burst_aligner.sv $rtl/clock_gate.sv $timing/buffer_stub.sv $rtl/fec_chien.sv \
+files="$rtl/gf_pkg.sv $(ls $rtl/aligner_header_select.sv 2>/dev/null) $rtl/burst_aligner.sv $rtl/clock_gate.sv $timing/buffer_stub.sv $rtl/fec_chien.sv \
 $rtl/fec_decoder.sv $rtl/fec_evaluator.sv $rtl/fec_root_queue.sv $rtl/fec_syndrome.sv $timing/solver_stub.sv \
 ${WRAPPER:-$timing/upstream_front.sv}"
 echo "$files" > files.txt
