@@ -397,6 +397,104 @@ report and the GDS followed without error (``6_final.gds``).
 .. image:: route_fourth_layout.png
    :width: 600
 
+Sign-off on the layout
+----------------------
+
+Sign-off's layout checks ran on the finished layout in two runs of their
+own, ``--only slack,clocks,electrical,antenna,routing`` (4 cores) and
+``--only drc,lvs`` (2 cores), started at the same time:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 421 s
+           fail nets: 1909 nets break an antenna rule: _0181_ on met3 at u_report_fifo.dba_report_bitmap[2]$_DFFE_PP_/D (ratio 3522.42, at most 3193.60), ...
+   OPEN  electrical   7 of 19 items passed, 2021 s
+           fail slew/func/ss_100C_1v60: 22741 pins over; worst denc_data[89] 4.598 ns (at most 1), denc_data[83] 4.277 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 576 pins over; worst u_fec/_25849_/X 533.7 fF (at most 194.1), u_fec/last_word[3]$_DFFE_PP_/Q 512.1 fF (at most 194.1)
+   OPEN  slack        35 of 36 items passed, 2021 s
+           fail setup/func/ss_100C_1v60: -5.4774 ns (at least 0), u_aligner/previous_word[96]$_DFF_P_/Q to u_fec/syndrome/lanes[138]$_DFF_P_/D; 4156 of 27101 endpoints miss, by 7313 ns in all
+   FAIL  clocks       16 of 17 items passed, 3126 s
+           fail pending/*: nothing fails under the pending row mpcp:clocks: remove the row
+
+Hold passes at every corner in both modes, and so does setup in scan shift.
+The clock checks pass: the port register skew and the clock slew that the
+third routing's layout missed at the reset registers are met now that those
+registers are moved next to their clock's other registers before the tree,
+so the row mpcp:clocks is taken off the pending list. Slew and capacitance
+miss as expected without the repair after global routing. Failing setup
+endpoints by unit, with the extracted parasitics at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Failing endpoints
+     - Worst slack (ns)
+   * - syndromes
+     - 351
+     - -5.477
+   * - Chien search
+     - 157
+     - -5.417
+   * - solver
+     - 1,290
+     - -4.486
+   * - round-trip table
+     - 257
+     - -4.125
+   * - aligner
+     - 52
+     - -3.889
+   * - FEC window registers
+     - 408
+     - -3.868
+   * - root queue
+     - 113
+     - -3.712
+   * - GATE builder
+     - 19
+     - -3.416
+   * - FEC evaluation slots
+     - 800
+     - -3.099
+   * - all others
+     - 709
+     - -2.813
+
+Extracted, the slack is 0.6 ns worse than global routing's estimate, not
+better. The four worst paths run from ``u_aligner/previous_word[96]`` into
+the syndrome lanes, the path that runs/syndrome_lanes.rst shortens, and the
+Chien search's root count follows at -5.417 ns.
+
+``make scan-shift`` on the final netlist passes on all eight chains::
+
+   scan_shift: 3169 shift clocks of 40 ns simulated in 6 s
+   scan_shift:     0 clk          1575  pass, pattern of 1591 bits out after 1575 clocks
+   scan_shift:     7 axi_aclk      201  pass, pattern of 217 bits out after 201 clocks
+   scan_shift: passed
+
+``make clock-balance`` on the final database, with the flow's extracted
+parasitics (``6_final.spef``, written with the kit's maximum rules at both
+corners), fails at both corners. The axi_aclk tree comes out 330 ps later
+than after the tree, while clk's crossing registers keep their spread:
+
+.. code-block:: text
+
+   clock_balance: clk       crossing         882    4685.2    5052.6    5330.0
+   clock_balance: axi_aclk  crossing         169    5504.7    5535.5    5573.0
+   clock_balance: worst crossing pair 887.8 ps against 150 ps at ss_100C_1v60
+   clock_balance: worst crossing pair 270.3 ps against 150 ps at ff_n40C_1v95
+
+Routing ECO, tried
+------------------
+
+A side script took up the wires of the 17 nets named in the router's last
+report and ran the router again on them for ten iterations, with every
+other net kept, on 4 threads. It ended at 220 violations instead of 111
+(88 of them on the aligner's nets), so the leftover shorts are not a matter
+of routing order. They come from cells and routes pressed against the
+upper codeword buffers, and need room at the macros' edges.
+
 Repair after global routing, measured
 -------------------------------------
 
