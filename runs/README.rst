@@ -299,12 +299,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - not sized
-   * - `route_fourth <route_fourth.rst>`_ (detailed routing)
-     - detailed routing, still running after fifteen iterations (flow of d07c576)
+   * - `route_fourth <route_fourth.rst>`_ (detailed routing and GDS)
+     - detailed routing (20 iterations), fill, GDS, sign-off's layout checks (flow of d07c576)
      - 157,014 synthesized
-     - not extracted
-     - not extracted
-     - not extracted
+     - -5.477 (extracted)
+     - -7,313
+     - +0.023
      - 1,858 (global)
-     - 334 after fifteen iterations
+     - 111 router, 27 DRC deck
      - 6.58
