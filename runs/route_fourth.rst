@@ -400,7 +400,8 @@ report and the GDS followed without error (``6_final.gds``).
 Sign-off on the layout
 ----------------------
 
-Sign-off's layout checks ran on the finished layout in two runs of their
+Sign-off's layout checks, which read the layout, its netlist and the
+constraints but not the RTL, ran on the finished layout in two runs of their
 own, ``--only slack,clocks,electrical,antenna,routing`` (4 cores) and
 ``--only drc,lvs`` (2 cores), started at the same time:
 
@@ -415,6 +416,25 @@ own, ``--only slack,clocks,electrical,antenna,routing`` (4 cores) and
            fail setup/func/ss_100C_1v60: -5.4774 ns (at least 0), u_aligner/previous_word[96]$_DFF_P_/Q to u_fec/syndrome/lanes[138]$_DFF_P_/D; 4156 of 27101 endpoints miss, by 7313 ns in all
    FAIL  clocks       16 of 17 items passed, 3126 s
            fail pending/*: nothing fails under the pending row mpcp:clocks: remove the row
+
+The deck run:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 6 items passed, 3760 s
+           fail rule/m2.2: 8 of 'm2.2 : min. m2 spacing : 0.14um' at (940.44, 1015.50) in mpcp, (771.55, 930.32) in mpcp, ...
+           fail rule/m3.2: 12 of 'm3.2 : min. m3 spacing : 0.3um' at (771.83, 994.68) in mpcp, ...
+           fail rule/m4.2: 7 of 'm4.2 : min. m4 spacing : 0.3um' at (769.80, 1013.54) in mpcp, ...
+   OPEN  lvs          9 of 11 items passed, 5090 s
+           fail macro/sky130_sram_1kbyte_1rw1r_32x256_8: 18 faults at the macro's edge: a wire touches its inner met2 at (771.67, 951.60), ...
+           fail shorts: 3 shorts: VDD [_3655_/VPB (1596.89, 2337.84)] with VSS [...] with ahead_phase[3] [...], net17577 [...] with ahead_blocks[79] [...] with scan_enable_group_6 [...], ahead_blocks[86] [...] with u_fec/net8840 [...]
+
+Every DRC marker but one lies on ``ahead_phase[3]``'s run over codeword
+buffer 3 at x = 770 um, and the last at the mouth of the channel between the
+upper buffers. LVS fails on the same nets: the run over the buffer touches
+its inner metal and both supplies, so it joins VDD to VSS, and two more
+merged nets sit at the channel's mouth. With those few nets routed
+elsewhere, the layout would pass both decks.
 
 Hold passes at every corner in both modes, and so does setup in scan shift.
 The clock checks pass: the port register skew and the clock slew that the
