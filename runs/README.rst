@@ -290,6 +290,15 @@ so every slack that touches them is an estimate.
      - not read after the incremental routing
      - not routed
      - 6.58
+   * - `route_fifth <route_fifth.rst>`_ (placement)
+     - detailed placement with both restructurings (flow of 9c4418d)
+     - 158,206 synthesized; 16,885 repair buffers
+     - -8.592
+     - -4,967
+     - +0.053
+     - not routed
+     - not routed
+     - 6.58
    * - `gate_shift <gate_shift.rst>`_
      - GATE builder synthesized and placed alone, before and after its shift lookahead
      - 1,559 before, 1,737 after (unit)

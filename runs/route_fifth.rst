@@ -38,8 +38,31 @@ The frozen outline holds the new netlist at 46.09 % starting utilization::
 The aligner grew by 1,517 cells (10 %) and the GATE builder by 267, while
 the other units moved by a few hundred cells either way with ABC's mapping.
 
-Status
-------
+Placement
+---------
 
-Placement was running when this record was written. The clock tree, global
-routing with its repair, and detailed routing follow.
+Global placement, repair_design (37 minutes: 12,957 slew and 1,765
+capacitance misses, 16,885 buffers inserted, 12,904 cells resized) and
+detailed placement, with ideal clocks and placement parasitics, from the
+stage report:
+
+.. code-block:: text
+
+   slow  setup WNS   -8.592 TNS  -4966.990  hold WNS    0.305 TNS      0.000
+   fast  setup WNS    4.054 TNS      0.000  hold WNS    0.053 TNS      0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed placement
+     - Fourth routing
+     - This run
+   * - WNS / TNS at ss (ns)
+     - -11.944 / -5,598
+     - -8.592 / -4,967
+   * - hold WNS at ff (ns)
+     - +0.034
+     - +0.053
+
+The clock tree, global routing with its repair, and detailed routing had not
+been run when this record was written.
