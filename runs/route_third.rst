@@ -201,7 +201,7 @@ the fast corner's hold -0.027 ns.
 Detailed routing
 ----------------
 
-The brief's rule is to start detailed routing only once global routing is
+Our rule is to start detailed routing only once global routing is
 clean and timing nearly met. Neither holds yet, but the second record's
 router never got below 677,000 violations, so we ran five iterations on
 this global routing to see whether the router now converges:
