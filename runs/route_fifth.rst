@@ -64,5 +64,63 @@ stage report:
      - +0.034
      - +0.053
 
-The clock tree, global routing with its repair, and detailed routing had not
-been run when this record was written.
+Clock tree
+----------
+
+``make cts FLOW_DIR=build/flow9`` on 8 threads, 22 minutes. The tree, the
+SRAM clock pins on the register tree and the balance at the axi_aclk root are
+the fourth routing's. The stage report before and after repair_timing, with
+placement parasitics and propagated clocks:
+
+.. code-block:: text
+
+   before  slow  setup WNS   -9.105 TNS  -5830.174  hold WNS   -0.460 TNS    -53.834
+           fast  setup WNS    3.864 TNS      0.000  hold WNS   -0.233 TNS    -45.787
+   after   slow  setup WNS   -1.949 TNS   -954.950  hold WNS    0.490 TNS      0.000
+           fast  setup WNS    3.833 TNS      0.000  hold WNS    0.150 TNS      0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair
+     - Fourth routing
+     - This run
+   * - WNS / TNS at ss (ns)
+     - -2.077 / -1,193
+     - -1.949 / -955
+   * - hold WNS at ff (ns)
+     - +0.150
+     - +0.150
+
+The balance at the axi_aclk root matched the means (clk crossing registers
+5.019 ns, axi_aclk 4.952 ns at ss), but the clk crossing registers spread
+over 4.606 to 5.267 ns, so the worst crossing pair stays over the
+specification's 150 ps.
+
+Global routing's extra iterations, measured
+-------------------------------------------
+
+The flow stops global routing after 10 of its extra iterations. A side run
+on the fourth routing's tree database, with the flow's layer adjustments and
+the clock nets' rule taken off, ran 36 of 60 before it was stopped. The
+overflow that its congestion reports list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After extra iteration
+     - Overflow (tracks)
+     - On edges without capacity
+   * - 10
+     - 1,924
+     - 495
+   * - 20
+     - 1,549
+     - 306
+   * - 30
+     - 1,747
+     - 698
+
+Iterations took 20 to 40 seconds each, and the overflow stopped falling, so
+the flow keeps 10. Nearly all of it lies in the aligner's west strip and the
+syndrome band above the channel between the upper codeword buffers.
