@@ -78,6 +78,7 @@ export POST_DETAIL_PLACE_TCL  = $(MPCP_ROOT)/flow/detail_place.tcl
 # times their area during global placement (flow/pre_global_place.tcl), 5 %
 # more in all, so the density is 0.34 and the other units keep their spread.
 export PLACE_DENSITY          = 0.34
+export ALIGNER_SPREAD         ?= 1.6
 # Left to itself, port buffering picks the smallest buffer of the library,
 # a clock delay cell of about 0.6 ns at the slow corner.
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4

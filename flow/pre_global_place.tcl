@@ -63,7 +63,7 @@ puts [format "mpcp: %d syndrome cells held in %.1f %.1f %.1f %.1f during global 
 # placement alone each aligner cell takes the size of its own function with
 # the area nearest 1.6 times its own, so that the placer spreads the aligner
 # thinner. flow/global_place.tcl puts every cell back.
-set spread_factor 1.6
+set spread_factor $::env(ALIGNER_SPREAD)
 set ::mpcp_spread_cells {}
 set families {}
 foreach library [[ord::get_db] getLibs] {

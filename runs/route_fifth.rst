@@ -124,3 +124,66 @@ overflow that its congestion reports list:
 Iterations took 20 to 40 seconds each, and the overflow stopped falling, so
 the flow keeps 10. Nearly all of it lies in the aligner's west strip and the
 syndrome band above the channel between the upper codeword buffers.
+
+Global routing
+--------------
+
+``make grt FLOW_DIR=build/flow9`` on 8 threads. Global routing ended with
+five times the fourth routing's overflow, nearly all of it on the aligner's
+nets:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            747674        430326           57.56%             3 /  1 / 781
+   met2            811454        469075           57.81%             1 /  6 / 4745
+   met3            969578        482998           49.82%             5 /  1 / 1137
+   met4            654823        240503           36.73%             1 /  4 / 2407
+   met5            158278         52574           33.22%             2 /  1 / 112
+   Total          3341807       1675476           50.14%            12 / 13 / 9182
+
+The congestion report puts 8,038 of its 9,085 tracks on the aligner's nets,
+in the west strip between 100 and 500 um across and 500 to 900 um up,
+against 757 of 1,752 in the fourth routing. We stopped the stage during its
+repair_design, since detailed routing does not converge at that overflow
+(runs/route_third.rst).
+
+Cause
+-----
+
+Side runs legalized a global placement and routed it globally with the
+flow's layer adjustments and 10 extra iterations, without the repair buffers
+or the tree (``build/integ/dp_grt.tcl``, 2 threads each), so that the two
+RTL versions compare like for like:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Aligner spread
+     - Overflow (tracks)
+     - On the aligner's nets
+   * - fourth routing, frozen RTL
+     - 1.6
+     - 478
+     - 188
+   * - this run
+     - 1.6
+     - 5,078
+     - 4,886
+   * - this run's netlist, placed again
+     - 1.92
+     - 3,697
+     - 3,385
+   * - this run's netlist, placed again
+     - 2.36
+     - 5,707
+     - 5,563
+
+The aligner's cells are spread as before, but the look-ahead's header select
+(``aligner_header_select``, 282 cells after placement) sits in one spot at
+306 to 433 um across and 639 to 760 um up, right in the overflow, and draws
+the next word's window from the whole strip into it. Spreading the aligner
+further only stretches those wires. The restructuring that moved the
+parity-start decisions onto registers (runs/syndrome_lanes.rst) therefore
+costs the block its routability.
