@@ -3,7 +3,6 @@
   "files": [
     "rtl/gf_pkg.sv",
     "rtl/axi_registers.sv",
-    "rtl/aligner_header_select.sv",
     "rtl/burst_aligner.sv",
     "rtl/clock_gate.sv",
     "rtl/crc32_update.sv",

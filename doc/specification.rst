@@ -198,9 +198,6 @@ It stamps each aligned word with the low 16 bits of the local time of the cycle 
 The stamp travels with the word through the codeword buffer to MPCP receive.
 The aligner holds each aligned word for one clock, until the headers of the next word settle whether one of its blocks starts the parity, and then hands it on.
 It also shows the held word and the codeword position of each of its blocks to the FEC decoder in the clock before, so the decoder registers the syndrome steps and the syndrome unit's byte lanes in time for the word.
-The parity-start decision in that clock needs the headers of the word aligned in the same clock, and only while the aligner has stayed locked on the burst since the clock before, when its shift is unchanged.
-The aligner therefore selects those headers a clock early with the shift it holds, from ``brx_data`` and its input register, and registers them, so that the decision and the lane select start from registers.
-This puts a select of four header bits on ``brx_data``'s input budget; the ``BD`` search and the alignment stay behind the input register.
 
 Each aligned word is written into the codeword buffer as it arrives, and the syndrome unit accumulates the 32 syndromes over 16 or 17 byte lanes per clock.
 A two-entry syndrome queue feeds the key-equation solver.
@@ -750,9 +747,6 @@ The ``ahead`` signals show the same word a clock earlier, from the held word's r
    * - ``ahead_block_valid``
      - 2
      - which blocks of that word are valid; only the last word of a burst can have block 0 alone
-   * - ``ahead_data``
-     - 2
-     - which valid blocks of that word are data blocks (``ahead_position`` below 27), straight from the parity-start decision, for the syndrome unit's lane select
    * - ``ahead_position``
      - 10
      - codeword position of each block of that word, block 0 in bits 4 to 0: data blocks 0 to 26, parity blocks P0 to P3 27 to 30

@@ -13,7 +13,6 @@ module burst_aligner (
   output logic [4:0]   aligned_data_blocks,
   output logic [131:0] ahead_blocks,           // word aligned in the next clock
   output logic [1:0]   ahead_block_valid,
-  output logic [1:0]   ahead_data,             // valid blocks of that word that are data blocks
   output logic [1:0][4:0] ahead_position,
   output logic [1:0][2:0] ahead_phase,      // position mod 8 of the blocks that are data
   output logic [4:0]   ahead_data_blocks,
@@ -168,32 +167,6 @@ module burst_aligner (
       ebd0_aligned = ebd0_aligned | (shift_select[s] & ebd_at[s+66]);
       ebd1_aligned = ebd1_aligned | (shift_select[s] & ebd_at[s+132]);
     end
-  end
-
-  // HEADER LOOK-AHEAD
-  // The parity-start decisions below read the headers of the word aligned in
-  // this clock only while the aligner has stayed locked on the same burst
-  // since the clock before (ahead is zero otherwise), and then the shift has
-  // not changed. So the same headers are also selected a clock early, with
-  // that clock's shift from the next clock's window (brx_data and the current
-  // word), and registered. The decisions then start from this register
-  // instead of from the window's 132-way header selects. The select takes the
-  // one-hot shift like the header select above, since the binary shift
-  // differs from it after a word with two BD matches.
-  logic [263:1]    next_window;
-  logic [1:0][1:0] next_header;
-  logic [1:0][1:0] early_header;   // equals header whenever ahead is nonzero
-
-  assign next_window = {brx_data, word[131:1]};
-
-  aligner_header_select u_header_select (
-    .select (shift_select),
-    .window (next_window[199:1]),
-    .header (next_header)
-  );
-
-  always_ff @(posedge clk) begin
-    early_header <= next_header;
   end
 
   // END OF BURST
@@ -379,31 +352,18 @@ module burst_aligner (
   logic [1:0] ahead;               // aligned blocks that follow the held word in its burst
   logic       start0;              // held block 0 is P0 of a shortened codeword
   logic       start1;
-  logic       start1_headers;      // held block 1 starts the parity unless block 0 does
   logic [4:0] position1;           // of held block 1
   logic [4:0] position_step;       // of held block 1 when block 0 starts no parity
   logic [4:0] next_position;
 
-  // ahead is {locked && block1_ready, locked && block0_ready} with first_word
-  // clear. The aligner is locked with first_word clear exactly in a clock
-  // after CONTROL's last branch (the only one that shows both blocks), which
-  // keeps the shift, so shift_early is unchanged, and word_valid is that
-  // clock's brx_valid. So ahead is registered from that clock.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead <= 2'b00;
-    end else begin
-      ahead <= {2{&out_block_valid}} & {brx_valid, brx_valid || shift_early};
-    end
-  end
+  assign ahead = {locked && block1_ready, locked && block0_ready} & {2{!first_word}};
 
   assign start0 = (&held_block_valid) && ahead[0] && position >= 5'd1 && position <= 5'd26
-                  && parity_start(held_header[0], held_header[1], early_header[0]);
+                  && parity_start(held_header[0], held_header[1], header[0]);
   assign position_step = step_position(position);
   assign position1 = start0 ? 5'd28 : position_step;
-  assign start1_headers = held_block_valid[1] && (&ahead) && position <= 5'd25
-                          && parity_start(held_header[1], early_header[0], early_header[1]);
-  assign start1 = start1_headers && !start0;
+  assign start1 = held_block_valid[1] && (&ahead) && !start0 && position <= 5'd25
+                  && parity_start(held_header[1], header[0], header[1]);
   assign next_position = first_word ? 5'd0 : start1 ? 5'd28 : step_position(position1);
 
   always_ff @(posedge clk) begin
@@ -419,15 +379,9 @@ module burst_aligner (
   // The held word and its positions are also shown a clock ahead, so that the
   // decoder can register its own decode of them. A data block's position mod 8
   // does not depend on the parity-start decisions, which come late, so it is
-  // shown apart from the position. Which valid blocks are data blocks
-  // (position below 27) is also shown on its own, straight from the
-  // parity-start decisions, because it selects all the syndrome lanes: block 1
-  // is a data block when neither held block starts the parity and
-  // position_step is below 27.
+  // shown apart from the position.
   assign ahead_blocks = held_blocks;
   assign ahead_block_valid = held_block_valid & {2{held_valid}};
-  assign ahead_data[0] = ahead_block_valid[0] && !start0 && position < 5'd27;
-  assign ahead_data[1] = ahead_block_valid[1] && !start0 && !start1_headers && position_step < 5'd27;
   assign ahead_position[0] = start0 ? 5'd27 : position;
   assign ahead_position[1] = start1 ? 5'd27 : position1;
   assign ahead_phase[0] = position[2:0];

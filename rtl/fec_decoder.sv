@@ -13,7 +13,6 @@ module fec_decoder #(
   input  logic [4:0]   aligned_data_blocks,
   input  logic [131:0] ahead_blocks,
   input  logic [1:0]   ahead_block_valid,
-  input  logic [1:0]   ahead_data,
   input  logic [1:0][4:0] ahead_position,
   input  logic [1:0][2:0] ahead_phase,
   input  logic [4:0]   ahead_data_blocks,
@@ -76,8 +75,6 @@ module fec_decoder #(
   // The aligner shows every block's codeword position a clock ahead, so the
   // syndrome steps are decoded then and registered. The reset is part of the
   // next state because the syndrome's lane register takes next_data as well.
-  // The data flag selects all 144 lane bits late in the clock, so it comes
-  // from the aligner's own data flags rather than from the position compare.
   logic [4:0] parity_blocks;       // m of the open codeword, from P0 on
   logic       open_first;          // open codeword starts its burst
   logic [7:0] open_address;
@@ -96,7 +93,7 @@ module fec_decoder #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      next_data[b] = ahead_data[b] && rst_n;   // present and ahead_position[b] < 27
+      next_data[b] = next_present[b] && ahead_position[b] < 5'd27;
       next_parity_start[b] = next_present[b] && ahead_position[b] == 5'd27;
       next_last[b] = next_present[b] && ahead_position[b] == 5'd30;
       next_start[b] = next_present[b] && ahead_position[b] == 5'd0;

@@ -100,7 +100,6 @@ module mpcp #(
   logic [4:0]   aligned_data_blocks;
   logic [131:0] ahead_blocks;
   logic [1:0]   ahead_block_valid;
-  logic [1:0]   ahead_data;
   logic [1:0][4:0] ahead_position;
   logic [1:0][2:0] ahead_phase;
   logic [4:0]   ahead_data_blocks;
@@ -198,7 +197,6 @@ module mpcp #(
     .aligned_data_blocks (aligned_data_blocks),
     .ahead_blocks        (ahead_blocks),
     .ahead_block_valid   (ahead_block_valid),
-    .ahead_data          (ahead_data),
     .ahead_position      (ahead_position),
     .ahead_phase         (ahead_phase),
     .ahead_data_blocks   (ahead_data_blocks),
@@ -220,7 +218,6 @@ module mpcp #(
     .aligned_data_blocks     (aligned_data_blocks),
     .ahead_blocks            (ahead_blocks),
     .ahead_block_valid       (ahead_block_valid),
-    .ahead_data              (ahead_data),
     .ahead_position          (ahead_position),
     .ahead_phase             (ahead_phase),
     .ahead_data_blocks       (ahead_data_blocks),

@@ -153,7 +153,7 @@ Cause
 
 Side runs legalized a global placement and routed it globally with the
 flow's layer adjustments and 10 extra iterations, without the repair buffers
-or the tree (``build/integ/dp_grt.tcl``, 2 threads each), so that the two
+or the tree (scripts/side_route.tcl, 2 threads each), so that the two
 RTL versions compare like for like:
 
 .. list-table::
@@ -187,3 +187,27 @@ the next word's window from the whole strip into it. Spreading the aligner
 further only stretches those wires. The restructuring that moved the
 parity-start decisions onto registers (runs/syndrome_lanes.rst) therefore
 costs the block its routability.
+
+The same side run on the RTL without the look-ahead, synthesized again with
+the GATE builder's change, and on the look-ahead's RTL with its select not
+kept apart in synthesis (3 threads each, the flow's spread of 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Aligner cells placed
+     - Overflow (tracks)
+     - On the aligner's nets
+   * - without the look-ahead
+     - 12,291
+     - 160
+     - 155
+   * - look-ahead, select flattened
+     - 12,007
+     - 3,169
+     - 2,912
+
+So the look-ahead's logic itself, not its hierarchy, overflows the strip.
+The look-ahead is withdrawn (runs/syndrome_lanes.rst), and the sixth routing
+starts from the RTL without it.

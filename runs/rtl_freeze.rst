@@ -105,3 +105,15 @@ Changes since the freeze
   clock before, and shows ``ahead_data`` to the decoder. Proved equivalent
   cycle for cycle at mpcp; the bench runs ``workload``, ``shortened``,
   ``uncorrectable`` and ``core_reset`` pass.
+
+* The GATE builder forms its shift a clock ahead (runs/gate_shift.rst).
+  Reason: the repair after the fourth routing's global routing stopped
+  gaining at -2.655 ns on ``u_gate_builder/gate_second_start[30]``. Proved
+  equivalent cycle for cycle against the frozen gate_builder.
+* The aligner's look-ahead above is withdrawn, and the aligner, the FEC
+  decoder and mpcp are back to the frozen RTL. Reason: the fifth routing's
+  global routing overflowed by 9,182 tracks, 8,038 of them on the aligner's
+  nets around the new header select, and side runs like for like gave 160
+  tracks for the RTL without the look-ahead against 3,169 with it when its
+  select is not kept apart in synthesis (runs/route_fifth.rst). The lane path
+  that it shortened stays open.

@@ -282,3 +282,15 @@ What was not checked
   coverage, mutants, gate-level runs and the four-state reset check. The new
   registers take no reset except ``ahead``, as the window registers they
   come from.
+
+Withdrawn
+---------
+
+The block's flow showed what the unit alone could not: the look-ahead's
+header select draws the next word's window from the whole aligner strip to
+one spot, and the fifth routing's global routing overflowed by 9,182 tracks
+there (runs/route_fifth.rst). The change was taken out of the RTL, which is
+back to the frozen aligner and decoder. The proof and measurement scripts in
+scripts/syndrome_lanes/ stay, and run from a checkout of commit 346c359,
+whose design.json lists the select module.
+

@@ -24,7 +24,6 @@ module upstream_front (
   logic [4:0] aligned_data_blocks;
   logic [131:0] ahead_blocks;
   logic [1:0] ahead_block_valid;
-  logic [1:0] ahead_data;
   logic [1:0][4:0] ahead_position;
   logic [1:0][2:0] ahead_phase;
   logic [4:0] ahead_data_blocks;
@@ -33,14 +32,14 @@ module upstream_front (
     .clk(clk), .rst_n(rst_n), .brx_data(brx_data), .brx_valid(brx_valid), .local_time(local_time),
     .aligned_blocks(aligned_blocks), .aligned_start(aligned_start), .aligned_stamp(aligned_stamp),
     .aligned_end(aligned_end), .aligned_truncated(aligned_truncated), .aligned_data_blocks(aligned_data_blocks),
-    .ahead_blocks(ahead_blocks), .ahead_block_valid(ahead_block_valid), .ahead_data(ahead_data), .ahead_position(ahead_position),
-    .ahead_phase(ahead_phase), .ahead_data_blocks(ahead_data_blocks), .event_burst(events[0]), .event_truncated(events[1]));
+    .ahead_blocks(ahead_blocks), .ahead_block_valid(ahead_block_valid), .ahead_position(ahead_position), .ahead_phase(ahead_phase),
+    .ahead_data_blocks(ahead_data_blocks), .event_burst(events[0]), .event_truncated(events[1]));
 
   fec_decoder u_fec (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .aligned_blocks(aligned_blocks), .aligned_start(aligned_start),
     .aligned_stamp(aligned_stamp), .aligned_end(aligned_end), .aligned_truncated(aligned_truncated),
     .aligned_data_blocks(aligned_data_blocks), .ahead_blocks(ahead_blocks), .ahead_block_valid(ahead_block_valid),
-    .ahead_data(ahead_data), .ahead_position(ahead_position), .ahead_phase(ahead_phase), .ahead_data_blocks(ahead_data_blocks), .correct_enable(correct_enable),
+    .ahead_position(ahead_position), .ahead_phase(ahead_phase), .ahead_data_blocks(ahead_data_blocks), .correct_enable(correct_enable),
     .corrected_valid(corrected_valid), .corrected_blocks(corrected_blocks), .corrected_block_valid(corrected_block_valid),
     .corrected_block_error(corrected_block_error), .corrected_block_first(corrected_block_first),
     .corrected_block_last(corrected_block_last), .corrected_stamp(corrected_stamp),
