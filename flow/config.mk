@@ -102,11 +102,11 @@ export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 
 # ROUTING
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in
-# place of the flow's own repair (SKIP_ANTENNA_REPAIR), once global routing
-# ends without overflow. Until then global routing may end with congestion
-# for the detailed router to resolve (flow/pre_global_route.tcl). It stops
-# after 10 of its extra iterations, which took about two minutes each and
-# removed little after the fifth. The flow's own repair after global
+# place of the flow's own repair (SKIP_ANTENNA_REPAIR). Global routing may
+# end with congestion for the detailed router to resolve
+# (flow/pre_global_route.tcl). It stops after 10 of its extra iterations,
+# since more did not lower the overflow (runs/route_fifth.rst). The
+# flow's own repair after global
 # routing is off, because its repair_timing held the worst slack at -2.655 ns
 # for 35 minutes on the fourth routing (runs/route_fourth.rst); the hook runs
 # repair_design alone with global routing's parasitics.
@@ -116,6 +116,7 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_it
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_ALLOW_CONGESTION    ?= 1
 export SKIP_ANTENNA_REPAIR     = 1
+export GRT_ANTENNA_REPAIR      ?= 1
 export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
 # On the third routing the router's violations fell fivefold in its first
 # five iterations (runs/route_third.rst). Thirty bound a run that does not

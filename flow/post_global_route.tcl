@@ -13,12 +13,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
 # nets into the macros are repaired too. A 30 % ratio margin leaves room for
-# the detailed router's own wiring. While global routing ends with overflow
-# the repair is left out: on the fourth routing its first round inserted
-# 6,179 diodes, and the incremental routing of their nets had not ended
-# after 25 minutes.
-if {$::env(GRT_ALLOW_CONGESTION)} {
-  puts "mpcp: antenna repair left out while global routing overflows"
+# the detailed router's own wiring. On the fourth routing, at 1,858 tracks
+# of overflow, its first round inserted 6,179 diodes and the incremental
+# routing of their nets had not ended after 25 minutes, so GRT_ANTENNA_REPAIR
+# can leave it out while global routing overflows that much.
+if {!$::env(GRT_ANTENNA_REPAIR)} {
+  puts "mpcp: antenna repair left out"
 } else {
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
