@@ -317,3 +317,39 @@ so every slack that touches them is an estimate.
      - 1,858 (global)
      - 111 router, 27 DRC deck
      - 6.58
+   * - `signoff_fourth <signoff_fourth.rst>`_
+     - whole sign-off run with ``--record`` on the fourth routing's layout, from the RTL and flow that built it
+     - 157,014 synthesized; 122,945 by sign-off's count
+     - -5.477 (extracted)
+     - -7,313
+     - +0.023
+     - 1,858 (global)
+     - 98 router markers and 18 shorts, 27 DRC deck
+     - 6.58
+   * - `route_fifth <route_fifth.rst>`_ (clock tree)
+     - clock tree and its repair (flow of 9c4418d)
+     - 158,206 synthesized
+     - -1.949
+     - -955
+     - +0.150
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_fifth <route_fifth.rst>`_ (global routing)
+     - global routing, stopped during repair_design for its overflow
+     - 158,206 synthesized
+     - not read
+     - not read
+     - not read
+     - 9,182
+     - not routed
+     - 6.58
+   * - `route_fifth <route_fifth.rst>`_ (side runs)
+     - global placement, legalization and global routing without repair buffers or tree, for the fourth and fifth netlists, wider aligner spreads and the RTL without the look-ahead (scripts/side_route.tcl)
+     - 157,014 to 158,206 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - 478 fourth; 5,078 fifth; 3,697 and 5,707 spread wider; 160 without the look-ahead; 3,169 look-ahead flattened
+     - not routed
+     - 6.58
