@@ -109,11 +109,13 @@ export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 # flow's own repair after global
 # routing is off, because its repair_timing held the worst slack at -2.655 ns
 # for 35 minutes on the fourth routing (runs/route_fourth.rst); the hook runs
-# repair_design alone with global routing's parasitics.
+# repair_design with global routing's parasitics, and timing repair bounded
+# in moves.
 export PRE_GLOBAL_ROUTE_TCL    = $(MPCP_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(MPCP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR_TIMING_ITERATIONS ?= 1000
 export GRT_ALLOW_CONGESTION    ?= 1
 export SKIP_ANTENNA_REPAIR     = 1
 export GRT_ANTENNA_REPAIR      ?= 1

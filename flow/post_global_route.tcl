@@ -2,13 +2,27 @@ source $::env(MPCP_ROOT)/flow/timing_report.tcl
 
 # SLEW AND CAPACITANCE REPAIR
 # repair_design runs on global routing's parasitics, and the nets of the cells
-# that it adds or moves are routed again. Timing repair is left out, because
-# at this stage it stopped gaining at -2.655 ns on the fourth routing.
+# that it adds or moves are routed again.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# SETUP REPAIR
+# Global routing's parasitics put the worst slack 2 to 3 ns below the
+# placement estimate that the repair after the tree worked from. On the
+# fourth routing, timing repair here took it from -4.656 to -2.655 ns within
+# 960 moves and gained nothing in the 460 after, so it stops at
+# GRT_REPAIR_TIMING_ITERATIONS moves, on the worst 5 % of endpoints.
+if {$::env(GRT_REPAIR_TIMING_ITERATIONS) > 0} {
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup -repair_tns 5 -skip_last_gasp \
+    -max_iterations $::env(GRT_REPAIR_TIMING_ITERATIONS)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+}
 
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
