@@ -44,3 +44,108 @@ with ideal clocks and placement parasitics:
      - +0.034
      - +0.053
      - +0.053
+
+This placement was built again from a clean build folder, from synthesis,
+and gave the same cell count (157,381), the same outline figures and the same
+timing after detailed placement to the last digit.
+
+Clock tree
+----------
+
+``make cts FLOW_DIR=build/flow10`` on 8 threads, 31 minutes. The tree, the
+SRAM clock pins on the register tree, the moves of the two reset registers
+(855 and 524 um) and the balance at the clock gates and the axi_aclk root are
+those of the fourth and fifth routings. The stage report before and after
+repair_timing, with placement parasitics and propagated clocks:
+
+.. code-block:: text
+
+   before  slow  setup WNS  -10.836 TNS  -8012.797  hold WNS   -0.424 TNS    -61.978
+           fast  setup WNS    3.724 TNS      0.000  hold WNS   -0.222 TNS    -47.707
+   after   slow  setup WNS   -2.484 TNS  -1332.643  hold WNS    0.481 TNS      0.000
+           fast  setup WNS    3.724 TNS      0.000  hold WNS    0.150 TNS      0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair
+     - Fourth routing
+     - Fifth routing
+     - This run
+   * - WNS / TNS at ss (ns)
+     - -2.077 / -1,193
+     - -1.949 / -955
+     - -2.484 / -1,333
+   * - hold WNS at ff (ns)
+     - +0.150
+     - +0.150
+     - +0.150
+
+The tree's latency at ss runs from 4.546 to 5.296 ns over the clk registers,
+with the crossing registers at 4.819 to 5.242 ns and the axi_aclk registers
+at 4.967 to 5.036 ns (flow log, stage 4_1_cts).
+
+Failing setup endpoints by the unit that holds them, timed again on a copy of
+the database with the platform's wire RC at met2 and the slow Liberty alone
+(so the figures are a little worse than the stage report's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Failing endpoints
+     - TNS (ns)
+     - Worst slack (ns)
+     - Worst path
+   * - solver
+     - 987
+     - -1,361
+     - -3.175
+     - the solver loop, ``start_delta`` to ``delta``
+   * - Chien search
+     - 115
+     - -80
+     - -2.617
+     - the solver's ``done`` into ``record_roots``
+   * - round-trip table
+     - 197
+     - -132
+     - -2.530
+     - the core reset register into ``access_valid``
+   * - FEC decoder (other)
+     - 1,021
+     - -763
+     - -2.449
+     - ``counted`` into ``corrected_block_error``
+   * - syndromes
+     - 158
+     - -176
+     - -2.327
+     - ``u_aligner/previous_word`` into the lanes
+   * - aligner
+     - 45
+     - -36
+     - -1.886
+     - ``previous_word`` into ``event_burst``
+   * - all others
+     - 208
+     - -107
+     - -1.276
+     -
+
+The solver keeps two thirds of the missing slack. At detailed placement,
+before the tree's repair, its loop paths were 57 cells deep with 22.8 ns of
+cell delay and spanned 1,361 um of the band that it fills across the core.
+
+``make clock-balance`` on a copy of the clock-tree database, with placement
+parasitics, still fails at both corners, by less than on the fourth routing
+(484.8 and 133.3 ps there):
+
+.. code-block:: text
+
+   clock_balance: clk       crossing         882    4819.4    5068.6    5241.7
+   clock_balance: axi_aclk  crossing         169    4967.4    4988.4    5035.6
+   clock_balance: worst crossing pair 274.4 ps against 150 ps at ss_100C_1v60
+   clock_balance: clk       crossing         882    1828.9    1923.3    1986.5
+   clock_balance: axi_aclk  crossing         169    1831.9    1840.7    1861.3
+   clock_balance: worst crossing pair 154.6 ps against 150 ps at ff_n40C_1v95
