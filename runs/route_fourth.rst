@@ -389,10 +389,14 @@ nets:
      - 1
      - met1 against VDD at x = 282 um
 
-The macros have no placement halo, so 58 cells stand in the first row
-above the upper buffers, and the router reached some of their pins, and
-crossed the buffers, through the macros' obstructions. The fill, the final
-report and the GDS followed without error (``6_final.gds``).
+The router crossed the buffers through the macros' obstructions. An
+earlier version of this record put that down to a missing placement halo,
+which was wrong: the tap cell step cuts the rows 10 um around each macro, so
+the nearest cells stand 10.34 um above the upper buffers (measured on the
+sixth routing's clock-tree database). Global routing, which may end with
+overflow, had already sent these nets over the macros' blocked tracks
+(runs/route_sixth.rst). The fill, the final report and the GDS followed
+without error (``6_final.gds``).
 
 .. image:: route_fourth_layout.png
    :width: 600
