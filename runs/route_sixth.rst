@@ -149,3 +149,108 @@ parasitics, still fails at both corners, by less than on the fourth routing
    clock_balance: clk       crossing         882    1828.9    1923.3    1986.5
    clock_balance: axi_aclk  crossing         169    1831.9    1840.7    1861.3
    clock_balance: worst crossing pair 154.6 ps against 150 ps at ff_n40C_1v95
+
+Global routing
+--------------
+
+``make grt FLOW_DIR=build/flow10`` on 8 threads, with the flow of commit
+3efb0db: global routing with 10 extra iterations, repair_design on global
+routing's parasitics, timing repair bounded at 1,000 moves on the worst 5 %
+of endpoints (``GRT_REPAIR_TIMING_ITERATIONS``), each followed by detailed
+placement and incremental routing, then antenna repair.
+
+Global routing ended with 1,117 tracks of overflow (fourth routing 1,858):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            746831        420707           56.33%             2 /  1 / 156
+   met2            811454        452421           55.75%             1 /  5 / 346
+   met3            969578        464387           47.90%             3 /  1 / 299
+   met4            654823        221930           33.89%             1 /  4 / 279
+   met5            158278         50755           32.07%             1 /  1 / 37
+   Total          3340964       1610200           48.20%             8 / 12 / 1117
+
+Read by the units of the nets in each congested gcell
+(scripts/overflow_units.py), 929 of the 1,071 tracks in the congestion
+report are the aligner's. 278 lie in gcells of no
+capacity, on 32 nets, nearly all of them the aligner's: they run 0 to 110 um
+inside the west edges of codeword buffers 0 and 3, where met1 to met4 are
+blocked. These are the same kind of routes that left the fourth routing's
+shorts over codeword buffer 3. After the repair steps' incremental routing
+the report holds 1,140 tracks, 1,009 of them the aligner's and 328 in gcells
+of no capacity on 36 nets.
+
+The repair steps, from the stage log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - repair_design
+     - 3,594 slew and 89 capacitance misses, 807 buffers inserted, 3,349 cells resized
+   * - timing repair, 1,000 moves
+     - worst slack -4.288 to -2.434 ns (best -2.393 ns after 910 moves), TNS of the repaired 5 % -1,365 to -1,020 ns, all endpoints -4,799 to -3,441 ns, 3,540 to 3,200 failing endpoints
+   * - antenna repair
+     - 3,751 violations; 2,866 jumpers on 2,295 nets, then 5,727 diodes for the 2,008 left
+
+Where the overflow comes from
+-----------------------------
+
+Side runs on copies, each legalized and globally routed with the flow's
+routing settings (scripts/side_route.tcl, 4 threads), count the overflow at
+each stage of this run and for two changes. The totals are global routing's
+own, and the aligner's share and the gcells of no capacity come from its
+congestion report (scripts/overflow_units.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Overflow (tracks)
+     - Aligner's
+     - In gcells of no capacity
+   * - global placement (aligner spread 1.6)
+     - 160
+     - 159
+     - 48 on 12 nets
+   * - placement with repair_design (17,069 buffers)
+     - 872
+     - 780
+     - 232 on 28 nets
+   * - the clock tree (the stage itself)
+     - 1,117
+     - 929
+     - 278 on 32 nets
+   * - global placement, west strip 20 % of the core width (16 %)
+     - 917
+     - 311
+     - 425 on 73 nets
+   * - placement with repair_design, aligner spread 1.9 (1.7 in area)
+     - 1,060
+     - 694
+     - 271 on 33 nets
+
+Most of the overflow arrives with repair_design's buffers in the aligner's
+strip (1,829 buffers, 29,580 um2 there). A wider west strip moved the
+macros east and squeezed the Chien search and the syndromes instead (215
+and 110 tracks), with 4 % more wire. A thicker aligner spread lowered the
+aligner's own overflow but raised the syndromes' (221 against 62). Neither
+change goes into the flow.
+
+The same copy of the clock-tree database, timed with placement parasitics
+and then with global routing's (platform wire RC, slow Liberty alone, no
+repair in between), shows what the routing costs the two worst paths:
+
+.. code-block:: text
+
+   placement       syndrome lane (u_fec/syndrome/lanes[123])   -2.192 ns
+                   solver loop (g_cell[6].element.delta[2])     -3.130 ns
+   global routing  syndrome lane                                -3.491 ns
+                   solver loop                                  -3.985 ns
+
+On the lane path, nets inside the aligner's strip that placement estimates
+at a few femtofarads come out of global routing at 0.06 to 0.07 pF, which
+are detours around the congested gcells. So the aligner's congestion also
+costs timing on the paths that leave it.
