@@ -118,7 +118,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR_TIMING_ITERATIONS ?= 1000
 export GRT_ALLOW_CONGESTION    ?= 1
 export SKIP_ANTENNA_REPAIR     = 1
-export GRT_ANTENNA_REPAIR      ?= 1
+export GRT_ANTENNA_REPAIR      ?= 0
 export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
 # On the third routing the router's violations fell fivefold in its first
 # five iterations (runs/route_third.rst). Thirty bound a run that does not

@@ -27,10 +27,11 @@ if {$::env(GRT_REPAIR_TIMING_ITERATIONS) > 0} {
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF copies, so the
 # nets into the macros are repaired too. A 30 % ratio margin leaves room for
-# the detailed router's own wiring. On the fourth routing, at 1,858 tracks
-# of overflow, its first round inserted 6,179 diodes and the incremental
-# routing of their nets had not ended after 25 minutes, so GRT_ANTENNA_REPAIR
-# can leave it out while global routing overflows that much.
+# the detailed router's own wiring. While global routing overflows, the
+# incremental routing of the new diodes' nets does not end: 6,179 diodes at
+# 1,858 tracks of overflow on the fourth routing (stopped after 25 minutes),
+# 5,727 at 1,140 on the sixth (stopped after 42 minutes). GRT_ANTENNA_REPAIR
+# leaves it out until global routing is clean.
 if {!$::env(GRT_ANTENNA_REPAIR)} {
   puts "mpcp: antenna repair left out"
 } else {
