@@ -99,6 +99,10 @@ export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
+# Crossing registers of both clocks delayed to within 150 ps of each other
+# at both corners (flow/crossing_balance.tcl). Off until a routed run has
+# used it.
+export CROSSING_BALANCE      ?= 0
 
 # ROUTING
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in

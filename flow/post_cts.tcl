@@ -36,6 +36,16 @@ estimate_parasitics -placement
 # The SDC's port budgets refer to a register near each tree's mean arrival,
 # so they follow the delay that the balance adds at the axi_aclk root.
 source $::env(MPCP_ROOT)/flow/clock_balance.tcl
+
+# CROSSING REGISTERS
+# The balance above matches mean latencies only. The stage below delays the
+# early leaves of the crossing registers, and the SDC is read again after it
+# so that the port budgets refer to a register near the new mean.
+if {[env_var_equals CROSSING_BALANCE 1]} {
+  source $::env(MPCP_ROOT)/flow/crossing_balance.tcl
+  read_sdc $::env(MPCP_SDC)
+  estimate_parasitics -placement
+}
 mpcp_timing_report 4_1_cts_before_repair
 
 repair_timing_helper
