@@ -191,11 +191,10 @@ proc mpcp_tune {name masters pins {cost_command mpcp_cost}} {
 
 # TARGET
 # Buffers can only add delay, so the latest crossing register of either
-# clock sets the top. The axi_aclk root first brings the latest axi_aclk
-# register level with the latest clk one, and every group more than a band
-# below half a band under the top is then brought up to it. The delay cells
-# scale from slow to fast by 2.4 to 2.7, against 2.64 for the clk tree, so
-# the fast band is wider than the slow one over that ratio.
+# clock sets the top, and the target lies half a band under it. The
+# axi_aclk tree scales from slow to fast by about 2.73 and the clk tree by
+# 2.64, and the delay cells differ among themselves, so the fast band is
+# wider than the slow one over that ratio.
 set ::mpcp_band {slow 45.0 fast 35.0}
 set clk_pins [dict values [dict get $crossing clk]]
 set axi_pins [dict values [dict get $crossing axi_aclk]]
