@@ -353,3 +353,12 @@ so every slack that touches them is an estimate.
      - 478 fourth; 5,078 fifth; 3,697 and 5,707 spread wider; 160 without the look-ahead; 3,169 look-ahead flattened
      - not routed
      - 6.58
+   * - `crossing_balance <crossing_balance.rst>`_
+     - crossing balance on a copy of the sixth routing's clock tree, after the flow's repair (scripts/side_crossing_balance.tcl)
+     - 207,799 instances before, 207,973 after
+     - -2.484
+     - -1,335 before, -1,321 after
+     - +0.137 before, +0.047 after
+     - not routed
+     - not routed
+     - 6.58

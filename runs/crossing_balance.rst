@@ -1,0 +1,164 @@
+Crossing balance on the sixth routing's clock tree
+==================================================
+
+Register fields cross between ``clk`` and ``axi_aclk`` as timed paths, and
+the specification (section Clocks, resets and modes) holds the two trees' insertion
+delays at the crossing registers within 150 ps at both corners. The flow's
+balance (flow/clock_balance.tcl) matches mean latencies only: it adds delay
+stages at the ``axi_aclk`` root until that tree's mean meets the mean of the
+``clk`` crossing registers. The ``clk`` crossing registers sit on leaves all
+over the ``clk`` tree and keep its spread, so ``make clock-balance`` failed
+on every layout so far (fourth routing: 484.8 / 133.3 ps after the tree,
+887.8 / 270.3 ps routed).
+
+The new stage flow/crossing_balance.tcl runs in flow/post_cts.tcl after the
+mean balance and before timing repair, when ``CROSSING_BALANCE=1`` (default
+0 in flow/config.mk until a routed run has used it). It works on groups of
+crossing registers that share a leaf net:
+
+* The ``axi_aclk`` root stages are resized so that the latest ``axi_aclk``
+  crossing register is level with the latest ``clk`` one. The target is half
+  a band (45 ps at ss, 35 ps at ff) under the latest of the two.
+* Every group more than a band early at ss is delayed. The leaf buffer is
+  resized when the group is alone on its leaf and needs at most 70 ps.
+  Otherwise a new driver takes the group over, beside the leaf buffer on the
+  same parent net (at most four on one parent net) or else behind the leaf
+  buffer, with delay cells ahead of it where one driver is not enough.
+* Masters are chosen by trial swaps, timed incrementally at both corners,
+  against the target and a clock slew of 0.20 ns at ss on the group's pins.
+  A group that ends no nearer the target than it started is put back.
+* Last, the root stages take the masters that give the smallest worst pair
+  at either corner, and the SDC is read again so that the port budgets refer
+  to a register near the new mean.
+
+Run
+---
+
+The sixth routing's clock-tree database (``4_cts.odb`` of build/flow10, after
+the flow's own repair) was copied and run through
+scripts/side_crossing_balance.tcl on 3 threads: both corners, the project
+SDC and placement parasitics, as in the flow. The stage took about 5 minutes.
+``make clock-balance`` was then run on the copy and on the result, with the
+Makefile's command on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement parasitics
+     - Before
+     - After
+   * - worst crossing pair, ss_100C_1v60 (ps)
+     - 274.4 (fail)
+     - 115.5 (pass)
+   * - worst crossing pair, ff_n40C_1v95 (ps)
+     - 154.6 (fail)
+     - 113.0 (pass)
+   * - ``clk`` crossing registers (882) at ss (ps)
+     - 4,819.4 to 5,241.7
+     - 5,178.3 to 5,330.4
+   * - ``axi_aclk`` crossing registers (169) at ss (ps)
+     - 4,967.4 to 5,035.6
+     - 5,214.9 to 5,282.8
+   * - setup WNS / TNS at ss (ns)
+     - -2.484 / -1,334.97
+     - -2.484 / -1,321.22
+   * - hold WNS at ff / at ss (ns)
+     - +0.137 / +0.481
+     - +0.047 / +0.338
+   * - port registers, furthest from their clock's mean at ss (ps)
+     - 242.8 (``clk``), 43.5 (``axi_aclk``)
+     - 257.5 (``clk``), 44.1 (``axi_aclk``)
+   * - clock slew at tt behind the new drivers and the resized leaf (ps)
+     - not read
+     - 133.7 at most, over 629 clock pins
+   * - cells added
+     -
+     - 174
+   * - instances
+     - 207,799
+     - 207,973
+
+The stage's own report and ``make clock-balance``:
+
+.. code-block:: text
+
+   mpcp: crossing latency before at slow: clk 882 4819.4..5241.7 ps (mean 5068.6) axi_aclk 169 4967.4..5035.6 ps (mean 4988.4), worst pair 274.4 ps
+   mpcp: crossing latency before at fast: clk 882 1828.9..1986.5 ps (mean 1923.3) axi_aclk 169 1831.9..1861.3 ps (mean 1840.7), worst pair 154.6 ps
+   mpcp: axi_aclk root with 3 stages, latest crossing register 5258.8 ps at slow, 1943.5 ps at fast
+   mpcp: crossing target 5236.3 ps at slow, 1969.0 ps at fast
+   mpcp: crossing groups kept by kind: resize 1 sibling 67 driver 21 chain 16, 10 put back, 174 cells added in all
+   clock_balance: worst crossing pair 115.5 ps against 150 ps at ss_100C_1v60
+   clock_balance: pass at ss_100C_1v60
+   clock_balance: worst crossing pair 113.0 ps against 150 ps at ff_n40C_1v95
+   clock_balance: pass at ff_n40C_1v95
+
+Hold stays positive without repair. The setup TNS improves by 13.8 ns,
+since a later clock gives more time to the paths that a delayed register
+captures, and most of the paths between the clocks (849 of 900) end at
+``clk`` registers. The port
+register figures and the clock slew at tt were read in a side session with
+the same parasitics, the tt library taking the max-RC wire scaling. The
+block's largest clock slew, 303.1 ps at tt on
+``u_fec/solver/initializer/theta[190]``, is the same before and after and
+lies outside the stage's leaves.
+
+Attempts that failed
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Worst pair ss / ff (ps)
+     - What went wrong
+   * - the first version, retiming every ``axi_aclk`` group and any group early at either corner
+     - 197.7 / 134.7
+     - level at ss, the ``axi_aclk`` tree is 43 ps short at ff, and the drivers added for that put its groups 106 to 166 ps late at ss
+   * - groups early at ss only, new drivers behind the leaf
+     - 200.9 / 158.2
+     - a driver behind the leaf adds at least 150 to 220 ps at ss, so groups that needed less ended up to 188 ps late
+   * - drivers beside the leaf buffer, two per parent net
+     - 205.1 / 160.7
+     - the rest still went behind their leaf
+   * - four per parent net (kept)
+     - 115.5 / 113.0
+     -
+   * - six per parent net
+     - 119.8 / 120.2
+     - the parents' added load put the groups behind their leaves a further 30 ps late
+   * - half the band above the target
+     - 115.0 / 114.4
+     - no gain
+   * - places beside the leaf kept for groups under 250 ps
+     - 193.6 / 133.9
+     - larger groups behind their leaf fell short and were put back
+   * - drivers on the net above a full parent, behind a delay cell
+     - 202.7 / 122.5
+     - the extra load there delayed every leaf below it, and groups ended up to 199 ps late
+   * - one delay cell ahead of a parent whose leaves are all early
+     - no change
+     - no parent qualified, since each also feeds leaves with other registers
+
+What is left and what was not checked
+-------------------------------------
+
+* The aim of about 100 ps, to leave room for routing, is missed by 15 ps.
+  Five groups on leaves ``clknet_leaf_361_clk_regs`` to ``375`` (34
+  registers) and nine other groups behind their leaves end 48 to 94 ps late
+  at ss. Their parent nets had no place left, and a driver behind the leaf
+  adds more than they need.
+* The ``axi_aclk`` tree scales from ss to ff by 2.73 and the ``clk`` crossing
+  registers by 2.64, so ``axi_aclk`` level at ss is about 65 ps early at ff.
+  The last root choice trades the two corners, which is why ff ends at
+  113.0 ps.
+* Everything here rests on placement parasitics. On the fourth routing the
+  ``axi_aclk`` crossing registers came out 330 ps later routed than after
+  the tree, so the routed figure is unknown until a routed run uses the
+  stage, and a second pass with global routing's parasitics may be needed.
+* The stage has not yet run inside the flow's tree stage. The side script
+  sources the same file and reads the SDC again as flow/post_cts.tcl does.
+* The round-trip table's ``clk1`` pin counts as a crossing register, here
+  and in ``make clock-balance``, and its group now has a driver of its own.
+* Hold was timed with the flow's SDC, in which ``scan_en`` is free, at the
+  functional periods. The shift mode's constraints and sign-off were not run.
+  In the flow the timing repair after the stage takes up any hold loss.
