@@ -342,7 +342,7 @@ dict for {key pins} $groups {
   set x 0
   set y 0
   foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
     incr x $px
     incr y $py
   }
