@@ -357,7 +357,7 @@ so every slack that touches them is an estimate.
      - crossing balance on a copy of the sixth routing's clock tree, after the flow's repair (scripts/side_crossing_balance.tcl)
      - 207,799 instances before, 207,973 after
      - -2.484
-     - -1,335 before, -1,321 after
+     - -1,335 before, -1,322 after
      - +0.137 before, +0.047 after
      - not routed
      - not routed

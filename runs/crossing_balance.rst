@@ -41,6 +41,12 @@ SDC and placement parasitics, as in the flow. The stage took about 5 minutes.
 ``make clock-balance`` was then run on the copy and on the result, with the
 Makefile's command on 3 threads.
 
+A new driver is placed at the mean position of its group's clock pins. The
+first version used the instances' origins, which for the round-trip table's
+macro lie far from its ``clk1`` pin, and that pin then had the largest clock
+slew behind the new drivers (133.7 ps at tt against 106.4 ps now), for the
+same worst pairs within 0.3 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -49,28 +55,28 @@ Makefile's command on 3 threads.
      - After
    * - worst crossing pair, ss_100C_1v60 (ps)
      - 274.4 (fail)
-     - 115.5 (pass)
+     - 115.8 (pass)
    * - worst crossing pair, ff_n40C_1v95 (ps)
      - 154.6 (fail)
-     - 113.0 (pass)
+     - 113.1 (pass)
    * - ``clk`` crossing registers (882) at ss (ps)
      - 4,819.4 to 5,241.7
-     - 5,178.3 to 5,330.4
+     - 5,177.0 to 5,330.7
    * - ``axi_aclk`` crossing registers (169) at ss (ps)
      - 4,967.4 to 5,035.6
      - 5,214.9 to 5,282.8
    * - setup WNS / TNS at ss (ns)
      - -2.484 / -1,334.97
-     - -2.484 / -1,321.22
+     - -2.484 / -1,322.15
    * - hold WNS at ff / at ss (ns)
      - +0.137 / +0.481
      - +0.047 / +0.338
    * - port registers, furthest from their clock's mean at ss (ps)
      - 242.8 (``clk``), 43.5 (``axi_aclk``)
-     - 257.5 (``clk``), 44.1 (``axi_aclk``)
+     - 257.3 (``clk``), 44.1 (``axi_aclk``)
    * - clock slew at tt behind the new drivers and the resized leaf (ps)
      - not read
-     - 133.7 at most, over 629 clock pins
+     - 106.4 at most, over 629 clock pins
    * - cells added
      -
      - 174
@@ -87,12 +93,14 @@ The stage's own report and ``make clock-balance``:
    mpcp: axi_aclk root with 3 stages, latest crossing register 5258.8 ps at slow, 1943.5 ps at fast
    mpcp: crossing target 5236.3 ps at slow, 1969.0 ps at fast
    mpcp: crossing groups kept by kind: resize 1 sibling 67 driver 21 chain 16, 10 put back, 174 cells added in all
-   clock_balance: worst crossing pair 115.5 ps against 150 ps at ss_100C_1v60
+   mpcp: crossing latency after at slow: clk 882 5177.0..5330.7 ps (mean 5231.6) axi_aclk 169 5214.9..5282.8 ps (mean 5234.8), worst pair 115.8 ps
+   mpcp: crossing latency after at fast: clk 882 1963.1..2019.7 ps (mean 1980.0) axi_aclk 169 1906.6..1935.6 ps (mean 1914.6), worst pair 113.1 ps
+   clock_balance: worst crossing pair 115.8 ps against 150 ps at ss_100C_1v60
    clock_balance: pass at ss_100C_1v60
-   clock_balance: worst crossing pair 113.0 ps against 150 ps at ff_n40C_1v95
+   clock_balance: worst crossing pair 113.1 ps against 150 ps at ff_n40C_1v95
    clock_balance: pass at ff_n40C_1v95
 
-Hold stays positive without repair. The setup TNS improves by 13.8 ns,
+Hold stays positive without repair. The setup TNS improves by 12.8 ns,
 since a later clock gives more time to the paths that a delayed register
 captures, and most of the paths between the clocks (849 of 900) end at
 ``clk`` registers. The port
@@ -135,22 +143,25 @@ Attempts that failed
    * - drivers on the net above a full parent, behind a delay cell
      - 202.7 / 122.5
      - the extra load there delayed every leaf below it, and groups ended up to 199 ps late
-   * - one delay cell ahead of a parent whose leaves are all early
+   * - one delay cell ahead of a parent whose leaves hold early crossing registers alone
      - no change
      - no parent qualified, since each also feeds leaves with other registers
+   * - the parent's driver resized where every leaf below it holds early crossing registers, other registers included
+     - 126.3 / 116.8
+     - three subtrees moved and 130 cells were added, but single registers behind their leaves still ended 91 to 94 ps late and the latest ``clk`` crossing register ended 104 ps above the tree's own latest
 
 What is left and what was not checked
 -------------------------------------
 
 * The aim of about 100 ps, to leave room for routing, is missed by 15 ps.
   Five groups on leaves ``clknet_leaf_361_clk_regs`` to ``375`` (34
-  registers) and nine other groups behind their leaves end 48 to 94 ps late
+  registers) and nine other groups behind their leaves end 46 to 94 ps late
   at ss. Their parent nets had no place left, and a driver behind the leaf
   adds more than they need.
 * The ``axi_aclk`` tree scales from ss to ff by 2.73 and the ``clk`` crossing
   registers by 2.64, so ``axi_aclk`` level at ss is about 65 ps early at ff.
   The last root choice trades the two corners, which is why ff ends at
-  113.0 ps.
+  113.1 ps.
 * Everything here rests on placement parasitics. On the fourth routing the
   ``axi_aclk`` crossing registers came out 330 ps later routed than after
   the tree, so the routed figure is unknown until a routed run uses the
