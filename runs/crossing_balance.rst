@@ -2,14 +2,14 @@ Crossing balance on the sixth routing's clock tree
 ==================================================
 
 Register fields cross between ``clk`` and ``axi_aclk`` as timed paths, and
-the specification (section Clocks, resets and modes) holds the two trees' insertion
-delays at the crossing registers within 150 ps at both corners. The flow's
-balance (flow/clock_balance.tcl) matches mean latencies only: it adds delay
-stages at the ``axi_aclk`` root until that tree's mean meets the mean of the
-``clk`` crossing registers. The ``clk`` crossing registers sit on leaves all
-over the ``clk`` tree and keep its spread, so ``make clock-balance`` failed
-on every layout so far (fourth routing: 484.8 / 133.3 ps after the tree,
-887.8 / 270.3 ps routed).
+the specification (section Clocks, resets and modes) holds the two trees'
+insertion delays at the crossing registers within 150 ps at both corners.
+The flow's balance (flow/clock_balance.tcl) matches mean latencies only. It
+adds delay stages at the ``axi_aclk`` root until that tree's mean meets the
+mean of the ``clk`` crossing registers, but those registers sit on leaves
+all over the ``clk`` tree and keep its spread, so ``make clock-balance``
+failed on every layout so far (fourth routing: 484.8 / 133.3 ps after the
+tree, 887.8 / 270.3 ps routed).
 
 The new stage flow/crossing_balance.tcl runs in flow/post_cts.tcl after the
 mean balance and before timing repair, when ``CROSSING_BALANCE=1`` (default
@@ -39,7 +39,7 @@ the flow's own repair) was copied and run through
 scripts/side_crossing_balance.tcl on 3 threads: both corners, the project
 SDC and placement parasitics, as in the flow. The stage took about 5 minutes.
 ``make clock-balance`` was then run on the copy and on the result, with the
-Makefile's command on 3 threads.
+Makefile's command on 3 threads instead of 4.
 
 A new driver is placed at the mean position of its group's clock pins. The
 first version used the instances' origins, which for the round-trip table's
