@@ -42,9 +42,9 @@ proc mpcp_cost {pins} {
 # A register crosses when it captures a path from the other clock or
 # launches one that the other clock captures.
 foreach clock {clk axi_aclk} {
-  set registers($clock) {}
+  set register_pins($clock) {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set registers($clock) [get_full_name [get_cells -of_objects $pin]] $pin
+    dict set register_pins($clock) [get_full_name [get_cells -of_objects $pin]] $pin
   }
 }
 # The crossings are those of functional mode, so scan_en is held low while
@@ -59,15 +59,15 @@ foreach {from to} {clk axi_aclk axi_aclk clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1000000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set name [get_full_name [get_cells -of_objects $endpoint]]
-    if {[dict exists $registers($to) $name]} {
+    if {[dict exists $register_pins($to) $name]} {
       lappend endpoints $endpoint
-      dict set crossing $to $name [dict get $registers($to) $name]
+      dict set crossing $to $name [dict get $register_pins($to) $name]
     }
   }
   foreach cell [get_fanin -to $endpoints -startpoints_only -only_cells] {
     set name [get_full_name $cell]
-    if {[dict exists $registers($from) $name]} {
-      dict set crossing $from $name [dict get $registers($from) $name]
+    if {[dict exists $register_pins($from) $name]} {
+      dict set crossing $from $name [dict get $register_pins($from) $name]
     }
   }
 }
