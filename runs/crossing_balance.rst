@@ -166,10 +166,40 @@ What is left and what was not checked
   ``axi_aclk`` crossing registers came out 330 ps later routed than after
   the tree, so the routed figure is unknown until a routed run uses the
   stage, and a second pass with global routing's parasitics may be needed.
-* The stage has not yet run inside the flow's tree stage. The side script
-  sources the same file and reads the SDC again as flow/post_cts.tcl does.
+* The first run inside the flow's tree stage stopped in the stage, because
+  flow/pre_cts.tcl leaves a scalar named ``registers`` in the same
+  interpreter and the stage kept its table in an array of that name. The
+  side script had no such variable. The table was renamed (below).
 * The round-trip table's ``clk1`` pin counts as a crossing register, here
   and in ``make clock-balance``, and its group now has a driver of its own.
 * Hold was timed with the flow's SDC, in which ``scan_en`` is free, at the
   functional periods. The shift mode's constraints and sign-off were not run.
   In the flow the timing repair after the stage takes up any hold loss.
+
+In the clock-tree stage
+-----------------------
+
+``make cts FLOW_DIR=build/flow11 NUM_CORES=4 CROSSING_BALANCE=1``, from a
+copy of the sixth routing's placement (build/flow10), ran the stage between
+the mean balance and the timing repair. It kept 175 cells (resize 1, sibling
+67, driver 20, chain 17, 10 groups put back) and gave the side run's worst
+pairs. The stage report before the repair and after it, and ``make
+clock-balance`` on the stage's database:
+
+.. code-block:: text
+
+   before  slow  setup WNS  -10.836 TNS  -7985.959  hold WNS   -0.313 TNS    -35.580
+           fast  setup WNS    3.679 TNS      0.000  hold WNS   -0.181 TNS    -34.043
+   after   slow  setup WNS   -2.484 TNS  -1331.111  hold WNS    0.481 TNS      0.000
+           fast  setup WNS    3.679 TNS      0.000  hold WNS    0.146 TNS      0.000
+
+   clock_balance: clk       crossing         882    5177.0    5234.4    5330.7
+   clock_balance: axi_aclk  crossing         169    5214.9    5234.8    5282.8
+   clock_balance: worst crossing pair 115.8 ps against 150 ps at ss_100C_1v60
+   clock_balance: clk       crossing         882    1963.1    1980.8    2019.7
+   clock_balance: axi_aclk  crossing         169    1906.6    1914.6    1935.6
+   clock_balance: worst crossing pair 113.1 ps against 150 ps at ff_n40C_1v95
+
+Setup after the repair matches the sixth routing's tree without the stage
+(-2.484 / -1,333 ns), and hold at ff ends 4 ps under the repair's 0.15 ns
+margin. This database was not routed.
