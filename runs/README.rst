@@ -353,6 +353,42 @@ so every slack that touches them is an estimate.
      - 478 fourth; 5,078 fifth; 3,697 and 5,707 spread wider; 160 without the look-ahead; 3,169 look-ahead flattened
      - not routed
      - 6.58
+   * - `route_sixth <route_sixth.rst>`_ (placement)
+     - detailed placement from the RTL with the GATE builder's change, built twice from a clean build folder with the same result (flow of 0f8eb7e)
+     - 157,381 synthesized; 17,069 repair buffers
+     - -10.685
+     - -6,907
+     - +0.053
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_sixth <route_sixth.rst>`_ (clock tree)
+     - clock tree and its repair
+     - 157,381 synthesized
+     - -2.484
+     - -1,333
+     - +0.150
+     - not routed
+     - not routed
+     - 6.58
+   * - `route_sixth <route_sixth.rst>`_ (global routing)
+     - global routing, repair_design and 1,000 timing repair moves with global routing's parasitics; antenna repair stopped after 42 minutes, stage run again without it (flow of 4a17643)
+     - 157,381 synthesized; 807 more buffers
+     - -2.483 (global routing)
+     - -3,456
+     - +0.058
+     - 1,117
+     - not routed
+     - 6.58
+   * - `route_sixth <route_sixth.rst>`_ (side runs)
+     - legalization and global routing of copies without repair or tree (scripts/side_route.tcl), with a wider west strip and a thicker aligner spread
+     - 157,381 synthesized
+     - -2.192 lane, -3.130 solver (placement); -3.491 and -3.985 (global routing), on the clock-tree copy
+     - not timed
+     - not timed
+     - 160 placed; 872 with repair buffers; 917 west strip 20 %; 1,060 spread 1.9
+     - not routed
+     - 6.58
    * - `crossing_balance <crossing_balance.rst>`_
      - crossing balance on a copy of the sixth routing's clock tree, after the flow's repair (scripts/side_crossing_balance.tcl)
      - 207,799 instances before, 207,973 after

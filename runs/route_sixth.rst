@@ -195,6 +195,86 @@ The repair steps, from the stage log:
    * - antenna repair
      - 3,751 violations; 2,866 jumpers on 2,295 nets, then 5,727 diodes for the 2,008 left
 
+The incremental routing of the diodes' nets ran on one thread for
+42 minutes without a line of output, like the fourth routing's (stopped
+after 25 minutes at 1,858 tracks), and the stage was stopped. Antenna repair
+after global routing is off again by default (``GRT_ANTENNA_REPAIR=0``,
+commit 4a17643), and the stage was run again without it,
+``make grt FLOW_DIR=build/flow10`` on 8 threads, 65 minutes. Its repair
+steps repeated the first run's figures exactly, and it ended with
+2,194 nets over an antenna rule (3,013 pins). The stage report, with global
+routing's parasitics:
+
+.. code-block:: text
+
+   slow  setup WNS   -2.483 TNS  -3456.262  hold WNS    0.303 TNS      0.000
+   fast  setup WNS    3.522 TNS      0.000  hold WNS    0.058 TNS      0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global routing, slow corner
+     - Fourth routing
+     - This run
+   * - repair after global routing
+     - none
+     - repair_design, 1,000 timing repair moves
+   * - WNS / TNS (ns)
+     - -4.853 / -6,062
+     - -2.483 / -3,456
+   * - hold WNS at ff (ns)
+     - +0.062
+     - +0.058
+
+The worst paths in the report are the solver loop's (-2.483 ns, from
+``start_gamma`` and ``start_delta`` into ``delta``), the solver's ``done``
+into the Chien search's ``record_roots`` (-2.434 ns) and the core reset
+register into the round-trip table (-2.404 ns).
+
+.. image:: route_sixth_rudy.png
+   :width: 600
+
+Global routing's estimated congestion on the stage's database: the
+aligner's strip west of the codeword buffers is the hottest area, with the
+syndromes' two blocks above the upper buffers and the solver's band.
+
+.. image:: route_sixth_units.png
+   :width: 600
+
+The clock-tree database with each unit in its own colour (scripts/unit_map.py):
+aligner cyan, syndromes green, solver red, Chien search blue.
+
+Detailed routing was not started. Global routing still overflows, with the
+aligner's nets over the codeword buffers' blocked tracks that left the
+fourth routing's shorts, and setup misses by 2.5 ns before extraction,
+which on the fourth routing cost another 0.6 ns.
+
+What failed or went unchecked
+-----------------------------
+
+* Antenna repair after global routing did not finish (above).
+* No detailed routing, GDS or sign-off run on this layout, so its slew,
+  DRC, LVS and extracted figures are unknown.
+* The figures by unit and the placement-to-global-routing comparison come
+  from side sessions with the platform's wire RC and the slow Liberty alone,
+  so they rank the paths but differ from the stage reports by up to 0.7 ns.
+* The side runs legalize and route without the clock tree; the aligner's
+  share of the overflow in the stage itself is read from the congestion
+  report, not from a separate run.
+
+What follows
+------------
+
+* The aligner's strip: its overflow comes with the repair buffers, and
+  neither a wider strip nor a thicker spread helped. Its fanout trees and
+  the window's selects need a structure that uses fewer tracks there, or a
+  placement that keeps its repair buffers out of the strip.
+* Timing: the solver loop, the Chien search's root decision and the core
+  reset register's fanout remain at -2.4 to -2.5 ns after repair. The
+  solver needs its loop shortened in the RTL.
+* The crossing balance stage (runs/crossing_balance.rst) goes into the next
+  tree, with its figures read again after global routing.
+
 Where the overflow comes from
 -----------------------------
 
