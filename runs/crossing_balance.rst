@@ -203,3 +203,39 @@ clock-balance`` on the stage's database:
 Setup after the repair matches the sixth routing's tree without the stage
 (-2.484 / -1,333 ns), and hold at ff ends 4 ps under the repair's 0.15 ns
 margin. This database was not routed.
+
+With global routing's parasitics
+--------------------------------
+
+Copies of both clock-tree databases (the sixth routing's without the stage,
+build/flow10, and the one above, build/flow11) were routed globally with the
+flow's settings on 4 threads, and global routing's parasitics were written
+as SPEF from the platform's wire RC. ``make clock-balance`` with each SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing's parasitics
+     - Without the stage
+     - With the stage
+   * - ``clk`` crossing registers at ss (ps)
+     - 4,585.1 to 5,043.4 (mean 4,865.0)
+     - 4,970.0 to 5,194.3 (mean 5,021.2)
+   * - ``axi_aclk`` crossing registers at ss (ps)
+     - 5,091.6 to 5,176.4 (mean 5,112.4)
+     - 5,348.1 to 5,425.3 (mean 5,369.9)
+   * - worst crossing pair, ss_100C_1v60 (ps)
+     - 591.2 (fail)
+     - 455.3 (fail)
+   * - worst crossing pair, ff_n40C_1v95 (ps)
+     - 168.3 (fail)
+     - 125.0 (pass)
+
+The stage keeps each clock's crossing registers close together (224 ps on
+``clk`` and 77 ps on ``axi_aclk`` at ss, against 458 and 85 ps without it),
+but routed, the ``axi_aclk`` tree arrives about 350 ps later than the ``clk``
+one at ss, as on the fourth routing. The placement estimate gives clock nets
+met3's RC, and global routing puts the long wire from the ``axi_aclk`` pin to
+its root, a chain of eight buffers, on other layers. So the stage needs a
+second pass at global routing, which sets the ``axi_aclk`` root delay from
+global routing's parasitics, before it can close the specification's 150 ps.
