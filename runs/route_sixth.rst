@@ -234,7 +234,8 @@ register into the round-trip table (-2.404 ns).
 .. image:: route_sixth_rudy.png
    :width: 600
 
-Global routing's estimated congestion on the stage's database: the
+Global routing's estimated congestion on the stage's database
+(scripts/layout_image.tcl, its RUDY picture): the
 aligner's strip west of the codeword buffers is the hottest area, with the
 syndromes' two blocks above the upper buffers and the solver's band.
 
