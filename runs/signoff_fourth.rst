@@ -44,3 +44,17 @@ off with the file:
 The gate-level equivalence rests in part on random cycles (1,512 of 36,962
 compare points), and power and IR drop are estimates, because the SRAMs have
 a typical view only and power comes from a run without cell delays.
+
+.. image:: route_fourth_layout.png
+   :width: 600
+
+The layout that the run judged: the five codeword buffers in two rows, the
+grant queues and the round-trip table under the top band, and the power
+grid's met4 and met5 straps (the fourth routing's picture).
+
+The misses stand in signoff/pending with their figures: mpcp:size (122,945
+cells), mpcp:slack (-5.477 ns), mpcp:routing (98 router markers, 18 shorts,
+1,858 tracks of global overflow), mpcp:antenna (1,909 nets), mpcp:drc (27
+markers), mpcp:lvs (2 of 11 items, 3 merged nets) and mpcp:electrical
+(22,741 slew and 576 capacitance misses), and the project's own
+reset-xcheck and clock-balance (887.8 / 270.3 ps).
