@@ -567,18 +567,20 @@ The grid's met4 straps stop at its edge, and met5 straps pass over it.
 
 ::
 
-    north  dba_  | axi_
+    north  dba_grant_ | axi_          | dba_report_
     +----------------------------------------------------------+
-    | top band: grant intake, GATE builder, insertion mux,  AXI |  mac_tx_
+ denc_ | top band: grant intake, GATE builder, insertion mux, AXI | mac_tx_
     | [grant_queue0] [grant_queue1] [round_trip_table]   (MX)   |
     | west  | solver (initializer, array)  | Chien,     | decoder |
     | strip | CWB3 CWB4 (MX, read below)   | evaluation | MPCP RX |  mac_rx_
     | align,|-- read channel: corrector ---+------------>         |
-    | synd. | CWB0 CWB1 CWB2 (R0, read above)            |         |
+ brx_ | synd. | CWB0 CWB1 CWB2 (R0, read above)            |         |
     |[keep] |-- write channel, south pins                |         |
     +----------------------------------------------------------+
 
 * The upstream flows west to east through the lower two thirds and the downstream east to west through the top band.
+  The transmit pins on both edges (``mac_tx_`` east, ``denc_`` west) face the top band, so that the transmit bus never crosses the grant row's macros.
+* The DBA report pins sit at the east end of the north edge, above MPCP receive and the report FIFO, and the grant pins at the west end above the grant queues.
 * The five codeword buffers form two rows facing a shared read channel.
   The lower row in R0 has port 1 on top and the upper row, mirrored (MX), has port 1 below.
   Writes enter from the south channel and from the channel above the upper row.
@@ -598,13 +600,13 @@ The grid's met4 straps stop at its edge, and met5 straps pass over it.
      - Ports
      - Pins
    * - west, above the keep-out
-     - ``brx_`` and, above it, ``denc_``
+     - ``brx_`` in the lower half, ``denc_`` beside the top band
      - 277
    * - east
-     - ``mac_rx_`` in the lower half, ``mac_tx_`` in the upper half
+     - ``mac_rx_`` in the lower half, ``mac_tx_`` beside the top band
      - 307
    * - north
-     - ``dba_`` in the west half, ``axi_`` in the east half
+     - ``dba_grant_`` at the west end, ``axi_`` in the middle, ``dba_report_`` in the east 42 %
      - 352
    * - south, east of the keep-out
      - clocks, resets and scan

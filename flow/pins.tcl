@@ -1,10 +1,15 @@
 # PINS BY EDGE
 # Each interface takes its own stretch of edge, with its pins evenly spread
 # in bus order so that the chip's routing runs straight in. West carries the
-# burst receiver above the keep-out and the downstream encoder above it, east
-# the MAC with receive in the lower half, north the DBA engine (west half) and
-# AXI4-Lite (east half), and south the clocks, resets and scan, east of the
-# keep-out. West and east pins are on met3, north and south on met2.
+# burst receiver above the keep-out, east the MAC receive in the lower half,
+# and south the clocks, resets and scan, east of the keep-out. West and east
+# pins are on met3, north and south on met2.
+#
+# The transmit path runs from the MAC on the east edge to the downstream
+# encoder on the west edge, so both its buses face the top band above the
+# grant row. Anywhere lower, the bus crosses the grant row's macros.
+# The DBA report pins face MPCP receive at the east end of the north edge,
+# the grant pins the grant queues at the west end, with AXI4-Lite between.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -62,14 +67,20 @@ proc pin_group {patterns edge from to {except {}}} {
   puts "mpcp: [format %3d $count] pins of $patterns on the $edge edge from [format %.0f $from] to [format %.0f $to] um"
 }
 
+set core [$block getCoreArea]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set band_bottom [expr {$core_top - $::env(TOP_BAND) * $core_height + 10.0}]
+
 set split [expr {$clear + 0.48 * ($height - $clear)}]
 pin_group {brx_*} west $clear $split
-pin_group {denc_*} west $split [expr {$height - 20.0}]
+pin_group {denc_*} west $band_bottom [expr {$height - 20.0}]
 
 pin_group {mac_rx_*} east 20.0 [expr {$height / 2.0}]
-pin_group {mac_tx_*} east [expr {$height / 2.0}] [expr {$height - 20.0}]
+pin_group {mac_tx_*} east $band_bottom [expr {$height - 20.0}]
 
-pin_group {dba_report_* dba_grant_*} north 20.0 [expr {$width / 2.0}]
-pin_group {axi_*} north [expr {$width / 2.0}] [expr {$width - 20.0}] {axi_aclk axi_aresetn}
+pin_group {dba_grant_*} north 20.0 [expr {0.17 * $width}]
+pin_group {axi_*} north [expr {0.17 * $width}] [expr {0.58 * $width}] {axi_aclk axi_aresetn}
+pin_group {dba_report_*} north [expr {0.58 * $width}] [expr {$width - 20.0}]
 
 pin_group {clk rst_n axi_aclk axi_aresetn scan_en scan_in* scan_out*} south $clear [expr {$clear + 420.0}]

@@ -158,7 +158,6 @@ def check_keepout(block, dbu, die, global_placement):
 
 def check_pins(block, dbu, die):
     problems = []
-    width = die[2] - die[0]
     height = die[3] - die[1]
     placed = {}
     for bterm in block.getBTerms():
@@ -179,6 +178,9 @@ def check_pins(block, dbu, die):
                 edges = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
                 placed[name] = (min(edges, key=edges.get), x, y)
     brx_top = max((y for name, (_, _, y) in placed.items() if name.startswith("brx_")), default=None)
+    axi_north = [x for name, (edge, x, _) in placed.items() if name.startswith("axi_") and edge == "north"]
+    axi_west = min(axi_north, default=None)
+    axi_east = max(axi_north, default=None)
     for name, (edge, x, y) in sorted(placed.items()):
         side = port_side(name)
         if side is None:
@@ -195,10 +197,10 @@ def check_pins(block, dbu, die):
             problems.append(f"{name} is in the upper half of the east edge")
         if name.startswith("mac_tx_") and y < die[1] + height / 2:
             problems.append(f"{name} is in the lower half of the east edge")
-        if name.startswith("dba_") and x > die[0] + width / 2:
-            problems.append(f"{name} is in the east half of the north edge")
-        if side == "north" and name.startswith("axi_") and x < die[0] + width / 2:
-            problems.append(f"{name} is in the west half of the north edge")
+        if name.startswith("dba_grant_") and axi_west is not None and x > axi_west:
+            problems.append(f"{name} is east of the AXI4-Lite pins")
+        if name.startswith("dba_report_") and axi_east is not None and x < axi_east:
+            problems.append(f"{name} is west of the AXI4-Lite pins")
         if side == "south" and x < die[0] + KEEPOUT_UM:
             problems.append(f"{name} is below the keep-out")
     if not placed:
