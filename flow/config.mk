@@ -52,6 +52,8 @@ export MACRO_PLACE_HALO    = 10 10
 # Share of the core's height above the grant row, for the logic that faces
 # the DBA and AXI pins on the north edge.
 export TOP_BAND           ?= 0.11
+# Share of the core's width west of the codeword buffers, for the aligner.
+export WEST_STRIP         ?= 0.16
 export TAPCELL_TCL         = $(MPCP_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(MPCP_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(MPCP_ROOT)/flow/post_pdn.tcl
@@ -106,9 +108,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MPCP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MPCP_ROOT)/flow/post_cts.tcl
 # Crossing registers of both clocks delayed to within 150 ps of each other
-# at both corners (flow/crossing_balance.tcl). Off until a routed run has
-# used it.
-export CROSSING_BALANCE      ?= 0
+# at both corners (flow/crossing_balance.tcl).
+export CROSSING_BALANCE      ?= 1
 
 # ROUTING
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in
@@ -134,6 +135,7 @@ export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
 # five iterations (runs/route_third.rst). Thirty bound a run that does not
 # converge, so that the layout still reaches the GDS and sign-off.
 export DETAILED_ROUTE_END_ITERATION ?= 30
-# Each round of antenna repair after detailed routing runs the router again
-# over the whole block, so it waits until global routing is clean.
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= $(GRT_ALLOW_CONGESTION)
+# Antennas left after global routing get one round of repair after
+# detailed routing, which runs the router again over the whole block.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1

@@ -18,7 +18,7 @@ set core_top [expr {$core_y + $core_height}]
 
 set site_width 0.46
 set channel 100.0                                     ;# between rows and beside each macro
-set west_strip [expr {0.16 * $core_width}]            ;# aligner and syndromes
+set west_strip [expr {$::env(WEST_STRIP) * $core_width}]    ;# aligner
 set top_band [expr {$::env(TOP_BAND) * $core_height}]    ;# grant intake, GATE builder, AXI, report FIFO
 
 # SRAMs route cleanly with each top edge 0.8 um above a multiple of 6.9 um.
