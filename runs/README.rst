@@ -507,3 +507,30 @@ so every slack that touches them is an estimate.
      - not routed
      - 6.58
 
+   * - `route_eighth <route_eighth.rst>`_ (build/fp6)
+     - transmit pins beside the top band and DBA report pins at the east end of the north edge; clock tree with the crossing stage, global routing with repair there (flow of 8f6ee8a with TOP_BAND 0.11)
+     - 158,755 synthesized; 14,451 repair and 272 hold buffers
+     - -2.070 (global routing)
+     - -1,367
+     - +0.088
+     - 398 (546 first pass)
+     - detailed routing running
+     - 6.58
+   * - `route_eighth <route_eighth.rst>`_ (build/fp7)
+     - as build/fp6 with the top band at 13 %; global routing with repair there, antenna repair left out (its incremental routing did not end in a first run)
+     - 158,755 synthesized; 14,525 repair and 404 hold buffers
+     - -1.764 (global routing)
+     - -1,112
+     - +0.032
+     - 338 (396 first pass)
+     - not routed
+     - 6.58
+   * - `route_eighth <route_eighth.rst>`_ (build/fp8)
+     - as build/fp7 with the west strip at 18 %; not kept
+     - 158,755 synthesized; 14,837 repair buffers
+     - -6.652 (placement, before timing repair)
+     - -2,897
+     - +0.053
+     - 2,270 with repair buffers (side run)
+     - not routed
+     - 6.58

@@ -150,15 +150,15 @@ Global routing
    * - setup at ss after repair there (ns)
      - -1.688 / -1,319
      - -2.070 / -1,367
-     - -1.541 after its 1,000 moves (stage not finished)
+     - -1.764 / -1,112
    * - hold at ff (ns)
      - -0.598
      - +0.088
-     - not read
+     - +0.032
    * - antennas
      - 2,506 nets, no repair
      - 2,388 nets, no repair
-     - 6,059 diodes inserted
+     - 2,355 nets, no repair (second run)
 
 Hold at ff is met at global routing on build/fp6 (+0.088 ns against -0.598
 on build/fp3): with the grant row free of the transmit and report buses
@@ -167,9 +167,13 @@ the clock nets to the north no longer detour round an overflowing band.
 build/fp7 ran the antenna repair at global routing (``GRT_ANTENNA_REPAIR=1``).
 The incremental routing of the 6,059 diodes' nets had not ended after 25
 minutes, as on the fourth and sixth routings at higher overflow, and the
-stage was stopped, so build/fp7 has no global routing database. build/fp6,
-which had finished its stage without antenna repair, went on to detailed
-routing with one round of antenna repair after it.
+stage was stopped. build/fp6, which had finished its stage without antenna
+repair, went on to detailed routing with one round of antenna repair after
+it. build/fp7's stage was then run again without antenna repair on 3
+threads beside the detailed routing; its figures are those in the table. Its
+worst path runs from the FEC control's ``read_offset[0]`` into
+``corrected_blocks`` (-1.764 ns), then the solver's broadcast (-1.565 ns).
+It is 0.31 ns better than build/fp6 and is the floorplan for the next run.
 
 The remaining overflow is vertical, in the west strip between y = 550 and
 900 um, next to the west edge of codeword buffer 3. The nets there are the
