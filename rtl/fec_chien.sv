@@ -244,11 +244,26 @@ module fec_chien (
     end
   end
 
-  logic [4:0] total_roots;
+  // ROOT CHECK
+  // missing_roots holds degree less root_count, so the check compares the
+  // live window's roots with a register and has no adder after the count. It
+  // is formed from the next values of both rather than from itself, which
+  // keeps it equal to their difference after every edge.
+  logic [4:0] next_degree;
+  logic [4:0] kept_roots;        // earlier windows' roots that stay in the count
+  logic [4:0] missing_roots;
+  logic [4:0] expected_roots;    // window roots that bring the count to L
 
-  assign total_roots = (record_first ? 5'd0 : root_count) + window_roots;
+  assign next_degree = load ? locator_degree[4:0] : degree;
+  assign kept_roots = (record_valid && record_first) ? 5'd0 : root_count;
+
+  always_ff @(posedge clk) begin
+    missing_roots <= next_degree - kept_roots - (record_valid ? window_roots : 5'd0);
+  end
+
+  assign expected_roots = record_first ? degree : missing_roots;
   assign sweep_end = record_valid && last_window;
-  assign sweep_failed = total_roots != degree;
+  assign sweep_failed = window_roots != expected_roots;
   assign sweep_degree = degree;
 
 endmodule

@@ -584,7 +584,6 @@ module fec_decoder #(
   logic [1:0] lane_valid;
   logic [1:0] lane_first;
   logic [1:0] lane_last;
-  logic       word_flagged;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -596,10 +595,21 @@ module fec_decoder #(
     end
   end
 
-  logic failing_now;               // root count fails in this clock for the word's codeword
+  // BLOCK ERROR FLAGS
+  // The root check of the sweep that ends in this clock arrives last, after
+  // the Chien search's root count, so it enters at the flag register's own
+  // input. keep holds the two terms beside it as nets, because ABC takes the
+  // check as an early input and would otherwise fold it into the descriptor
+  // selects.
+  logic       flagged_before;      // flagged without the root check of this clock
+  logic       check_applies;       // the sweep that ends now belongs to the word
+  (* keep *) logic [1:0] block_flagged;
+  (* keep *) logic [1:0] block_checked;
 
-  assign failing_now = sweep_end && sweep_failed && chien_index == open_index;
-  assign word_flagged = entry_overrun[open_index] || (entry_enable[open_index] && (entry_early_fail[open_index] || entry_late_fail[open_index] || failing_now || !read_corrects));
+  assign flagged_before = entry_overrun[open_index] || (entry_enable[open_index] && (entry_early_fail[open_index] || entry_late_fail[open_index] || !read_corrects));
+  assign check_applies = sweep_end && chien_index == open_index && entry_enable[open_index];
+  assign block_flagged = lane_valid & {2{flagged_before}};
+  assign block_checked = lane_valid & {2{check_applies}};
 
   logic [131:0] corrected;
 
@@ -621,7 +631,7 @@ module fec_decoder #(
 
   always_ff @(posedge clk) begin
     corrected_blocks <= corrected;
-    corrected_block_error <= lane_valid & {2{word_flagged}};
+    corrected_block_error <= block_flagged | (block_checked & {2{sweep_failed}});
     corrected_block_first <= lane_valid & lane_first;
     corrected_block_last <= lane_valid & lane_last;
     corrected_stamp <= {read_data[147:132], read_data[147:132]};
