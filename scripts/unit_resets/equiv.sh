@@ -55,6 +55,12 @@ YOSYS
 }
 
 # PROOF
+# INDUCTION=0 leaves out equiv_induct. Where equiv_simple leaves a cell that
+# really differs, the induction over the whole block took over 28 GB.
+induction="equiv_induct ${UNDEF--undef} -seq 2"
+if [ "${INDUCTION:-1}" = 0 ]; then
+  induction=""
+fi
 printf '%s\n' ${UNMATCHED:-} > ${log%.log}.unmatched
 {
   read_version "$gold" gold
@@ -66,7 +72,7 @@ equiv_make -blacklist ${log%.log}.unmatched gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple ${UNDEF--undef} -short -seq 2
-equiv_induct ${UNDEF--undef} -seq 2
+$induction
 equiv_status -assert
 YOSYS
 } > "$script"
