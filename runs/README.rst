@@ -534,3 +534,12 @@ so every slack that touches them is an estimate.
      - 2,270 with repair buffers (side run)
      - not routed
      - 6.58
+   * - `chien_count <chien_count.rst>`_
+     - synthesis before and after the Chien root check against a register, timed unplaced at ss
+     - 158,755 before, 158,821 after (11,263 flip-flops)
+     - +0.723 before, +3.478 after (path, unplaced)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not sized

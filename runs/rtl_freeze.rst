@@ -143,3 +143,16 @@ Changes since the freeze
   in all three runs, from accumulator bits that stayed unknown after the
   first codeword start. It now passes on the netlist. Proved equivalent
   cycle for cycle at mpcp; the bench passes.
+* The Chien search checks its root count against a register that holds
+  ``degree`` less ``root_count``, and the decoder's block error flag
+  register takes that check at its own input (runs/chien_count.rst).
+  Reason: the eighth routing's global routing report (build/fp6, ss with
+  global routing's parasitics) has its worst path at -2.070 ns, from
+  ``u_fec/chien/counted[16]`` through the root count, its add to
+  ``root_count``, the compare with ``degree`` and the decoder's flag logic
+  into ``corrected_block_error``. The check no longer passes an adder, and
+  one ``a21o`` follows it in the decoder instead of eight cells. Unplaced at
+  ss, the path goes from 21 to 12 logic cells and from +0.226 to +4.111 ns.
+  Proved equivalent cycle for cycle at mpcp, for revision A and with
+  revision B's patch, which applies unchanged; the bench and revision B's
+  bench pass.
