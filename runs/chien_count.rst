@@ -126,6 +126,11 @@ Testbench
 of 14 and bench 16 of 16, with 15.5 clocks a codeword and a latency of 27
 clocks (40 for queued codewords), as before.
 
+``signoff run signoff/mpcp.toml --only coverage,mutants -j 3`` passes
+both, with 98.97 % of lines and 99.07 % of branches covered and 28 of 30
+and 20 of 20 mutants caught. The two survivors are the ones that
+tb/README.rst argues no port shows.
+
 Revision B's patch applies to the new RTL unchanged, because it touches
 neither the root check nor the flag register. ``make eco-bench`` passes all
 twelve runs of revision B's bench on it, ``limit`` among them, with 15.5
@@ -270,7 +275,7 @@ What failed or went unchecked
 * The first proof run on a wrong copy, with ``equiv_induct``, grew past
   28 GB in the induction and was stopped, so ``INDUCTION=0`` was added to
   the script. The passing run for revision A used the full script.
-* The scan shift check and the mutants were not run on this change.
+* The scan shift check was not run on this change.
   ``missing_roots`` has no reset, like ``root_count`` and ``degree`` from
   which it is formed, and the four-state reset check (``make
   reset-xcheck``) passes on the RTL in all three runs (315 ``mac_rx``
