@@ -150,7 +150,7 @@ Pins
 Each interface has its own stretch of edge, with its pins spread evenly in bus order.
 Pins are on met3 on the west and east edges and on met2 on the north and south edges.
 
-* West: the burst receiver from 20 um above the keep-out, and the downstream encoder along the top band (the top 11 % of the core).
+* West: the burst receiver from 20 um above the keep-out, and the downstream encoder along the top band (the top 13 % of the core).
 * East: the MAC receive in the lower half and the MAC transmit along the top band.
 * North: the DBA grants at the west end, AXI4-Lite in the middle, and the DBA reports in the east 42 %.
 * South: clocks, resets and scan, east of the keep-out.

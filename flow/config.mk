@@ -50,8 +50,10 @@ export POST_FLOORPLAN_TCL  = $(MPCP_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(MPCP_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO    = 10 10
 # Share of the core's height above the grant row, for the logic that faces
-# the DBA and AXI pins on the north edge.
-export TOP_BAND           ?= 0.11
+# the DBA and AXI pins on the north edge and the transmit path between the
+# MAC and encoder pins. At 13 % the eighth routing's global routing stage
+# ended 0.31 ns better than at 11 % (runs/route_eighth.rst).
+export TOP_BAND           ?= 0.13
 # Share of the core's width west of the codeword buffers, for the aligner.
 export WEST_STRIP         ?= 0.16
 export TAPCELL_TCL         = $(MPCP_ROOT)/flow/tapcell.tcl
