@@ -213,3 +213,47 @@ between grant queue 1 and the round-trip table (x 1,600 to 1,900 um,
 y 1,600 to 1,800 um) and the lower row's east end. The aligner's own
 overflow at y 600 um stayed (96 tracks in the same gcells). The strip stays
 at 16 %.
+
+Detailed routing
+----------------
+
+build/fp6's global routing (398 tracks of overflow, congestion allowed)
+went to ``do-5_2_route`` on 11 threads with at most 30 iterations, then one
+round of antenna repair and the router again (``SKIP_ANTENNA_REPAIR_POST_DRT=0``,
+``MAX_REPAIR_ANTENNAS_ITER_DRT=1``). The first pass routed clean, the first
+time for this block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Fourth routing
+     - build/fp6
+   * - 0
+     - 158,489
+     - 148,781
+   * - 3
+     - 21,989
+     - 20,762
+   * - 10
+     - 1,017
+     - 940
+   * - 20 (fourth routing's last)
+     - 111
+     - 29
+   * - 28 (stubborn tiles)
+     - not run
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 28th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 10311075 um.
+   Total number of vias = 1336706.
+
+It took 2 hours 26 minutes (iteration 0 about 17 minutes). The leftover
+markers from iteration 18 on were met1 shorts in a few tiles, which the
+stubborn-tile passes cleared. Antenna repair then inserted 6,116 diodes and
+the router ran again.
