@@ -137,7 +137,9 @@ export PRE_DETAIL_ROUTE_TCL    = $(MPCP_ROOT)/flow/padding.tcl
 # five iterations (runs/route_third.rst). Thirty bound a run that does not
 # converge, so that the layout still reaches the GDS and sign-off.
 export DETAILED_ROUTE_END_ITERATION ?= 30
-# Antennas left after global routing get one round of repair after
-# detailed routing, which runs the router again over the whole block.
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
+# The flow's antenna repair after detailed routing runs the router again
+# from the guides over the whole block (113,895 violations in its first
+# iteration on the eighth routing, after a clean first pass), and the clean
+# routing is not saved before it. Antennas are left to a repair on the
+# saved routed database instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1

@@ -257,3 +257,34 @@ It took 2 hours 26 minutes (iteration 0 about 17 minutes). The leftover
 markers from iteration 18 on were met1 shorts in a few tiles, which the
 stubborn-tile passes cleared. Antenna repair then inserted 6,116 diodes and
 the router ran again.
+
+The flow's antenna round did not work as intended. After ``repair_antennas``
+the step calls the detailed router again with its full arguments, and the
+router started over from the guides: 113,895 violations in its first
+iteration, 14 minutes after the 6,116 diodes went in. The clean routing had
+not been written out, since the step saves its database only at its end. A
+second full routing (about 2.5 hours) could not end within this work, so the
+step was stopped, and build/fp6 has no detailed routing database. The flow
+now skips that round again (``SKIP_ANTENNA_REPAIR_POST_DRT=1``), so that the
+clean routing is saved; antennas are to be repaired on the saved database by
+a scripted round with incremental global routing of the diodes' nets only,
+in the pattern of the revision B ECO script.
+
+What failed or went unchecked
+-----------------------------
+
+* No database of this run was routed to the end: the clean detailed routing
+  was lost in the flow's antenna round (above). There is no extracted
+  timing, DRC, LVS, antenna or IR figure, and sign-off was not run.
+* build/fp7's first global routing stage was stopped in the antenna
+  repair's incremental routing; its figures come from a second run without
+  that repair.
+* The remaining overflow (338 to 398 tracks) is the aligner's strip beside
+  codeword buffer 3. The one trial on it (build/fp8, a wider strip) made the
+  block worse. The overflow was left to the detailed router, which cleared
+  it on build/fp6; global routing with congestion not allowed has not been
+  run.
+* Setup with global routing's parasitics is still short by 1.8 to 2.1 ns
+  (Chien search's root count, FEC control's read offset into the corrected
+  blocks, solver broadcast). The Chien path's restructuring
+  (runs/chien_count.rst) landed after these runs and is not in them.
