@@ -514,7 +514,7 @@ so every slack that touches them is an estimate.
      - -1,367
      - +0.088
      - 398 (546 first pass)
-     - detailed routing running
+     - 0 router violations after 29 iterations; not saved, lost in the flow's antenna round
      - 6.58
    * - `route_eighth <route_eighth.rst>`_ (build/fp7)
      - as build/fp6 with the top band at 13 %; global routing with repair there, antenna repair left out (its incremental routing did not end in a first run)
