@@ -543,3 +543,12 @@ so every slack that touches them is an estimate.
      - not routed
      - not routed
      - not sized
+   * - `route_eighth <route_eighth.rst>`_ (build/flow9)
+     - make grt of 5057186: RTL with the Chien root check, top band 13 %
+     - 158,821 synthesized; 138 hold buffers
+     - -3.406 (global routing)
+     - -1,183
+     - +0.083
+     - 403 (505 first pass)
+     - not routed
+     - 6.58

@@ -270,6 +270,39 @@ clean routing is saved; antennas are to be repaired on the saved database by
 a scripted round with incremental global routing of the diodes' nets only,
 in the pattern of the revision B ECO script.
 
+The current RTL on the new floorplan
+------------------------------------
+
+build/flow9 is ``make grt`` from commit 5057186 (RTL with the Chien root
+check, top band 13 %, crossing stage on) on 4 threads, started once the
+change had landed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build/flow9
+     - After the tree
+     - Global routing stage
+   * - setup at ss (ns)
+     - -0.337 / -23.29
+     - -3.406 / -1,183
+   * - hold at ff (ns)
+     - +0.150
+     - +0.083
+   * - worst crossing pair at ss / ff (ps)
+     - 109.3 / 122.6
+     - not read
+   * - overflow, first pass / after 10 extra iterations (tracks)
+     - not routed
+     - 505 / 403 (aligner 175, FEC control 160, top 46)
+
+``corrected_block_error`` is no longer among the failing endpoints at
+global routing. The worst path is now a single group, from the FEC
+control's ``read_offset[1]`` into ``corrected_blocks`` (-3.406 ns; -1.764 ns
+on build/fp7, where it was also first), then the solver's broadcast. The
+crossing pair meets the specification's 150 ps after the tree at both
+corners. The read offset path is the next item to read.
+
 What failed or went unchecked
 -----------------------------
 
