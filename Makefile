@@ -19,7 +19,7 @@ SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: handoff pin-order all views synth outline floorplan place gp cts grt route finish power-sources early check-floorplan test-check-floorplan \
+.PHONY: handoff pin-order all views synth outline floorplan place gp cts grt route route-repair finish power-sources early check-floorplan test-check-floorplan \
         test-flow-checks ci-flow clean-flow signoff reset-xcheck scan-shift clock-balance test-scripts \
         syndrome-start-proof eco-rtl eco-bench
 
@@ -68,8 +68,29 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
+# Detailed routing, then the repair rounds on the routed database, then
+# fill. The routed database is kept as 5_2_detail.odb and the repaired one
+# takes its name, which the fill step reads.
 route: grt
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory route-repair
 	$(ORFS) route
+
+ROUTE_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl
+
+route-repair: $(RESULTS)/5_2_repair.done
+
+$(RESULTS)/5_2_repair.done: $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_timing.odb $(RESULTS)/5_2_antenna.odb
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb
+	ROUTE_REPAIR_STEP=timing ROUTE_REPAIR_IN=5_2_detail.odb ROUTE_REPAIR_OUT=$(RESULTS)/5_2_timing.odb \
+	  $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_timing
+	test -f $(RESULTS)/5_2_timing.odb
+	ROUTE_REPAIR_STEP=antenna ROUTE_REPAIR_IN=5_2_timing.odb ROUTE_REPAIR_OUT=$(RESULTS)/5_2_antenna.odb \
+	  $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_antenna
+	test -f $(RESULTS)/5_2_antenna.odb
+	cp $(RESULTS)/5_2_antenna.odb $(RESULTS)/5_2_route.odb
+	touch $@
 
 finish: route
 	$(ORFS) finish

@@ -143,3 +143,12 @@ export DETAILED_ROUTE_END_ITERATION ?= 30
 # routing is not saved before it. Antennas are left to a repair on the
 # saved routed database instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+
+# REPAIR ON THE ROUTED DATABASE
+# flow/route_repair.tcl repairs on parasitics extracted from the routed
+# wires. The setup margin covers the difference between the flow's
+# extraction rules and the maximum-RC rules of sign-off's slow corner.
+export ROUTE_REPAIR_SETUP_MARGIN   ?= 0.1
+export ROUTE_REPAIR_HOLD_MARGIN    ?= 0.05
+export ROUTE_REPAIR_ITERATIONS     ?= 2000
+export ROUTE_REPAIR_ANTENNA_MARGIN ?= 10

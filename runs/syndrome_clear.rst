@@ -9,7 +9,7 @@ start. The accumulators take no reset, and the RTL drops their old value at
 a start (``STEP_START`` selects 0 for it), but synthesis merged that select
 into the XOR trees, where an unknown old value and its complement meet in
 AND-OR cells and stay unknown. The syndrome start proof shows that this is
-four-state pessimism (README, Own checks). This failing check is the reason
+four-state pessimism (Own checks, section Unknowns in the netlist's reset check). This failing check is the reason
 for the change below.
 
 Change
