@@ -116,7 +116,10 @@ dict for {name pins} $after {
   incr changed
 }
 puts "mpcp: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${step}_repair.rpt
+# Global routing of the block ended with overflow that detailed routing
+# then resolved, so the new guides may overflow there too.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_${step}_repair.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${step}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_${step}.log \
