@@ -72,9 +72,11 @@ global_route -start_incremental
 
 if {$step eq "timing"} {
   # Antennas that the routed wires show are repaired in the same round, so
-  # that one detailed routing serves both. Only new and resized cells move
+  # that one detailed routing serves both. Diodes only, because jumpers
+  # edit the routed wires in place and leave diagonal segments there, which
+  # the detailed router refuses (DRT-1010 on the ninth routing). Only new and resized cells move
   # in the legalization below.
-  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
+  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
     -repair_tns 100 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
@@ -96,7 +98,7 @@ if {$step eq "timing"} {
   detailed_placement
   unlock_cells $locked
 } else {
-  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
+  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
   detailed_placement
 }
 check_placement -verbose
