@@ -552,3 +552,35 @@ so every slack that touches them is an estimate.
      - 403 (505 first pass)
      - not routed
      - 6.58
+   * - `route_ninth <route_ninth.rst>`_ (build/flow9)
+     - detailed routing of build/flow9 (30 iterations, 11 threads), then the repair stage on the routed database; the repair's rerouting stopped twice (GRT-0116, DRT-1010), and the third try was lost with the machine
+     - 158,821 synthesized; 8,808 diodes, 30 buffers, 17 setup and 62 hold buffers in the unsaved repair round
+     - -3.058 extracted before repair; -1.033 after the unsaved setup repair
+     - -1,070 extracted before repair
+     - -0.043 extracted before repair
+     - 505 first pass
+     - 19 router violations after 30 iterations (13 shorts, 6 spacing, met1 and met2 in one patch of the FEC decoder)
+     - 6.58
+   * - `route_tenth <route_tenth.rst>`_ (build/flow)
+     - make grt, then make finish, from commit abbb0ce in an empty build folder; detailed routing running
+     - 158,821 synthesized
+     - -3.406 (global routing), as build/flow9
+     - -1,183
+     - +0.083
+     - 505 first pass
+     - running
+     - 6.58
+
+Layout history
+--------------
+
+Until the tenth routing, the README carried this account of the layouts, which stands here as it was.
+
+The RTL was frozen at commit a66cb28 (runs/rtl_freeze.rst), with its outline, and passes the testbench. One change stands since, on a timing report and proved equivalent cycle for cycle: the GATE builder forms its shift a clock ahead (runs/gate_shift.rst). A second one, the aligner's parity-start look-ahead from registers (runs/syndrome_lanes.rst), was withdrawn after the fifth routing's global routing overflowed by 9,182 tracks around its header select (runs/route_fifth.rst). Two more changes stand on the same terms: every unit takes the core reset from a register of its own, on the sixth routing's timing report (runs/unit_resets.rst), and the syndrome unit clears its old accumulator value at a codeword start in a module that synthesis keeps apart, so that the four-state reset check passes on the synthesized netlist (runs/syndrome_clear.rst). A fifth, on the eighth routing's global routing report, checks the Chien search's root count against a register of ``degree`` less ``root_count`` and feeds the check straight into the block error flag register (runs/chien_count.rst), and no layout has been built with it yet. The fourth routing's layout was built from the frozen RTL, the sixth routing from the RTL with the GATE builder's change, and the seventh routing's later placements and the eighth routing from the RTL with the GATE builder's change, the unit resets and the syndrome clear.
+The whole sign-off run, in both modes at every corner, was last made with ``--record`` on the fourth routing's finished layout, from the RTL and flow that built it (runs/signoff_fourth.rst): 22 checks pass, among them function on the final netlist, equivalence, crossings, clocks, constraints, the power grid and its static drop, and size, routing, antenna, DRC, LVS, slack and electrical stay open. runs/signoff.csv holds its figures.
+The flow takes ABC's fanout buffers out at the floorplan, holds the syndromes in a band of their own during global placement, and now spreads the aligner thinner there, which brought global routing's overflow from 147,036 to 1,858 tracks with met1 and met2 kept back for pin access (runs/route_third.rst, runs/route_fourth.rst).
+The fourth routing reached the GDS: detailed routing ended after 20 iterations with 111 violations, most of them shorts against the upper codeword buffers' own metal, and sign-off's layout checks ran on it (runs/route_fourth.rst). Its clock checks and its hold pass at every corner, and setup misses by 5.477 ns at the slow corner. The block does not route clean yet.
+The sixth routing, from the RTL with the GATE builder's change, went through global routing with the new timing repair there: -2.483 ns at the slow corner with global routing's parasitics (-4.853 ns on the fourth routing without repair) and 1,117 tracks of overflow, 929 of them in the aligner's strip, some over the codeword buffers' blocked tracks (runs/route_sixth.rst). Detailed routing was not started on it, since neither the overflow nor the timing allows it yet.
+The seventh routing places by unit (runs/route_seventh.rst). The solver is held compact at 0.65 east of the syndromes, the syndromes at the common density (the placer had packed their earlier region at 0.96), the channels by regions without members, and the band under the grant row is kept clear during global placement, with a top band of 11 % of the core's height. After the clock tree and its repair the block misses by 0.236 ns at ss with placement parasitics (-2.484 ns on the sixth routing), and the solver's loop by 0.138 ns. With placement repair's buffers, global routing overflows by 1,419 tracks, 626 of them over the grant macros and 162 the aligner's (872 and 780 on the sixth routing). Its global routing stage, with repair there, ends at -1.688 ns at ss (-2.483 ns on the sixth routing) with 2,675 tracks of overflow, most of them from the transmit and report buses across the grant row, and hold fails at ff (-0.598 ns) where the routed clock tree reaches the north about 1 ns late. It has not been routed in detail.
+
+The eighth routing moves pins and nothing else (runs/route_eighth.rst). The transmit buses (``mac_tx_`` east, ``denc_`` west) now face the top band above the grant row, and the DBA report pins sit at the east end of the north edge above MPCP receive, so neither bus crosses the grant row's macros. Global routing's overflow falls from 2,675 to 398 tracks (build/fp6), most of what is left vertical in the aligner's strip beside codeword buffer 3, and hold at ff is met at global routing (+0.088 ns against -0.598 ns), since the clock nets to the north no longer detour. Setup at global routing is -2.070 ns at ss, worst from the Chien search's root count into the FEC control's uncorrectable flag, then the solver. With the top band at 13 % (build/fp7) the tree stage ends at -0.384 ns and the crossing pair at 153 and 103 ps. Detailed routing of build/fp6 ended clean, with no violation after 29 iterations (111 after 20 on the fourth routing), but the flow's antenna round after it started the router over from the guides before the clean routing was saved, and the run was stopped, so no layout of it reached the GDS or sign-off. The flow now leaves that round out. On the current RTL with the Chien root check and the top band at 13 % (build/flow9), the tree stage ends at -0.337 ns with the crossing pair at 109 and 123 ps, within 150 ps, and the global routing stage at -3.406 ns, now led by the FEC control's read offset into the corrected blocks, with 403 tracks of overflow.
