@@ -22,6 +22,19 @@ if {$::env(GRT_REPAIR_TIMING_ITERATIONS) > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  # SLEW AND CAPACITANCE REPAIR, AGAIN
+  # Setup repair and the incremental routing after it change the cells and
+  # wires that the first repair_design saw: on the tenth routing the stage
+  # ended with 293 slew and capacitance violators, among them a mux on the
+  # read offset's path to the codeword mask left at a 4 ns slew. repair_design
+  # runs again on the last global routing's parasitics, and its nets are
+  # routed again.
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
 }
 
 # ANTENNAS
