@@ -562,10 +562,19 @@ so every slack that touches them is an estimate.
      - 19 router violations after 30 iterations (13 shorts, 6 spacing, met1 and met2 in one patch of the FEC decoder)
      - 6.58
    * - `route_tenth <route_tenth.rst>`_ (build/flow)
-     - make grt, then make finish, from commit abbb0ce in an empty build folder; detailed routing running
+     - make grt, then make finish, from commit abbb0ce in an empty build folder; stopped in detailed routing when the machine was replaced
      - 158,821 synthesized
      - -3.406 (global routing), as build/flow9
      - -1,183
+     - +0.083
+     - 505 first pass
+     - running
+     - 6.58
+   * - `route_eleventh <route_eleventh.rst>`_ (build/flow)
+     - make grt, then make finish, from commit 72a88b8 (repair_design again after the last incremental routing); detailed routing running
+     - 158,821 synthesized
+     - -1.944 (global routing)
+     - -1,169
      - +0.083
      - 505 first pass
      - running
