@@ -97,3 +97,7 @@ Two causes follow, neither tried yet:
   synthesis, are cycle-exact and would let each slice be placed with its
   copy; it is an RTL change after freeze and needs its own equivalence
   proof and record in runs/rtl_freeze.rst.
+
+The working session ended during detailed routing, and the run was stopped
+with it. The eleventh routing (runs/route_eleventh.rst) rebuilds the layout
+with one change to the global routing stage.
