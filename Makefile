@@ -20,7 +20,7 @@ SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: handoff pin-order all views synth outline floorplan place gp cts grt route route-repair finish power-sources early check-floorplan test-check-floorplan \
-        test-flow-checks ci-flow clean-flow signoff reset-xcheck scan-shift clock-balance test-scripts \
+        test-flow-checks ci-flow clean-flow mtimes signoff reset-xcheck scan-shift clock-balance test-scripts \
         syndrome-start-proof eco-rtl eco-bench
 
 all: finish
@@ -261,6 +261,12 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# A build folder kept from an earlier checkout is older than a new
+# checkout's files. Stamping each file with its last commit's time lets make
+# rebuild only the stages whose inputs changed in content.
+mtimes:
+	bash scripts/restore_mtimes.sh
 
 # OWN CHECKS
 # The checks that sign-off does not make. Each fails when its input is
