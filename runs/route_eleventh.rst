@@ -63,4 +63,61 @@ chains. They are an RTL change after freeze and were not tried. The next
 paths are the syndrome lanes into ``window_bits`` (-1.765 ns) and
 ``done_columns`` into the Chien search's root record (-1.540 ns).
 
+By unit of the endpoint (scripts/slack_by_unit.tcl on 5_1_grt.odb with
+global routing's parasitics, one thread), the misses are broad, not one
+path's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst (ns)
+     - Failing endpoints
+     - TNS (ns)
+   * - ``u_fec`` (the FEC control, the read offset's paths)
+     - -1.944
+     - 479
+     - -325.0
+   * - ``u_fec/chien``
+     - -1.540
+     - 32
+     - -30.9
+   * - ``u_fec/solver``
+     - -1.337
+     - 803
+     - -477.5
+   * - ``u_fec/syndrome``
+     - -1.311
+     - 190
+     - -112.0
+   * - ``u_mpcp_receive``
+     - -1.250
+     - 55
+     - -38.8
+   * - ``u_fec/root_queue``
+     - -1.213
+     - 30
+     - -19.2
+   * - ``u_rx_decoder``
+     - -1.195
+     - 74
+     - -21.1
+   * - ``u_fec/g_slot[3]`` to ``[8]``
+     - -0.725 to -0.964
+     - 392
+     - -114.4
+   * - every other unit
+     - -1.026 or better
+     - 91
+     - -30.0
+
+MPCP receive's worst path, read in the same session, shows where a typical
+1.1 ns goes: ``chunk_data[40]`` through 26 stages of logic and slew buffers
+to ``report_queue[120]`` (11.7 ns of data path), with 0.4 ns of clock
+uncertainty, 0.663 ns of setup on the enable flop (``sedfxbp_1``) at ss, and
+the 5 % derates on about 5 ns of clock insertion, less 0.337 ns of
+reconvergence credit. The register copies of ``read_offset`` would reach
+only the first row of the table, so the repair on the routed database stays
+the next step for the rest.
+
 Detailed routing started at 18:23 on 14 threads.
