@@ -571,13 +571,13 @@ so every slack that touches them is an estimate.
      - running
      - 6.58
    * - `route_eleventh <route_eleventh.rst>`_ (build/flow)
-     - make grt, then make finish, from commit 72a88b8 (repair_design again after the last incremental routing); detailed routing running
+     - make grt, then make finish, from commit 72a88b8 (repair_design again after the last incremental routing); detailed routing clean, stopped in the repair round's setup repair when the machine was replaced
      - 158,821 synthesized
-     - -1.944 (global routing)
-     - -1,169
-     - +0.083
+     - -1.944 (global routing), -2.025 (routed, before repair)
+     - -1,169 (global routing), -1,054 (routed)
+     - +0.083 (global routing), -0.053 (routed, before repair)
      - 505 first pass
-     - running
+     - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58
 
 Layout history

@@ -120,4 +120,48 @@ reconvergence credit. The register copies of ``read_offset`` would reach
 only the first row of the table, so the repair on the routed database stays
 the next step for the rest.
 
-Detailed routing started at 18:23 on 14 threads.
+Detailed routing
+----------------
+
+Detailed routing started at 18:23 on 14 threads and ended with no violation
+after iteration 27, in 2 h 13 min 33 s at 12.3 GB peak (5_2_route.log).
+Violations by iteration, from the same log:
+
+.. code-block:: text
+
+   147484 74814 71552 22600 8390 4733 3196 2242 1675 1322 501 420 284 196
+   185 167 144 144 68 36 25 16 16 16 12 12 12 0
+
+   Total wire length = 10372336 um.
+   Total number of vias = 1342265.
+
+It is the first run whose detailed routing ends clean; the ninth routing
+ended with 19 violations after 30 iterations (runs/route_ninth.rst).
+
+Repair on the routed database
+-----------------------------
+
+The timing round of flow/route_repair.tcl (5_2_timing.log) read the routed
+database with the flow's extraction:
+
+.. code-block:: text
+
+   before repair   setup WNS -2.025 TNS -1054.008 (ss)
+                   hold  WNS -0.030 (ss)  -0.053 (ff, TNS -0.995)
+   worst paths     solver start_delta cell0 -> cell25         -2.025
+                   aligner word[3] -> event_burst              -1.970
+                   read_offset[1] -> corrected_blocks[35]      -1.954
+   antennas        2,195 found; diodes inserted 7,083 + 2,231 + 1,704
+   repair_design   1,388 slew and 7 capacitance violations,
+                   1,202 cells resized, 30 buffers inserted
+   repair_timing   1,982 failing endpoints; at iteration 790 of 2,000
+                   the estimate was -0.841 ns (TNS -404)
+
+The run stopped there: its machine was replaced during the setup repair, and
+the build folder went with it. Hold repair, the antenna round, fill and the
+final database were not reached, and no layout picture of this routing was
+kept.
+
+The same commit is run again from an empty build folder, at the same thread
+count, as the twelfth routing; its figures are compared with these where
+both reached the same step.
