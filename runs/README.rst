@@ -579,6 +579,15 @@ so every slack that touches them is an estimate.
      - 505 first pass
      - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58
+   * - `synth_delay_target <synth_delay_target.rst>`_ (build/abc7000)
+     - global routing, ABC's delay target at 7000 ps instead of 12800 (not kept)
+     - 158,821 synthesized
+     - -3.539 (global routing)
+     - -1,986
+     - -0.180
+     - 2,621 first pass
+     - not routed
+     - 6.58
 
 Layout history
 --------------
