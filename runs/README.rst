@@ -579,6 +579,15 @@ so every slack that touches them is an estimate.
      - 505 first pass
      - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58
+   * - `route_twelfth <route_twelfth.rst>`_ (build/flow)
+     - make finish on a new machine from commit 6aca19a (the eleventh routing's flow files); repair round on the routed database running
+     - 158,821 synthesized
+     - -1.944 (global routing)
+     - -1,169 (global routing)
+     - +0.083 (global routing)
+     - 505 first pass
+     - 0 detailed-routing violations after 27 iterations; DRC not run
+     - 6.58
    * - `synth_delay_target <synth_delay_target.rst>`_ (build/abc7000)
      - global routing, ABC's delay target at 7000 ps instead of 12800 (not kept)
      - 158,821 synthesized
