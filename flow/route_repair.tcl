@@ -74,9 +74,12 @@ if {$step eq "timing"} {
   # Antennas that the routed wires show are repaired in the same round, so
   # that one detailed routing serves both. Diodes only, because jumpers
   # edit the routed wires in place and leave diagonal segments there, which
-  # the detailed router refuses (DRT-1010 on the ninth routing). Only new and resized cells move
-  # in the legalization below.
-  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
+  # the detailed router refuses (DRT-1010 on the ninth routing). One
+  # iteration only, as GRT-0121 asks when the wires come from detailed
+  # routing: the twelfth routing's three iterations left diagonal wires on
+  # untouched nets too. The antenna round below takes what is left. Only
+  # new and resized cells move in the legalization below.
+  repair_antennas -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
   repair_design -verbose
   repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
     -repair_tns 100 -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
@@ -98,7 +101,7 @@ if {$step eq "timing"} {
   detailed_placement
   unlock_cells $locked
 } else {
-  repair_antennas -iterations 3 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
+  repair_antennas -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
   detailed_placement
 }
 check_placement -verbose
