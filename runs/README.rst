@@ -580,11 +580,11 @@ so every slack that touches them is an estimate.
      - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58
    * - `route_twelfth <route_twelfth.rst>`_ (build/flow)
-     - make finish on a new machine from commit 6aca19a (the eleventh routing's flow files); repair round on the routed database running
+     - make finish on a new machine from commit 6aca19a (the eleventh routing's flow files), then the repair round again from commit cefc3b5; detailed routing clean, the repair round's detailed routing stopped twice with DRT-1010
      - 158,821 synthesized
-     - -1.944 (global routing)
-     - -1,169 (global routing)
-     - +0.083 (global routing)
+     - -1.944 (global routing), -2.025 (routed, before repair), -0.761 (repair's estimate)
+     - -1,169 (global routing), -1,054 (routed)
+     - +0.083 (global routing), -0.053 (routed, before repair)
      - 505 first pass
      - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58

@@ -124,10 +124,56 @@ Open
 
 * The ECO adds 148 cells, 2 under the requirements' 150, so a few more
   copied gates on the routed database (antenna diodes among them) would miss
-  the target.
+  the target. The first routed trial below misses it with 215.
 * Random patterns are no proof, and the script's own check uses the same
   patterns. The changed registers were compared with a module equivalence
   only for ``axi_registers``, and nets are reused on equal values alone.
   Sign-off's ``equiv`` check on the routed result must prove it.
-* Routing, antenna repair, fill, the GDS and sign-off's ``frozen`` and
-  ``equiv`` checks wait for a routed database.
+* Sign-off's ``frozen`` and ``equiv`` checks wait for revision A's final
+  database; routing, antenna repair, fill and the GDS ran once on a routed
+  database (First routed trial, below).
+
+First routed trial
+------------------
+
+The twelfth routing's detailed routing (runs/route_twelfth.rst) gave the
+first routed database of revision A, 5_2_detail.odb before the repair
+round. We ran ``make eco`` on a copy of it (``ECO_START`` that copy,
+``ECO_START_SDC`` the global routing stage's SDC, 4 threads), so every step
+of the script ran for the first time on routed wires:
+
+.. code-block:: text
+
+   eco: 15 of 16469 endpoints changed
+   eco: every endpoint but the scan outputs agrees with revision B
+   eco: 17 changed nets break an antenna rule
+   eco: 5 registers and 142 gates added, 97 gates removed, 389 nets changed
+
+* Incremental global and detailed routing worked on routed wires: the
+  first detailed routing of the 389 changed nets went from 5,102 to 25
+  violations in 30 iterations, and the second, after the diodes, ended at
+  50. The layout has detailed-routing violations, so it is not a clean
+  revision B.
+* The five registers sit on ``clknet_leaf_10_axi_aclk``, at positions 175
+  to 179 of chain 7.
+* Fill, the report step and the GDS wrote 6_final.odb and 6_final.gds in
+  about 48 minutes from the start of synthesis.
+
+``make eco-targets`` on the two databases:
+
+.. code-block:: text
+
+   eco_targets: 215 cells added, 97 removed
+   eco_targets: FAIL, 215 cells added, more than 150
+   eco_targets: 0 of 145754 cells moved (0.000%)
+   eco_targets: clock tree of 3029 cells and 11277 sinks, 3029 and 11282 after the ECO
+   eco_targets: 5 new registers
+   eco_targets: FAIL, 1 of the ECO's targets missed
+
+The ECO's own gates and registers are 147 cells, and the other 68 are the
+antenna diodes, which the script puts at every sink of a violating net.
+The risk named below came true: the requirements' 150 cells are missed by
+65. A diode only where a sink's ratio needs one, or routing the 17 nets on
+upper layers first, are the next tries. The sign-off run of revision B and
+its scan shift check were not run on this trial, because its start database
+is not revision A's final one.

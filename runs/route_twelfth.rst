@@ -47,3 +47,74 @@ The picture (scripts/layout_image.tcl on 5_2_detail.odb, before the repair
 round) shows the five codeword buffers in two rows in the lower half, the
 grant queues and round-trip table under the top band, and the keep-out at
 the south-west corner with no routing below met5.
+
+Repair on the routed database
+-----------------------------
+
+The timing round of flow/route_repair.tcl read the routed database with the
+same figures as the eleventh routing (-2.025 / -1,054.008 ns at ss, hold
+-0.053 ns at ff). Its first try, with three antenna iterations as in the
+eleventh routing, reached -0.722 ns on setup repair's own estimate at
+iteration 1,260 and then stopped at the round's detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2833.14, 1176.74) end=(2747.35, 1177.42), layer met3 on net mac_rx_valid
+   Error: route_repair.tcl, 128 DRT-1010
+
+GRT-0121 had warned that repair_antennas should make one iteration when
+the wires come from detailed routing, so the round now makes one (commit
+cefc3b5), and the round was run again from 5_2_detail.odb at 8 threads.
+The second try (5_2_timing.log):
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 2195 antenna violations.
+   [INFO GRT-0015] Inserted 7083 diodes.
+   [INFO RSZ-0034] Found 1388 slew violations.
+   [INFO RSZ-0036] Found 7 capacitance violations.
+   [INFO RSZ-0039] Resized 1202 instances.
+   [INFO RSZ-0038] Inserted 28 buffers in 1305 nets.
+       final | 0 | 1891 | 21 | 122 | 605 | +0.3% | -0.761 | -264.7 | -117.5 | 709 | u_fec/solver/g_cell\[29\].element.start_delta\[4\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 72 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 72 hold buffers.
+   mpcp: 10560 nets to route again
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.46, 2068.9) end=(13.8, 2068.22), layer met3 on net denc_ctrl[6]
+
+Setup repair ends at -0.761 ns on its own estimate (709 endpoints, from
+-2.025 ns) and hold at +0.051 ns, but detailed routing stopped again, with
+DRT-1010 on 123 nets after track assignment. Most of them are nets that the
+round did not change, among them the port nets of ``denc_``,
+``mac_rx_`` and ``dba_report_queue``, and each reported segment is off its
+axis by one track (0.34, 0.46 or 0.68 um). The one antenna iteration did
+not clear it, and no repaired database was written.
+
+We looked for the cause in side sessions on a copy of 5_2_detail.odb, each
+followed by a scan of every net's wire for two successive path points that
+differ in both coordinates (a scratch script, not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps on the routed database
+     - Nets with a diagonal segment
+   * - none
+     - 0
+   * - incremental global routing started, repair_antennas with one iteration (7,083 diodes)
+     - 0
+   * - incremental global routing started, repair_design on the extracted parasitics (1,202 cells resized)
+     - 0
+
+Neither step leaves a diagonal segment in the database, so setup and hold
+repair, the legalization after them, or the detailed router's own reading
+of the edited wires is left. OpenROAD issue "Detailled Router complains
+about "Non orthogonal Routes" even though there aren't any" reports the
+same message on wires that have none. Revision B's ECO on the same routed
+database, which changes 389 nets and no others, passed the same router
+without the message (runs/eco_revb_trial.rst). The next try saves the
+database just before the round's detailed routing and scans it, to tell a
+wire that the repair edits from a report of the router.
+
+So the twelfth routing has no final database: no fill, GDS or sign-off run,
+and the figures after repair above are setup repair's estimates with
+extracted parasitics on the unrouted changes.
