@@ -102,18 +102,44 @@ differ in both coordinates (a scratch script, not part of the flow):
      - 0
    * - incremental global routing started, repair_antennas with one iteration (7,083 diodes)
      - 0
-   * - incremental global routing started, repair_design on the extracted parasitics (1,202 cells resized)
+   * - incremental global routing started, repair_design on the parasitics of the round's SPEF, read from file (1,202 cells resized)
      - 0
 
-Neither step leaves a diagonal segment in the database, so setup and hold
-repair, the legalization after them, or the detailed router's own reading
-of the edited wires is left. OpenROAD issue "Detailled Router complains
-about "Non orthogonal Routes" even though there aren't any" reports the
-same message on wires that have none. Revision B's ECO on the same routed
-database, which changes 389 nets and no others, passed the same router
-without the message (runs/eco_revb_trial.rst). The next try saves the
-database just before the round's detailed routing and scans it, to tell a
-wire that the repair edits from a report of the router.
+Neither step leaves a diagonal segment in the database. We then ran the
+round once more in a copy of flow/route_repair.tcl that writes the database
+just before its detailed routing and stops (build/scratch, 8 threads), and
+read the wire of ``denc_ctrl[6]``, the first net of the second try's
+messages, in that database and in 5_2_detail.odb:
+
+.. code-block:: text
+
+   5_2_detail.odb (as detailed routing wrote it), 115 decoder steps
+     PATH met2  POINT [293710, 2066690]  POINT [293710, 2067540]
+     PATH met2  POINT [293710, 2066690]  POINT [296470, 2066690]
+     ...
+   before the round's detailed routing, 43 decoder steps
+     PATH li1  POINT [1176910, 2068730]  ITERM X  TECH_VIA L1M1_PR_MR ...
+     ...  POINT [58420, 2068220]  POINT [13800, 2068220]
+     POINT [13800, 2068900]  POINT_EXT [460, 2068900]  BTERM
+
+The net's wire was rewritten from detailed routing's separate segments into
+one ordered path, with no change of shape: every step is on an axis. The
+router's message joins the last three points, (0.46, 2068.9) to (13.8,
+2068.22), and skips the 0.68 um jog at x 13.8 between them. A session that
+only reads 5_2_detail.odb, runs ``extract_parasitics`` and writes the
+database gives the same 43 steps for this net, so the rewriting is the
+extraction's ordering of the wires, which the round runs before its repair
+and again after its detailed routing. Revision B's ECO, which extracts
+nothing before its detailed routing, read the same routed wires without the
+message. The scan above found no diagonal because the ordered paths have
+none.
+
+The round must therefore extract in a session that does not write the
+database, and repair from the SPEF that it leaves: one step extracts and
+reports, the next reads the database and the SPEF, repairs, routes and
+writes. The final database would otherwise carry ordered wires into
+revision B's ECO too. This is the next change to the flow, and it has not
+been run yet.
 
 So the twelfth routing has no final database: no fill, GDS or sign-off run,
 and the figures after repair above are setup repair's estimates with
