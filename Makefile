@@ -77,18 +77,27 @@ route: grt
 	$(ORFS) route
 
 ROUTE_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl
+ROUTE_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl
 
 route-repair: $(RESULTS)/5_2_repair.done
 
+# Each round repairs from the SPEF of an extraction run in a session of its
+# own, which leaves the routed wires as detailed routing wrote them.
 $(RESULTS)/5_2_repair.done: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_timing.odb $(RESULTS)/5_2_antenna.odb
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb
-	ROUTE_REPAIR_STEP=timing ROUTE_REPAIR_IN=5_2_detail.odb ROUTE_REPAIR_OUT=$(RESULTS)/5_2_timing.odb \
-	  $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_timing
+	ROUTE_EXTRACT_IN=5_2_detail.odb ROUTE_EXTRACT_SPEF=$(RESULTS)/5_2_detail.spef ROUTE_EXTRACT_REPORT=timing_before \
+	  $(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_detail_extract
+	ROUTE_REPAIR_STEP=timing ROUTE_REPAIR_IN=5_2_detail.odb ROUTE_REPAIR_SPEF=$(RESULTS)/5_2_detail.spef \
+	  ROUTE_REPAIR_OUT=$(RESULTS)/5_2_timing.odb $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_timing
 	test -f $(RESULTS)/5_2_timing.odb
-	ROUTE_REPAIR_STEP=antenna ROUTE_REPAIR_IN=5_2_timing.odb ROUTE_REPAIR_OUT=$(RESULTS)/5_2_antenna.odb \
-	  $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_antenna
+	ROUTE_EXTRACT_IN=5_2_timing.odb ROUTE_EXTRACT_SPEF=$(RESULTS)/5_2_timing.spef ROUTE_EXTRACT_REPORT=timing_after \
+	  $(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_timing_extract
+	ROUTE_REPAIR_STEP=antenna ROUTE_REPAIR_IN=5_2_timing.odb ROUTE_REPAIR_SPEF=$(RESULTS)/5_2_timing.spef \
+	  ROUTE_REPAIR_OUT=$(RESULTS)/5_2_antenna.odb $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_antenna
 	test -f $(RESULTS)/5_2_antenna.odb
+	ROUTE_EXTRACT_IN=5_2_antenna.odb ROUTE_EXTRACT_SPEF=$(RESULTS)/5_2_antenna.spef ROUTE_EXTRACT_REPORT=antenna_after \
+	  $(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_antenna_extract
 	cp $(RESULTS)/5_2_antenna.odb $(RESULTS)/5_2_route.odb
 	touch $@
 

@@ -56,12 +56,9 @@ if {$step eq "antenna" && [check_antennas] == 0} {
 }
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/[file rootname [file tail $::env(ROUTE_REPAIR_OUT)]].spef
-write_spef $spef
-read_spef $spef
-mpcp_timing_report ${step}_before
+# From flow/route_extract.tcl, run in a session of its own on the same
+# database.
+read_spef $::env(ROUTE_REPAIR_SPEF)
 
 set before [pin_signatures $block]
 set masters [dict create]
@@ -135,11 +132,5 @@ mpcp_check_keepout
 if {![design_is_routed]} {
   mpcp_fail "nets left unrouted after the $step round"
 }
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-mpcp_timing_report ${step}_after
 
 orfs_write_db $::env(ROUTE_REPAIR_OUT)

@@ -134,12 +134,19 @@ nothing before its detailed routing, read the same routed wires without the
 message. The scan above found no diagonal because the ordered paths have
 none.
 
-The round must therefore extract in a session that does not write the
-database, and repair from the SPEF that it leaves: one step extracts and
-reports, the next reads the database and the SPEF, repairs, routes and
-writes. The final database would otherwise carry ordered wires into
-revision B's ECO too. This is the next change to the flow, and it has not
-been run yet.
+A last side session ran incremental global routing and detailed routing,
+with no repair at all, on the database that had only been extracted, and
+stopped with DRT-1010 on 75 nets (``denc_ctrl[0]`` first), which settles
+it.
+
+The round now extracts in a session that does not write the database
+(flow/route_extract.tcl), and repairs from the SPEF that it leaves: one
+step extracts and reports, the next reads the database and the SPEF,
+repairs, routes and writes, for the timing round and the antenna round
+alike (commit after 6d21017). The final database would otherwise carry
+ordered wires into revision B's ECO too. The flow's own final report step
+extracts as well, so whether 6_final.odb keeps detailed routing's wires is
+still to be read before the ECO starts from it.
 
 So the twelfth routing has no final database: no fill, GDS or sign-off run,
 and the figures after repair above are setup repair's estimates with
