@@ -143,10 +143,16 @@ The round now extracts in a session that does not write the database
 (flow/route_extract.tcl), and repairs from the SPEF that it leaves: one
 step extracts and reports, the next reads the database and the SPEF,
 repairs, routes and writes, for the timing round and the antenna round
-alike (commit after 6d21017). The final database would otherwise carry
+alike. The final database would otherwise carry
 ordered wires into revision B's ECO too. The flow's own final report step
 extracts as well, so whether 6_final.odb keeps detailed routing's wires is
 still to be read before the ECO starts from it.
+
+Every extraction of the rounds, before and after this change, reads the
+platform's pattern rules (``RCX-0435 Reading extraction model file
+.../platforms/sky130hd/rcx_patterns.rules``), not the kit's max rules that
+flow/config.mk names in ``RCX_RULES``, so the flow's extracted figures in
+these records rest on those rules. Sign-off extracts with its own deck.
 
 So the twelfth routing has no final database: no fill, GDS or sign-off run,
 and the figures after repair above are setup repair's estimates with
