@@ -143,7 +143,13 @@ The round now extracts in a session that does not write the database
 (flow/route_extract.tcl), and repairs from the SPEF that it leaves: one
 step extracts and reports, the next reads the database and the SPEF,
 repairs, routes and writes, for the timing round and the antenna round
-alike. The final database would otherwise carry
+alike. Its first run (``make route-repair``, 10 threads) gave the same
+figures before repair (-2.025 / -1,054.008 ns) and after setup and hold
+repair (-0.761 and +0.051 ns), and its detailed routing passed track
+assignment and started routing with no DRT-1010 at 03:12
+(``[INFO DRT-0194] Start detail routing.``). That run stopped with its
+session, so its routing, the antenna round and the final database are not
+reached. The final database would otherwise carry
 ordered wires into revision B's ECO too. The flow's own final report step
 extracts as well, so whether 6_final.odb keeps detailed routing's wires is
 still to be read before the ECO starts from it.
