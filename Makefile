@@ -82,7 +82,12 @@ ROUTE_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl
 route-repair: $(RESULTS)/5_2_repair.done
 
 # Each round repairs from the SPEF of an extraction run in a session of its
-# own, which leaves the routed wires as detailed routing wrote them.
+# own, which leaves the routed wires as detailed routing wrote them. The
+# timing round repairs antennas too. Its detailed routing takes about as long
+# as the first one (runs/route_twelfth.rst), so the antenna round for what it
+# leaves runs only with ROUTE_ANTENNA_ROUND=1.
+ROUTE_ANTENNA_ROUND ?= 0
+
 $(RESULTS)/5_2_repair.done: $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_timing.odb $(RESULTS)/5_2_antenna.odb
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb
@@ -93,12 +98,16 @@ $(RESULTS)/5_2_repair.done: $(RESULTS)/5_2_route.odb
 	test -f $(RESULTS)/5_2_timing.odb
 	ROUTE_EXTRACT_IN=5_2_timing.odb ROUTE_EXTRACT_SPEF=$(RESULTS)/5_2_timing.spef ROUTE_EXTRACT_REPORT=timing_after \
 	  $(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_timing_extract
+ifeq ($(ROUTE_ANTENNA_ROUND),1)
 	ROUTE_REPAIR_STEP=antenna ROUTE_REPAIR_IN=5_2_timing.odb ROUTE_REPAIR_SPEF=$(RESULTS)/5_2_timing.spef \
 	  ROUTE_REPAIR_OUT=$(RESULTS)/5_2_antenna.odb $(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_antenna
 	test -f $(RESULTS)/5_2_antenna.odb
 	ROUTE_EXTRACT_IN=5_2_antenna.odb ROUTE_EXTRACT_SPEF=$(RESULTS)/5_2_antenna.spef ROUTE_EXTRACT_REPORT=antenna_after \
 	  $(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_antenna_extract
 	cp $(RESULTS)/5_2_antenna.odb $(RESULTS)/5_2_route.odb
+else
+	cp $(RESULTS)/5_2_timing.odb $(RESULTS)/5_2_route.odb
+endif
 	touch $@
 
 finish: route

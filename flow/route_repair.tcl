@@ -73,7 +73,8 @@ if {$step eq "timing"} {
   # edit the routed wires in place and leave diagonal segments there, which
   # the detailed router refuses (DRT-1010 on the ninth routing). One
   # iteration only, as GRT-0121 asks when the wires come from detailed
-  # routing, and the antenna round below takes what is left. Only new and
+  # routing. The antenna round below, which the Makefile runs only when
+  # asked (ROUTE_ANTENNA_ROUND), takes what is left. Only new and
   # resized cells move in the legalization below.
   repair_antennas -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -diode_only
   repair_design -verbose
