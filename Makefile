@@ -152,8 +152,17 @@ ECO_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 
 .PHONY: eco eco-synth eco-layout eco-targets test-eco-targets
 
+# Modules whose RTL the patch leaves as it is keep revision A's netlist, and
+# the changed modules' numbered registers take revision A's names, so that
+# revision B's netlist differs from revision A's only where its RTL does.
+# Resynthesized alone, unchanged modules came out restructured, and
+# sign-off's equivalence check left 50 of their registers undecided.
+ECO_CHANGED = $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' eco/rtl.patch)
+
 eco-synth: eco-rtl views
 	test -n "$(ECO_VERILOG)"
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) VERILOG_FILES="$(ECO_VERILOG)"
+	python3 eco/frozen_netlist.py --frozen $(RESULTS)/1_2_yosys.v --netlist $(ECO_SYNTH)/1_2_yosys.v --changed $(ECO_CHANGED)
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) VERILOG_FILES="$(ECO_VERILOG)"
 
 # ECO_ROUTE=0 stops the script after placement and the scan chain, for

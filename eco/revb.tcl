@@ -80,20 +80,23 @@ foreach {side other} {old new new old} {
 }
 
 # LOGIC VALUES
-# Each net gets the values that it takes under 1,280 random patterns on the
+# Each net gets the values that it takes under 2,048 random patterns on the
 # registers, macros and ports, which are known by name in both netlists.
 # Nets of equal values are taken as equal functions, whatever their gates:
 # synthesis restructures unchanged logic from run to run. The first 256
 # patterns draw each bit at even odds, the next three sets of 256 at 1/8,
-# 7/8 and 1/32, and the last 256 give each bus a random value below 16, so
-# that decodes of an address or a state (a register read) are met too.
-# Sign-off's equivalence check proves the result.
+# 7/8 and 1/32, and the last 1,024 give each bus a random value below 16 and
+# each single bit a 1 at 7/8, so that decodes of an address or a state (a
+# register write or read) are met together with their enables. With 256 of
+# those, a register write of revision B took a write decode of another
+# register that the patterns never told apart. Sign-off's equivalence check
+# proves the result.
 expr {srand(1)}
-set value_mask [expr {(1 << 1280) - 1}]
+set value_mask [expr {(1 << 2048) - 1}]
 
-proc random_word {} {
+proc random_word {{words 8}} {
   set value 0
-  for {set word 0} {$word < 8} {incr word} {
+  for {set word 0} {$word < $words} {incr word} {
     set value [expr {($value << 32) | entier(rand() * 4294967296.0)}]
   }
   return $value
@@ -103,7 +106,7 @@ proc bus_word {bus bit} {
   global bus_values
   if {![info exists bus_values($bus)]} {
     set bus_values($bus) {}
-    for {set pattern 0} {$pattern < 256} {incr pattern} {
+    for {set pattern 0} {$pattern < 1024} {incr pattern} {
       lappend bus_values($bus) [expr {int(rand() * 16)}]
     }
   }
@@ -124,9 +127,9 @@ proc leaf_value {text} {
     if {[regexp {^(.*?)\\?\[([0-9]+)\\?\]} [join $text " "] -> bus bit]} {
       set small [bus_word $bus $bit]
     } else {
-      set small [random_word]
+      set small [expr {[random_word 32] | [random_word 32] | [random_word 32]}]
     }
-    set leaf_values($text) [expr {($even << 1024) | ($eighth << 768) | ($seven_eighths << 512) | ($thirty_second << 256) | $small}]
+    set leaf_values($text) [expr {($even << 1792) | ($eighth << 1536) | ($seven_eighths << 1280) | ($thirty_second << 1024) | $small}]
   }
   return $leaf_values($text)
 }
@@ -400,7 +403,46 @@ puts "eco: [llength $new_registers] new registers"
 # copied, and its inputs are found the same way.
 set added {}
 
-proc placed_value {value} {
+# The registers, macros and ports that a net's value depends on, up to a
+# size beyond which a chance match is not a concern.
+proc support {net} {
+  global support_of
+  if {[info exists support_of($net)]} {
+    return $support_of($net)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set leaves [lmap bterm [$net getBTerms] {list port [$bterm getName]}]
+  } elseif {[cone_leaf $driver]} {
+    set leaves [list [list leaf [register_name [$driver getInst]] [[$driver getMTerm] getName]]]
+  } else {
+    set union [dict create]
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set inputs [support [$iterm getNet]]
+      if {$inputs eq "large"} {
+        set union large
+        break
+      }
+      foreach leaf $inputs {
+        dict set union $leaf 1
+      }
+    }
+    if {$union eq "large" || [dict size $union] > 400} {
+      set leaves large
+    } else {
+      set leaves [lsort [dict keys $union]]
+    }
+  }
+  set support_of($net) $leaves
+  return $leaves
+}
+
+# A net of the start database with the given values, found through revision
+# A's netlist. Given revision B's net, the two must also read the same
+# registers and ports: random patterns seldom tell apart two decodes of the
+# same bus by their rare cases, such as two register reads.
+proc placed_value {value {new_net ""}} {
   global block old_nets_of placed_register
   if {![info exists old_nets_of($value)]} {
     return NULL
@@ -408,6 +450,7 @@ proc placed_value {value} {
   foreach old_net $old_nets_of($value) {
     set old_driver [$old_net getFirstOutput]
     if {$old_driver eq "NULL"} continue
+    if {$new_net ne "" && [support $old_net] ne [support $new_net]} continue
     if {[cone_leaf $old_driver]} {
       set inst $placed_register([register_name [$old_driver getInst]])
     } else {
@@ -420,6 +463,23 @@ proc placed_value {value} {
     }
   }
   return NULL
+}
+
+# The placed net of the opposite values to a net of revision B, where the
+# net itself has no placed twin and reads no new register.
+proc complement_net {new_net} {
+  global net_values value_mask placed_of
+  if {[info exists placed_of($new_net)] || [reads_new $new_net]} {
+    return NULL
+  }
+  set driver [$new_net getFirstOutput]
+  if {$driver eq "NULL" || [cone_leaf $driver]} {
+    return NULL
+  }
+  if {[placed_value $net_values($new_net) $new_net] ne "NULL"} {
+    return NULL
+  }
+  return [placed_value [expr {~$net_values($new_net) & $value_mask}] $new_net]
 }
 
 proc placed_net {new_net} {
@@ -452,12 +512,12 @@ proc placed_net {new_net} {
   # A net of the opposite values serves through a new inverter.
   set value $net_values($new_net)
   if {![reads_new $new_net]} {
-    set net [placed_value $value]
+    set net [placed_value $value $new_net]
     if {$net ne "NULL"} {
       set placed_of($new_net) $net
       return $net
     }
-    set net [placed_value [expr {~$value & $::value_mask}]]
+    set net [placed_value [expr {~$value & $::value_mask}] $new_net]
     if {$net ne "NULL"} {
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_1] eco_inv_[$new_net getName]]
       [$inverter findITerm A] connect $net
@@ -476,17 +536,83 @@ proc placed_net {new_net} {
     return $placed_of($new_net)
   }
 
-  set copy [odb::dbInst_create $block [$gate getMaster] eco_[$gate getName]]
-  set net [odb::dbNet_create $block eco_[$new_net getName]]
-  [$copy findITerm [[$driver getMTerm] getName]] connect $net
-  set placed_of($new_net) $net
-  lappend added $copy
+  # A gate with one input of the opposite values takes its twin with that
+  # input inverted, where the library has one, in place of a new inverter.
+  set master [$gate getMaster]
+  set pins {}
+  set inverted {}
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [placed_net [$iterm getNet]]
+      set pin [[$iterm getMTerm] getName]
+      lappend pins $pin [$iterm getNet]
+      set complement [complement_net [$iterm getNet]]
+      if {$complement ne "NULL"} {
+        lappend inverted $pin $complement
+      }
+    }
+  }
+  set twin ""
+  regexp {^sky130_fd_sc_hd__(.*)_[0-9]+$} [$master getName] -> family
+  foreach {pin complement} $inverted {
+    if {[info exists ::inverted_twin($family,$pin)] && [llength $pins] == [llength [lindex $::inverted_twin($family,$pin) 2]]} {
+      set twin [list $::inverted_twin($family,$pin) $pin $complement]
+      break
+    }
+  }
+  if {$twin ne ""} {
+    lassign $twin mapping inverted_pin complement
+    lassign $mapping twin_master
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$twin_master] eco_[$gate getName]]
+  } else {
+    set copy [odb::dbInst_create $block $master eco_[$gate getName]]
+  }
+  set net [odb::dbNet_create $block eco_[$new_net getName]]
+  [$copy findITerm [expr {$twin eq "" ? [[$driver getMTerm] getName] : [lindex $mapping 1]}]] connect $net
+  set placed_of($new_net) $net
+  lappend added $copy
+  foreach {pin input} $pins {
+    if {$twin eq ""} {
+      [$copy findITerm $pin] connect [placed_net $input]
+    } elseif {$pin eq $inverted_pin} {
+      [$copy findITerm [dict get [lindex $mapping 2] $pin]] connect $complement
+    } else {
+      [$copy findITerm [dict get [lindex $mapping 2] $pin]] connect [placed_net $input]
     }
   }
   return $net
+}
+
+# Twins of a gate with one input inverted: the twin's cell, its output and
+# its pin for each of the gate's pins, the inverted one first.
+proc twin {family pin cell output args} {
+  set ::inverted_twin($family,$pin) [list $cell $output $args]
+}
+foreach {family inputs cell output twin_inputs} {
+  nand2 {A B} nand2b_1 Y {A_N B}
+  nor2 {B A} nor2b_1 Y {B_N A}
+  and2 {A B} and2b_1 X {A_N B}
+  or2 {B A} or2b_1 X {B_N A}
+  nand3 {A B C} nand3b_1 Y {A_N B C}
+  nor3 {C A B} nor3b_1 Y {C_N A B}
+  and3 {A B C} and3b_1 X {A_N B C}
+  or3 {C A B} or3b_1 X {C_N A B}
+  nand4 {A B C D} nand4b_1 Y {A_N B C D}
+  nor4 {D A B C} nor4b_1 Y {D_N A B C}
+  and4 {A B C D} and4b_1 X {A_N B C D}
+  or4 {D A B C} or4b_1 X {D_N A B C}
+} {
+  # The inputs are symmetric, so any one of them can be the inverted one.
+  foreach inverted_input $inputs {
+    set others [lsearch -all -inline -not -exact $inputs $inverted_input]
+    set mapping [list $inverted_input [lindex $twin_inputs 0]]
+    foreach other $others twin_input [lrange $twin_inputs 1 end] {
+      lappend mapping $other $twin_input
+    }
+    twin $family $inverted_input $cell $output {*}$mapping
+  }
+}
+foreach {family cell output} {a21oi a21boi_0 Y o21ai o21bai_1 Y a21o a21bo_1 X o21a o21ba_1 X} {
+  twin $family B1 $cell $output A1 A1 A2 A2 B1 B1_N
 }
 
 # Each changed endpoint leaves its old net for the copied cone.
@@ -753,6 +879,47 @@ proc route_changed {names} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # The first routed trial left all its violations on one net that global
+  # routing had sent over an SRAM. Nets left with violations are taken up
+  # and routed again from global routing, twice at most. A pin taken off
+  # and put back marks a net for the incremental global routing.
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set failing [drc_nets $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    if {[llength $failing] == 0} break
+    puts "eco: detailed routing left violations on [llength $failing] nets, routing them again"
+    global_route -start_incremental
+    foreach net $failing {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
+}
+
+proc drc_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set listing [open $report]
+  while {[gets $listing line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $listing
+  return $nets
 }
 
 if {$::env(ECO_ROUTE)} {
@@ -760,31 +927,58 @@ if {$::env(ECO_ROUTE)} {
 
   # ANTENNAS
   # The start database's own antenna misses stay as revision A has them, so
-  # only the changed nets are checked. Each one that breaks a rule gets a
-  # diode at every sink, and is routed again.
-  set violating {}
-  foreach name $touched {
-    if {[check_antennas -net $name] > 0} {
-      lappend violating $name
-    }
-  }
-  puts "eco: [llength $violating] changed nets break an antenna rule"
-  if {[llength $violating] > 0} {
-    global_route -start_incremental
-    set diodes {}
-    foreach name $violating {
-      foreach iterm [[$block findNet $name] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] eco_diode_[llength $diodes]]
-        [$diode findITerm DIODE] connect [$block findNet $name]
-        $diode setLocation {*}[[$iterm getInst] getLocation]
-        lappend diodes $diode
+  # only the changed nets are checked. A diode goes beside each input pin
+  # that the checker names, and the net is routed again, up to three rounds,
+  # since a net routed anew can break the rule elsewhere.
+  set diodes {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set violating {}
+    foreach name $touched {
+      if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+        lappend violating $name
       }
     }
-    place_new $diodes
+    puts "eco: antenna round $round, [llength $violating] changed nets break an antenna rule"
+    if {[llength $violating] == 0} break
+    global_route -start_incremental
+    set placed_now {}
+    foreach name $violating {
+      set report $::env(REPORTS_DIR)/eco_antenna_net.rpt
+      check_antennas -net $name -verbose -report_file $report
+      set listing [open $report]
+      set pin ""
+      set pins {}
+      while {[gets $listing line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $pins} {
+          lappend pins $pin
+        }
+      }
+      close $listing
+      set net [$block findNet $name]
+      set before [llength $placed_now]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $pins} continue
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] eco_diode_[llength $diodes]]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation {*}[[$iterm getInst] getLocation]
+        lappend diodes $diode
+        lappend placed_now $diode
+      }
+      if {[llength $placed_now] == $before} {
+        puts "eco: no input of $name matches the pins that the antenna check names: $pins"
+      }
+    }
+    puts "eco: antenna round $round, [llength $placed_now] diodes"
+    if {[llength $placed_now] == 0} {
+      global_route -end_incremental -allow_congestion
+      break
+    }
+    place_new $placed_now
     route_changed $violating
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
   }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
 }
 
 # FILL AND DATABASE

@@ -16,6 +16,8 @@ related_clocks = [["clk", "axi_aclk"]]
 flow = "build/flow"
 eco = "build/eco/flow"
 
+# Revision B's netlist from make eco-synth: the modules whose RTL the patch
+# changes are synthesized anew, the others keep revision A's netlist.
 [files]
 synth = "$eco/results/sky130hd/mpcp/base/1_2_yosys.v"
 odb = "$eco/results/sky130hd/mpcp/revb/6_final.odb"
