@@ -68,12 +68,19 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
-# Detailed routing, then the repair rounds on the routed database, then
-# fill. The routed database is kept as 5_2_detail.odb and the repaired one
-# takes its name, which the fill step reads.
+# Detailed routing, then the repair rounds on the routed database when
+# ROUTE_REPAIR=1, then fill. The routed database is kept as 5_2_detail.odb
+# and the repaired one takes its name, which the fill step reads. The round's
+# detailed routing ran on about one core from its tenth iteration, at ten
+# minutes each, and had not ended after 90 minutes (runs/route_twelfth.rst),
+# so the layout is finished from detailed routing's own database.
+ROUTE_REPAIR ?= 0
+
 route: grt
 	$(ORFS) $(RESULTS)/5_2_route.odb
+ifeq ($(ROUTE_REPAIR),1)
 	$(MAKE) --no-print-directory route-repair
+endif
 	$(ORFS) route
 
 ROUTE_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl

@@ -677,11 +677,15 @@ proc unit_of {name} {
   return [lindex [split [regsub {^eco_} $name ""] /] 0]
 }
 
+# The mean itself can fall on an SRAM between two groups of cells, and both
+# routed trials left all their detailed-routing violations on new nets over
+# an SRAM. A new cell therefore takes the place of the connected cell
+# nearest the mean; an SRAM's place is its corner, so SRAMs do not count.
 proc mean_location {inst unit {limit 20}} {
   global is_new located
   set sum_x 0
   set sum_y 0
-  set count 0
+  set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $limit} continue
@@ -689,16 +693,28 @@ proc mean_location {inst unit {limit 20}} {
       set cell [$other getInst]
       if {$cell eq $inst || ($unit ne "" && [unit_of [$cell getName]] ne $unit)} continue
       if {[info exists is_new($cell)] && ![info exists located($cell)]} continue
+      if {[[$cell getMaster] isBlock]} continue
       lassign [$cell getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      incr count
+      lappend places [list $x $y]
     }
   }
-  if {$count == 0} {
+  if {[llength $places] == 0} {
     return [expr {$limit < 1000000 ? [mean_location $inst $unit 1000000] : {}}]
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set mean_x [expr {$sum_x / [llength $places]}]
+  set mean_y [expr {$sum_y / [llength $places]}]
+  set nearest ""
+  foreach place $places {
+    lassign $place x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $place
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
 }
 
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -879,47 +895,6 @@ proc route_changed {names} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-  # The first routed trial left all its violations on one net that global
-  # routing had sent over an SRAM. Nets left with violations are taken up
-  # and routed again from global routing, twice at most. A pin taken off
-  # and put back marks a net for the incremental global routing.
-  for {set retry 1} {$retry <= 2} {incr retry} {
-    set failing [drc_nets $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    if {[llength $failing] == 0} break
-    puts "eco: detailed routing left violations on [llength $failing] nets, routing them again"
-    global_route -start_incremental
-    foreach net $failing {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  }
-}
-
-proc drc_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set listing [open $report]
-  while {[gets $listing line] >= 0} {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  close $listing
-  return $nets
 }
 
 if {$::env(ECO_ROUTE)} {

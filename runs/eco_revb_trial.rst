@@ -177,3 +177,109 @@ The risk named below came true: the requirements' 150 cells are missed by
 upper layers first, are the next tries. The sign-off run of revision B and
 its scan shift check were not run on this trial, because its start database
 is not revision A's final one.
+
+Equivalence of the script's netlist
+-----------------------------------
+
+The first routed trial never ran sign-off's equivalence check. Run with
+``signoff run signoff/mpcp_revb.toml --only equiv`` on the script's netlists
+(``ECO_ROUTE=0``, start database the twelfth routing's routed
+5_2_detail.odb), it failed, and so did revision A's own layout against
+revision B's netlist, which settles that the cause lay before the edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout against netlist
+     - Registers differing
+     - Undecided
+     - Without a partner
+   * - revision A's layout against revision A's netlist
+     - 0 (PASS, 6 of 6 items)
+     - 0
+     - 0
+   * - revision A's layout against revision B's netlist as synthesized
+     - 1,260
+     - 50
+     - 120 of the layout, 5 of the netlist
+   * - the same, unchanged modules from revision A, registers renamed
+     - 10
+     - 0
+     - 5 of the netlist (the new field)
+
+Revision B's synthesis restructures modules whose RTL is unchanged (the
+Chien search, solver and syndromes among them), and Yosys numbers 265
+registers of the changed modules afresh (``_27096_`` in revision A is
+``_27216_`` in revision B). The check pairs those by name, so their loads
+differed, and the restructured counters of the Chien search were left
+undecided. ``make eco-synth`` now keeps revision A's netlist for every
+module that the patch does not touch (31 of 34) and gives the numbered
+registers of the three changed ones the names of revision A's registers on
+the same output nets (eco/frozen_netlist.py). The 10 registers that then
+differ are exactly the changed endpoints that the script finds.
+
+On that netlist the script's own edit still failed the check, on registers
+of the register block only: with 1,280 patterns, 11 (the five new
+registers' writes and six reads); with 2,048, of which 1,024 meet bus
+decodes with their enables at 7/8, 5 reads. Both times a net of revision B
+had been taken as a net of revision A with the same values but of another
+register's decode, whose rare cases the patterns never met. Such a reuse now
+also needs the two nets to read the same registers and ports. With that:
+
+.. code-block:: text
+
+   eco: 5 registers and 144 gates added, 92 gates removed, 381 nets changed
+   PASS  equiv        6 of 6 items passed, 50 s
+
+Size
+----
+
+Two tries to add fewer gates were withdrawn. One gate on an endpoint's old
+net (revision B's endpoint as revision A's ANDed or ORed with one or two
+offered nets, where the values allow) took 147 down to 92 cells on the
+first try, but with nets of another unit: the FEC decoder's
+``address_corrects`` was patched with a net of the register block, which
+the patterns could not tell apart. Restricted to nets that read only what
+the new endpoint reads, it patched two endpoints (``address_corrects`` by
+an AND, ``axi_rdata[11]`` by an OR) for 138 cells, and sign-off's
+equivalence check failed on ``axi_rdata[11]``, so the script copies cones
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Gates and registers added
+     - Antenna diodes
+     - Equivalence
+   * - first routed trial
+     - 147
+     - 68 (every sink of 17 nets)
+     - not run
+   * - gates with one inverted input take the library's twin
+     - 138
+     - not routed
+     - not run
+   * - and reuse needs the same support (equivalence passes)
+     - 149
+     - not routed
+     - PASS
+
+Second routed trial
+-------------------
+
+The same start database with the per-pin diodes and a retry of nets that
+detailed routing leaves with violations (3 threads, before the equivalence
+fixes above): the first detailed routing went from 5,466 violations after
+its first iteration to 30 after 30, all on two nets over the SRAM
+``codeword_buffer_4`` (``u_fec/entry_enable[12]``, which gained a load, and
+a copied gate's output), shorts with the SRAM's obstruction and the rails
+on met3. The first trial's 50 were likewise all on one net over
+``codeword_buffer_3``. Routing the two nets again from global routing, with
+a pin taken off and put back to mark them, gave 72 violations, so the retry
+was dropped. The trial was stopped there.
+
+A new cell was placed at the mean location of the cells that it connects
+to, which can fall on an SRAM between two groups of cells; an SRAM's
+location is its corner, which pulled the mean further. A new cell now takes
+the place of the connected cell nearest the mean, SRAMs left out.

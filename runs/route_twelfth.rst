@@ -163,3 +163,73 @@ these records rest on those rules. Sign-off extracts with its own deck.
 So the twelfth routing has no final database: no fill, GDS or sign-off run,
 and the figures after repair above are setup repair's estimates with
 extracted parasitics on the unrouted changes.
+
+The round with its own extraction session
+-----------------------------------------
+
+The next run of ``make finish`` (14 threads) restarted the round from the
+saved routed database with the committed fix. Extraction, repair and their
+figures repeated the earlier tries exactly (-2.025 / -1,054.008 ns before,
+1,202 cells resized, 28 buffers, 72 hold buffers, 10,560 nets to route
+again), and detailed routing ran with no DRT-1010:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 123,065
+     - 37,637
+     - 32,550
+     - 14,782
+     - 8,086
+     - 5,544
+     - 4,046
+     - 3,006
+     - 2,429
+     - 1,854
+     - 932
+     - 598
+   * - Minutes
+     - 12.0
+     - 6.5
+     - 5.2
+     - 9.4
+     - 5.9
+     - 4.6
+     - 3.6
+     - 3.1
+     - 5.9
+     - 8.7
+     - 8.8
+     - 14.5
+
+The router reroutes the whole block, not only the changed nets: its first
+iteration found about as many violations as the first detailed routing
+(147,484). From the ninth iteration on it ran on one to three cores (19.6
+CPU minutes in the eleventh iteration's 14.5), with its violations gathered
+in few tiles, and it had not ended after 91 minutes. The session could not
+hold the rest of the round, an antenna round, sign-off of both revisions and
+the hand-off, so the round was stopped and the layout finished from
+detailed routing's own database: the round is now off unless
+``ROUTE_REPAIR=1``, and the antenna round unless ``ROUTE_ANTENNA_ROUND=1``.
+The finished twelfth routing therefore carries detailed routing's figures
+before repair: -2.025 ns setup and -0.053 ns hold at ff with the flow's
+extraction, and the antenna and slew misses that the round would have
+repaired.
+
+The final report step writes 6_final.odb before it extracts (ORFS
+final_report.tcl), so the final database keeps detailed routing's wires,
+and revision B's ECO starts from them.
