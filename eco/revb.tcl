@@ -891,8 +891,10 @@ proc route_changed {names} {
     }
   }
   # Revision A's own global routing ends with overflow that detailed routing
-  # resolves, so the incremental routing may end with it too.
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  # resolves, so the incremental routing may end with it too. A second
+  # incremental routing wrote its congestion report under a garbled file
+  # name, so none is asked for.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
