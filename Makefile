@@ -132,7 +132,7 @@ signoff: finish
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory syndrome-start-proof || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory clock-balance || status=1; \
+	$(MAKE) --no-print-directory clock-balance CTS_ODB=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-targets || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \

@@ -20,7 +20,7 @@ Four scripts check what sign-off does not, and each fails when its input, tool o
      - ``SCAN_NETLIST`` (default ``6_final.v``) and ``SCAN_CHAINS`` (default ``scan_chains.txt``)
    * - ``make clock-balance``
      - insertion delay of ``clk`` and ``axi_aclk`` at the crossing registers and at the port registers, at ss_100C_1v60 and ff_n40C_1v95 in separate sessions; fails when the worst crossing pair is more than 150 ps apart or the database has no clock tree
-     - ``CTS_ODB`` (default ``4_cts.odb``), ``CTS_SPEF`` optional
+     - ``CTS_ODB`` (default ``4_cts.odb``), ``CTS_SPEF`` optional; ``make signoff`` gives the final database and its SPEF
    * - ``make test-scripts``
      - each check fails on a bad input: a report FIFO whose ``dba_report_valid`` has lost its reset; a small stitched netlist with two chain connections swapped, with its clock gate's test enable on a data input, with a flip-flop missing from the chain file, or with a bracketed name written with underscores; a small two-clock database with one tree 300 ps late; a copy of the synthesized netlist whose ``accumulator[0]`` takes its old value XORed into its next state, and no netlist at all
      - generated under build/ from tests/cases/scan_shift, tests/cases/clock_balance and ``SYNDROME_NETLIST``
