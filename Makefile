@@ -127,7 +127,7 @@ finish: route
 # check and sign-off run. The target fails if any of them fails.
 signoff: finish
 	status=0; \
-	signoff run signoff/mpcp.toml -D flow=$(FLOW_DIR) --out build/signoff/mpcp -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mpcp.toml -D flow=$(FLOW_DIR) --record --out build/signoff/mpcp -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory syndrome-start-proof || status=1; \
@@ -136,7 +136,7 @@ signoff: finish
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-targets || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
-	signoff run signoff/mpcp_revb.toml -D flow=$(FLOW_DIR) --out build/signoff/mpcp_revb -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mpcp_revb.toml -D flow=$(FLOW_DIR) --record --out build/signoff/mpcp_revb -j $(NUM_CORES) || status=1; \
 	exit $$status
 
 # REVISION B
@@ -204,7 +204,6 @@ test-eco-targets:
 # alone, and a Liberty view for each corner, written in a session with only
 # that corner loaded. Revision B is the ECO on revision A's routed database.
 REVISION       ?= a
-ECO_RESULTS    ?= build/eco/results/sky130hd/mpcp/revb
 FINAL_ODB_a     = $(RESULTS)/6_final.odb
 FINAL_ODB_b     = $(ECO_RESULTS)/6_final.odb
 HANDOFF_ODB    ?= $(FINAL_ODB_$(REVISION))

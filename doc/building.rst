@@ -23,7 +23,7 @@ Flow targets
    * - ``make`` (``make finish``)
      - every stage to the final database, netlist and GDS
    * - ``make signoff``
-     - every stage, then the whole ``signoff run signoff/mpcp.toml``, the own checks below on the same build, revision B's ECO with its target check, scan shift check and ``signoff run signoff/mpcp_revb.toml``
+     - every stage, then the whole ``signoff run signoff/mpcp.toml --record``, the own checks below on the same build, revision B's ECO with its target check, scan shift check and ``signoff run signoff/mpcp_revb.toml --record``; both runs add their figures to runs/signoff.csv
    * - ``make handoff``, ``make handoff REVISION=b``
      - the views for chip integration in build/handoff/a or build/handoff/b from the revision's final database: database, GDS and chain order, abstract LEF, netlists, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC of each mode standing alone, and Liberty for each corner, written in an OpenROAD session of its own (integration notes, Views)
    * - ``make pin-order``

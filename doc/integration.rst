@@ -129,17 +129,17 @@ The file has one ``chain <index> <clock port> <length>`` line for each chain, fo
      - Clock
      - Length, fourth routing (runs/route_fourth.rst)
      - Length, hand-off trial (runs/handoff_first.rst)
-     - Length, handed layout
+     - Length, handed layout (twelfth routing, runs/route_twelfth.rst)
    * - 0 to 6
      - ``clk``
      - 1,575 or 1,576
      - 1,577 or 1,578
-     - *final run*
+     - 1,580 each (revisions A and B)
    * - 7
      - ``axi_aclk``
      - 201
      - 201
-     - *final run*
+     - 201 (revision A), 206 (revision B)
 
 The hand-off trial was placed from the RTL with the GATE builder's change, which has 16 more flip-flops than the frozen RTL of the fourth routing.
 Revision B adds five flip-flops to chain 7 (Revisions A and B, below).
@@ -280,7 +280,7 @@ Both revisions ship, because revision B awaits the customer's approval of its mi
      - ``6_final.odb`` of the flow's results
    * - B
      - ``make handoff REVISION=b``
-     - ``6_final.odb`` under ``ECO_RESULTS`` (build/eco/results/sky130hd/mpcp/revb)
+     - ``6_final.odb`` under ``ECO_RESULTS`` (build/eco/flow/results/sky130hd/mpcp/revb)
 
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_CHAINS`` name another database, layout or chain file for either revision.
 The outline, pins, keep-out, feed points and abstract are the same for both, and ``make handoff`` checks the pins of each against the table under Pins.
