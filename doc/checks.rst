@@ -143,6 +143,22 @@ Results of the own checks so far, each naming its input:
      - final database of runs/route_fourth.rst with the flow's extracted parasitics (kit's maximum rules at both corners)
      - fail: ``axi_aclk`` 483 ps later than ``clk`` on average at the crossing registers, worst pair 887.8 ps at ss and 270.3 ps at ff
      - 5 min
+   * - scan shift
+     - final netlist (6_final.v) of the twelfth routing (runs/signoff_twelfth.rst), 11,261 flip-flops in 7 chains of 1,580 on ``clk`` and one of 201 on ``axi_aclk``
+     - pass, every chain out after exactly its length
+     - minutes, not timed
+   * - clock balance
+     - final database of the twelfth routing with the flow's extracted parasitics (runs/signoff_twelfth.rst)
+     - fail: ``axi_aclk`` 107.8 ps earlier than ``clk`` on average at the crossing registers, worst pair 388.2 ps at ss and 237.5 ps at ff; the ``clk`` port registers spread over 739.2 ps
+     - minutes, not timed
+   * - reset, final netlist
+     - 6_final.v of the twelfth routing (runs/signoff_twelfth.rst)
+     - fail in all three runs, only on ``scan_out[0,1,2,5,6,7]``: those chains end at data flip-flops without a reset; every functional output is known
+     - minutes, not timed
+   * - syndrome start proof
+     - 1_2_yosys.v of the rebuild of commit 5e0f7a4 (1_synth.odb sha1 26c8ca7851a7, runs/signoff_twelfth.rst)
+     - pass: ``syndrome_start_proof: 4 passed, 0 failed``
+     - 1 min 50 s
 
 Unknowns in the netlist's reset check
 -------------------------------------

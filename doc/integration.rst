@@ -38,11 +38,11 @@ A timing run with the block's Liberty view does not show a miss, because the vie
 Both clock pins are on the south edge, 40 um apart (``axi_aclk`` at x = 279.91 um, ``clk`` at x = 319.93 um), so the chip's two trees can end side by side.
 
 Inside the block, the two trees are to be balanced at the registers that cross between them, within 150 ps at both corners.
-This is not met yet: the worst crossing pair is 887.8 ps at ss and 270.3 ps at ff on the fourth routing's finished layout (runs/route_fourth.rst).
+This is not met yet: the worst crossing pair is 388.2 ps at ss and 237.5 ps at ff on the twelfth routing's final layout, with the flow's extracted parasitics (runs/signoff_twelfth.rst).
 The 0.15 ns at the pins comes on top of the block's own balance.
 
 Port budgets count from the mean clock arrival at the block's registers.
-Sign-off holds the registers at ports within 0.5 ns of that mean, its bar for a block with macros, and this check passed on the fourth routing's layout (runs/route_fourth.rst).
+Sign-off holds the registers at ports within 0.5 ns of that mean, its bar for a block with macros, and this check passed on the fourth routing's layout (runs/route_fourth.rst). On the twelfth routing's final layout the ``clk`` port registers spread over 739.2 ps (runs/signoff_twelfth.rst), and sign-off's clocks check has not reported on it.
 The Liberty views carry the insertion delay from each clock pin to the port registers in their arcs, so the chip balances its tree against the views' arcs and not against the clock pin alone.
 
 Resets
@@ -129,17 +129,17 @@ The file has one ``chain <index> <clock port> <length>`` line for each chain, fo
      - Clock
      - Length, fourth routing (runs/route_fourth.rst)
      - Length, hand-off trial (runs/handoff_first.rst)
-     - Length, handed layout (twelfth routing, runs/route_twelfth.rst)
+     - Length, handed layout (twelfth routing, runs/signoff_twelfth.rst)
    * - 0 to 6
      - ``clk``
      - 1,575 or 1,576
      - 1,577 or 1,578
-     - 1,580 each (revisions A and B)
+     - 1,580 each; revision B leaves these chains as they are
    * - 7
      - ``axi_aclk``
      - 201
      - 201
-     - 201 (revision A), 206 (revision B)
+     - 201 in revision A; 206 in revision B's chain file of its first routed trial (runs/eco_revb_trial.rst), whose scan shift check has not run
 
 The hand-off trial was placed from the RTL with the GATE builder's change, which has 16 more flip-flops than the frozen RTL of the fourth routing.
 Revision B adds five flip-flops to chain 7 (Revisions A and B, below).

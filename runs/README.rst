@@ -580,13 +580,22 @@ so every slack that touches them is an estimate.
      - 0 detailed-routing violations after 27 iterations; DRC not run
      - 6.58
    * - `route_twelfth <route_twelfth.rst>`_ (build/flow)
-     - make finish on a new machine from commit 6aca19a (the eleventh routing's flow files), then the repair round again from commit cefc3b5; detailed routing clean, the repair round's detailed routing stopped twice with DRT-1010
+     - make finish on a new machine from commit 6aca19a (the eleventh routing's flow files), then the repair round again from commit cefc3b5; detailed routing clean, the repair round's detailed routing stopped twice with DRT-1010; finished without the repair round from commit d2e83bb, the first final layout and GDS of the current RTL
      - 158,821 synthesized
      - -1.944 (global routing), -2.025 (routed, before repair), -0.761 (repair's estimate)
      - -1,169 (global routing), -1,054 (routed)
      - +0.083 (global routing), -0.053 (routed, before repair)
      - 505 first pass
      - 0 detailed-routing violations after 27 iterations; DRC not run
+     - 6.58
+   * - `signoff_twelfth <signoff_twelfth.rst>`_ (build/flow)
+     - whole sign-off run on the twelfth routing's final layout, lost with its machine before its last checks; the rebuild on commit 5e0f7a4 repeats every figure through global routing
+     - 158,821 synthesized
+     - -2.583 (sign-off, extracted, 5% OCV)
+     - -1,735 (sign-off)
+     - -0.029 at tt, -0.004 at ff (sign-off)
+     - 505 first pass
+     - 0 detailed-routing violations; DRC not reported
      - 6.58
    * - `synth_delay_target <synth_delay_target.rst>`_ (build/abc7000)
      - global routing, ABC's delay target at 7000 ps instead of 12800 (not kept)

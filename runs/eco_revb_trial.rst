@@ -283,3 +283,34 @@ A new cell was placed at the mean location of the cells that it connects
 to, which can fall on an SRAM between two groups of cells; an SRAM's
 location is its corner, which pulled the mean further. A new cell now takes
 the place of the connected cell nearest the mean, SRAMs left out.
+
+Trial on revision A's final database
+------------------------------------
+
+``make eco NUM_CORES=4`` on the twelfth routing's final database
+(6_final.odb of runs/route_twelfth.rst), with the script of commit
+2d32634, placed the changed cells at the connected cell nearest their mean.
+Its figures, read from its log while it ran:
+
+* the edit: 5 registers and 144 gates added, 92 gates removed, 381 nets
+  changed;
+* the first detailed routing of the changed nets: 5,052 violations after
+  iteration 0 and none at its end;
+* the first antenna round: 24 nets break a rule, and 28 diodes go to the
+  pins that need one.
+
+The placement fix removed the violations over the SRAMs that both earlier
+trials left. The second detailed routing, after the diodes, had 1,403
+violations after iteration 0 when the machine was replaced, and the trial's
+folder was lost with it, so no revision B database, GDS, target check or
+sign-off run of it exists. Its cells already stand at 149 gates and
+registers and 28 diodes, 177 against the requirements' 150, before any
+further antenna round; the target check would fail on them.
+
+What limits the count: the cones of the ten changed endpoints are copied
+whole (144 gates), because both tries to patch an endpoint's old net were
+withdrawn (section Size), and every diode counts as an added cell. The
+three attempts so far are the diode at every sink (68 diodes, 215 cells),
+the diode at each pin that needs one (28 diodes, 177 cells), and the
+library's twin for gates with one inverted input (149 gates and registers
+with the equivalence fix); the miss stands in signoff/pending.
