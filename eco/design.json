@@ -79,6 +79,7 @@
       "+test=collisions",
       "+test=registers",
       "+test=sync_headers",
+      "+test=gate_train",
       "+test=registration",
       "+test=limit"
     ]
