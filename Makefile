@@ -344,7 +344,9 @@ test-scripts:
 ECO_DIR       = build/eco
 ECO_RTL      ?= $(ECO_DIR)/rtl
 ECO_BENCH_DIR ?= $(ECO_DIR)/bench
-ECO_TESTS    ?= $(shell python3 -c 'import json; print(*json.load(open("eco/design.json"))["bench"]["plusargs"])')
+# Sign-off takes at most 12 bench runs, so eco/design.json gives revision
+# B's 12 and leaves out revision A's gate_train, which eco-bench runs too.
+ECO_TESTS    ?= $(shell python3 -c 'import json; print(*json.load(open("eco/design.json"))["bench"]["plusargs"])') +test=gate_train
 ECO_MODELS    = sim/sky130_sram_1kbyte_1rw1r_32x256_8.v sim/sky130_sram_2kbyte_1rw1r_32x512_8.v \
                 sim/sky130_fd_sc_hd__sdlclkp.v
 

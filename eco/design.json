@@ -79,7 +79,6 @@
       "+test=collisions",
       "+test=registers",
       "+test=sync_headers",
-      "+test=gate_train",
       "+test=registration",
       "+test=limit"
     ]
