@@ -102,4 +102,18 @@ This machine runs the single-threaded stages about 1.7 times slower:
 placement repair took 48 min 58 s (beside a CI rehearsal), the clock tree
 37 min 59 s alone (22 min 23 s before) and global routing 1 h 22 min 53 s.
 Detailed routing's pin access took 4 min 16 s on 14 threads.
-Detailed routing of the rebuild started at 09:34 on 14 threads.
+Detailed routing of the rebuild started at 09:34 on 14 threads and was
+stopped after 15 iterations (3 h 15 min), so that the session could land
+its work. Violations and elapsed minutes by iteration (from the 0th):
+
+.. code-block:: text
+
+   violations  147484 74814 71552 22600 8390 4733 3196 2242 1675 1322 501 420 284 196 185
+   minutes       20.1  17.7  15.2  17.2  8.5  6.4  4.4  3.5  7.6 10.8 10.3 9.8 10.9 17.3 25.7
+
+The 0th iteration's count is the twelfth routing's (147,484). From the
+tenth iteration on the router ran on one or two cores (the 14th iteration:
+28 CPU minutes in 25.7), as in the repair round of runs/route_twelfth.rst,
+and the whole routing would not have ended inside the session, which had
+lost the first 3 h 18 min of its time to the stages before it. No final
+database exists on this machine.
