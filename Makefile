@@ -21,7 +21,7 @@ SS_LIB       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 
 .PHONY: handoff pin-order all views synth outline floorplan place gp cts grt route route-repair finish power-sources early check-floorplan test-check-floorplan \
         test-flow-checks ci-flow clean-flow mtimes signoff reset-xcheck scan-shift clock-balance test-scripts \
-        syndrome-start-proof eco-rtl eco-bench
+        syndrome-start-proof eco-rtl eco-bench scan-en-settle
 
 all: finish
 
@@ -133,6 +133,7 @@ signoff: finish
 	$(MAKE) --no-print-directory syndrome-start-proof || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-balance CTS_ODB=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory scan-en-settle CTS_ODB=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-targets || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
@@ -335,6 +336,13 @@ clock-balance: views
 	    openroad -no_init -no_splash -threads 4 -exit scripts/clock_balance.tcl | grep -v '^\[INFO' || status=1; \
 	done; \
 	exit $$status
+
+# The routed settling time of scan_en in scan shift at ss, which the
+# integration notes quote; sign-off's shift timing checks its budget.
+scan-en-settle: views
+	set -o pipefail; \
+	ODB=$(CTS_ODB) SDC="$(SHIFT_SDC)" EXTRA_LIBS="$(SRAM_LIBS)" SPEF="$(CTS_SPEF)" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/scan_en_settle.tcl | grep -v '^\[INFO'
 
 test-scripts:
 	status=0; \

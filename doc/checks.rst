@@ -21,6 +21,9 @@ Four scripts check what sign-off does not, and each fails when its input, tool o
    * - ``make clock-balance``
      - insertion delay of ``clk`` and ``axi_aclk`` at the crossing registers and at the port registers, at ss_100C_1v60 and ff_n40C_1v95 in separate sessions; fails when the worst crossing pair is more than 150 ps apart or the database has no clock tree
      - ``CTS_ODB`` (default ``4_cts.odb``), ``CTS_SPEF`` optional; ``make signoff`` gives the final database and its SPEF
+   * - ``make scan-en-settle``
+     - not a check but a figure for the integration notes: the delay from the ``scan_en`` pin to the last and to the first scan enable or clock-gate test enable that it reaches, at ss_100C_1v60 with the scan shift constraints, and the worst setup and hold slack of those paths; sign-off's shift timing judges them; fails when an input is missing or no path from ``scan_en`` is timed
+     - ``CTS_ODB`` and ``CTS_SPEF`` as for the clock balance
    * - ``make test-scripts``
      - each check fails on a bad input: a report FIFO whose ``dba_report_valid`` has lost its reset; a small stitched netlist with two chain connections swapped, with its clock gate's test enable on a data input, with a flip-flop missing from the chain file, or with a bracketed name written with underscores; a small two-clock database with one tree 300 ps late; a copy of the synthesized netlist whose ``accumulator[0]`` takes its old value XORed into its next state, and no netlist at all
      - generated under build/ from tests/cases/scan_shift, tests/cases/clock_balance and ``SYNDROME_NETLIST``
@@ -159,6 +162,10 @@ Results of the own checks so far, each naming its input:
      - 1_2_yosys.v of the rebuild of commit 5e0f7a4 (1_synth.odb sha1 26c8ca7851a7, runs/signoff_twelfth.rst)
      - pass: ``syndrome_start_proof: 4 passed, 0 failed``
      - 1 min 50 s
+   * - ``scan_en`` settling
+     - clock tree database of the fourteenth routing (runs/route_thirteenth.rst), placement parasitics
+     - 13,169 enable pins, the last reached 5.217 ns after the pin (``u_fec/event_codeword``), the first after 1.429 ns; worst setup slack +12.989 ns, hold +1.015 ns; with ``CTS_SPEF`` naming a missing file it fails
+     - 2 min
 
 Unknowns in the netlist's reset check
 -------------------------------------
