@@ -117,6 +117,19 @@ set clear [odb::dbRegion_create $block clear_under_grant_row]
 $clear setRegionType INCLUSIVE
 odb::dbBox_create $clear $row_x1 [expr {$bottom + $height}] [expr {$left - $halo}] [expr {$grant_y1 - $halo}]
 
+# ALIGNER REGION
+# A trial, off by default and rejected: with ALIGNER_REGION=1 the aligner is
+# held in the west strip, from the core's south edge to the grant row, so
+# that none of its cells lands in the channel between the codeword rows,
+# where nets from aligner cells and their repair buffers to the syndromes
+# crossed the upper row's macros on the fourteenth routing. Global routing
+# of that placement overflowed by 8,602 tracks against 656, with 85 nets
+# through the macros against 7 (runs/route_fourteenth.rst).
+if {[env_var_equals ALIGNER_REGION 1]} {
+  lassign [unit_members u_aligner/*] members area
+  hold_in_region aligner $members [$core xMin] [$core yMin] [expr {$row_x1 - $halo}] [expr {$grant_y1 - $halo}]
+}
+
 # ALIGNER SPREAD
 # The aligner's delimiter compares read a sliding window of 263 bits, so its
 # cells need more tracks per square micron than the rest of the block. At the

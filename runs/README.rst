@@ -633,6 +633,24 @@ so every slack that touches them is an estimate.
      - 1,048 first pass
      - not routed
      - 6.58
+   * - `route_fourteenth <route_fourteenth.rst>`_ (build/flow14, fourteenth routing)
+     - detailed routing, stopped at landing after 23 of 30 iterations; the shorts left are four nets through codeword buffers 3 and 4
+     - 166,298 synthesized (flow's count)
+     - -1.992 (global routing)
+     - -1,383 (global routing)
+     - +0.080 (global routing)
+     - 1,048 first pass, 527 of it inside the macros
+     - 582 detailed-routing violations after iteration 23
+     - 6.58
+   * - `route_fourteenth <route_fourteenth.rst>`_ (build/trial_aligner)
+     - placement with the aligner held in the west strip, judged by one global routing (rejected)
+     - 166,298 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - 8,602 (656 for the fourteenth routing's placement)
+     - not routed
+     - 6.58
 
 Layout history
 --------------
@@ -649,3 +667,5 @@ The seventh routing places by unit (runs/route_seventh.rst). The solver is held 
 The eighth routing moves pins and nothing else (runs/route_eighth.rst). The transmit buses (``mac_tx_`` east, ``denc_`` west) now face the top band above the grant row, and the DBA report pins sit at the east end of the north edge above MPCP receive, so neither bus crosses the grant row's macros. Global routing's overflow falls from 2,675 to 398 tracks (build/fp6), most of what is left vertical in the aligner's strip beside codeword buffer 3, and hold at ff is met at global routing (+0.088 ns against -0.598 ns), since the clock nets to the north no longer detour. Setup at global routing is -2.070 ns at ss, worst from the Chien search's root count into the FEC control's uncorrectable flag, then the solver. With the top band at 13 % (build/fp7) the tree stage ends at -0.384 ns and the crossing pair at 153 and 103 ps. Detailed routing of build/fp6 ended clean, with no violation after 29 iterations (111 after 20 on the fourth routing), but the flow's antenna round after it started the router over from the guides before the clean routing was saved, and the run was stopped, so no layout of it reached the GDS or sign-off. The flow now leaves that round out. On the current RTL with the Chien root check and the top band at 13 % (build/flow9), the tree stage ends at -0.337 ns with the crossing pair at 109 and 123 ps, within 150 ps, and the global routing stage at -3.406 ns, now led by the FEC control's read offset into the corrected blocks, with 403 tracks of overflow.
 
 The thirteenth routing carries four datapath mends into the layout (runs/route_thirteenth.rst). The late-read mend keeps every Chien window 14 clocks longer, which raises the starting utilization in the frozen outline from 46.04 to 47.51%, and its 17-way window select put the clock tree stage at -1.755 ns (-0.490 ns without it) and global routing at -2.878 ns with 1,452 tracks of overflow. The select now takes the slot registers, with the landing error values ORed in behind it, proved equivalent cycle for cycle, and the fourteenth routing is the layout of that RTL. The fourteenth routing's global routing ends at -1.992 ns with 1,048 tracks of first-pass overflow (-1.944 ns and 505 tracks on the twelfth routing).
+
+Detailed routing of the fourteenth routing did not converge in time (runs/route_fourteenth.rst): 947 violations after 15 iterations against 167 on the twelfth routing, and 582 after 23, when it was stopped. 665 of the 947 are shorts of four nets whose global routes run straight through codeword buffers 3 and 4, from aligner cells and repair buffers in the channel between the codeword rows to syndrome cells above the upper row. Closing met4 over the macros changed nothing, 50 extra iterations made the overflow worse, and holding the aligner in the west strip raised it to 8,602 tracks, so none is taken into the flow.
