@@ -660,6 +660,15 @@ so every slack that touches them is an estimate.
      - 431 first pass; one net 1.1 gcells inside a macro
      - 16 violations after iteration 30, counted from 0
      - 6.58
+   * - `signoff_fifteenth <signoff_fifteenth.rst>`_ (build/flow15, whole sign-off run)
+     - final layout of the fifteenth routing, signed off (not met)
+     - 166,298 synthesized; 151,136 placed
+     - -2.790 (sign-off, ss, 5% OCV)
+     - -1,738 (sign-off)
+     - +0.00066 (sign-off, ff)
+     - 431 first pass
+     - 13 router markers, 7 LVS shorts, 4 DRC markers
+     - 6.58
 
 Layout history
 --------------
