@@ -89,19 +89,24 @@ $(RESULTS)/5_1_crossing.done: $(RESULTS)/5_1_grt.odb
 ROUTE_REPAIR ?= 0
 
 #
-# Detailed routing runs in two parts that each save a database, because a
+# Detailed routing can run in two parts that each save a database, because a
 # whole routing of this block takes longer than a working session and the
 # router saves nothing until it ends (runs/route_fifteenth.rst). The flow's
-# script routes up to iteration ROUTE_FIRST_ITERATIONS, counted from 0, so
-# four iterations by default, and flow/route_resume.tcl routes on from that
-# database to the flow's end iteration. In the second part the router keeps
-# the saved wires, its first three iterations change nothing, and from its
-# fourth it goes on with the search of the first part's last iteration.
-ROUTE_FIRST_ITERATIONS ?= 3
+# script routes up to iteration ROUTE_FIRST_ITERATIONS, counted from 0, and
+# flow/route_resume.tcl routes on from that database to the flow's end
+# iteration. In the second part the router keeps the saved wires, its first
+# three iterations change nothing, and from its fourth it goes on with the
+# search of the first part's last iteration. The default is one part up to
+# the end iteration, as the fifteenth routing's final layout was routed
+# (runs/signoff_fifteenth.rst); ROUTE_FIRST_ITERATIONS=3 splits it.
+ROUTE_FIRST_ITERATIONS ?= 30
+ROUTE_END_ITERATION    := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION *?= *//p' flow/config.mk)
 
 route: grt
 	$(ORFS) $(RESULTS)/5_2_route.odb DETAILED_ROUTE_END_ITERATION=$(ROUTE_FIRST_ITERATIONS)
+ifneq ($(ROUTE_FIRST_ITERATIONS),$(ROUTE_END_ITERATION))
 	$(MAKE) --no-print-directory route-resume
+endif
 ifeq ($(ROUTE_REPAIR),1)
 	$(MAKE) --no-print-directory route-repair
 endif
@@ -112,6 +117,25 @@ route-resume: $(RESULTS)/5_2_resume.done
 $(RESULTS)/5_2_resume.done: $(RESULTS)/5_2_route.odb
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_first.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_resume
+	touch $@
+
+# ECO on the routed database (flow/route_eco.tcl): the clock repeaters and
+# the cells at the router's leftover markers, from the report of the last
+# detailed routing, with only the changed nets routed again.
+ROUTE_ECO_DRC        ?= $(REPORTS)/$(if $(wildcard $(RESULTS)/5_2_resume.done),5_resume_drc.rpt,5_route_drc.rpt)
+ROUTE_ECO_REACH      ?= 1.5
+ROUTE_ECO_ITERATIONS ?= 10
+
+route-eco: $(RESULTS)/5_2_eco.done
+
+$(RESULTS)/5_2_eco.done: $(RESULTS)/5_2_route.odb
+	test -f $(ROUTE_ECO_DRC)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_before_eco.odb
+	ROUTE_ECO_IN=5_2_before_eco.odb ROUTE_ECO_OUT=$(RESULTS)/5_2_eco.odb ROUTE_ECO_DRC=$(ROUTE_ECO_DRC) \
+	  ROUTE_ECO_REACH=$(ROUTE_ECO_REACH) ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(RESULTS)/5_2_eco.odb
+	cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb
 	touch $@
 
 ROUTE_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl

@@ -19,7 +19,7 @@ Flow targets
    * - ``make grt``
      - global routing with its repair; while global routing overflows it ends with congestion (``GRT_ALLOW_CONGESTION``) and its own antenna repair is left out. Then the macro crossing stage (flow/macro_crossing.tcl, ``make grt-crossing``), which routes the block again with met2 kept back by 0.25 in place of 0.35, moves the cells of every net with a guide inside a macro past the macro's end or corner, repairs slew, capacitance and setup timing in 300 moves, and lists the nets that still cross in macro_crossing.rpt. Global routing's own database is kept as 5_1_grt_flow.odb
    * - ``make route``
-     - detailed routing in two parts that each save a database, the flow's step up to iteration ``ROUTE_FIRST_ITERATIONS`` (3, counted from 0) and then flow/route_resume.tcl on from them (``make route-resume``), so that a routing longer than a working session can go on from the first part's database; then fill. ``ROUTE_REPAIR=1`` adds a round of antenna, slew, capacitance, setup and hold repair on the routed database with extracted parasitics (flow/route_repair.tcl, ``make route-repair``), from the SPEF of an extraction in a session of its own (flow/route_extract.tcl), which leaves the routed wires as detailed routing wrote them, and ``ROUTE_ANTENNA_ROUND=1`` a second round for the antennas that the first one leaves. The round is off because its detailed routing had not ended after 91 minutes (runs/route_twelfth.rst)
+     - detailed routing by the flow's step up to iteration ``ROUTE_FIRST_ITERATIONS``, counted from 0, by default the end iteration (30), as the fifteenth routing's final layout was routed; with a smaller value, such as 3, flow/route_resume.tcl routes on from the first part's database (``make route-resume``), so that a routing longer than a working session can go on from a saved database; then fill. ``make route-eco`` runs flow/route_eco.tcl on the routed database, a clock repeater and the moving of cells at the router's markers, which is on trial and not part of the flow (runs/route_eco_trial.rst). ``ROUTE_REPAIR=1`` adds a round of antenna, slew, capacitance, setup and hold repair on the routed database with extracted parasitics (flow/route_repair.tcl, ``make route-repair``), from the SPEF of an extraction in a session of its own (flow/route_extract.tcl), which leaves the routed wires as detailed routing wrote them, and ``ROUTE_ANTENNA_ROUND=1`` a second round for the antennas that the first one leaves. The round is off because its detailed routing had not ended after 91 minutes (runs/route_twelfth.rst)
    * - ``make`` (``make finish``)
      - every stage to the final database, netlist and GDS
    * - ``make signoff``

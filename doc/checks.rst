@@ -162,6 +162,26 @@ Results of the own checks so far, each naming its input:
      - 1_2_yosys.v of the rebuild of commit 5e0f7a4 (1_synth.odb sha1 26c8ca7851a7, runs/signoff_twelfth.rst)
      - pass: ``syndrome_start_proof: 4 passed, 0 failed``
      - 1 min 50 s
+   * - scan shift
+     - final netlist (6_final.v) of the fifteenth routing (runs/signoff_fifteenth.rst), 13,167 flip-flops in 7 chains of 1,852 or 1,853 on ``clk`` and one of 201 on ``axi_aclk``
+     - pass, every chain out after exactly its length
+     - 8 min 25 s
+   * - clock balance
+     - final database of the fifteenth routing with the flow's extracted parasitics (runs/signoff_fifteenth.rst)
+     - fail: ``axi_aclk`` 232.2 ps earlier than ``clk`` on average at the crossing registers at ss, worst pair 539.2 ps at ss and 265.6 ps at ff; the ``clk`` port registers spread over 714.3 ps
+     - 3 min 24 s
+   * - reset, final netlist
+     - 6_final.v of the fifteenth routing (runs/signoff_fifteenth.rst)
+     - fail in all three runs, only on ``scan_out[0,1,2,3,4,6]``: those chains end at data flip-flops without a reset; every functional output is known
+     - minutes, not timed
+   * - syndrome start proof
+     - 1_2_yosys.v of the fifteenth routing (build/flow15)
+     - pass: ``syndrome_start_proof: 4 passed, 0 failed``
+     - 1 min 11 s
+   * - ``scan_en`` settling
+     - final database of the fifteenth routing with the flow's extracted parasitics (runs/signoff_fifteenth.rst)
+     - 13,169 enable pins, the last reached 7.120 ns after the pin (``u_fec/restarted``), the first after 1.365 ns; worst setup slack +11.504 ns, hold +0.638 ns
+     - 1 min 23 s
    * - ``scan_en`` settling
      - clock tree database of the fourteenth routing (runs/route_thirteenth.rst), placement parasitics
      - 13,169 enable pins, the last reached 5.217 ns after the pin (``u_fec/event_codeword``), the first after 1.429 ns; worst setup slack +12.989 ns, hold +1.015 ns; with ``CTS_SPEF`` naming a missing file it fails

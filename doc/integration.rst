@@ -8,7 +8,7 @@ Revision A and revision B (specification, Revision B) have the same ports and ou
 
 The block is not signed off yet (README, What is closed and what is open).
 Each figure below names the run that measured it.
-Figures marked *final run* are to be filled from the sign-off run of the layout that is handed over.
+Figures of the handed layout are from the whole sign-off run and the own checks on the fifteenth routing's final layout, revision A (runs/signoff_fifteenth.rst).
 
 Clocks
 ------
@@ -38,11 +38,11 @@ A timing run with the block's Liberty view does not show a miss, because the vie
 Both clock pins are on the south edge, 40 um apart (``axi_aclk`` at x = 279.91 um, ``clk`` at x = 319.93 um), so the chip's two trees can end side by side.
 
 Inside the block, the two trees are to be balanced at the registers that cross between them, within 150 ps at both corners.
-This is not met yet: the worst crossing pair is 388.2 ps at ss and 237.5 ps at ff on the twelfth routing's final layout, with the flow's extracted parasitics (runs/signoff_twelfth.rst).
+This is not met: the worst crossing pair is 539.2 ps at ss and 265.6 ps at ff on the fifteenth routing's final layout, with the flow's extracted parasitics (runs/signoff_fifteenth.rst).
 The 0.15 ns at the pins comes on top of the block's own balance.
 
 Port budgets count from the mean clock arrival at the block's registers.
-Sign-off holds the registers at ports within 0.5 ns of that mean, its bar for a block with macros, and this check passed on the fourth routing's layout (runs/route_fourth.rst). On the twelfth routing's final layout the ``clk`` port registers spread over 739.2 ps (runs/signoff_twelfth.rst), and sign-off's clocks check has not reported on it.
+Sign-off holds the registers at ports within 0.5 ns of that mean, its bar for a block with macros, and this check passed on the fourth routing's layout (runs/route_fourth.rst). On the fifteenth routing's final layout the ``clk`` port registers spread over 714.3 ps at ss (``make clock-balance``), and sign-off's port skew figure is 0.493 ns, inside its bar (runs/signoff_fifteenth.rst).
 The Liberty views carry the insertion delay from each clock pin to the port registers in their arcs, so the chip balances its tree against the views' arcs and not against the clock pin alone.
 
 Resets
@@ -110,7 +110,7 @@ Input and output delays are counted from the mean arrival of the clock at the bl
 
 In scan shift every port is held to 20 ns, half the shift period.
 ``scan_en`` has a budget in scan shift only, because it must be held low in functional operation.
-Scan shift times it through its buffer tree to the scan enable of every scan flip-flop and the test enable of both clock gates, and its routed settling time at ss on the final layout is *final run*.
+Scan shift times it through its buffer tree to the scan enable of every scan flip-flop and the test enable of both clock gates, and on the fifteenth routing's final layout it reaches the last of its 13,169 enable pins after 7.120 ns at ss, with 11.504 ns of setup slack and 0.638 ns of hold slack in scan shift (``make scan-en-settle``, runs/signoff_fifteenth.rst).
 
 Scan
 ----
@@ -130,12 +130,12 @@ The file has one ``chain <index> <clock port> <length>`` line for each chain, fo
      - Clock
      - Length, fourth routing (runs/route_fourth.rst)
      - Length, hand-off trial (runs/handoff_first.rst)
-     - Length, handed layout (twelfth routing, runs/signoff_twelfth.rst)
+     - Length, handed layout (fifteenth routing, runs/signoff_fifteenth.rst)
    * - 0 to 6
      - ``clk``
      - 1,575 or 1,576
      - 1,577 or 1,578
-     - 1,580 each; revision B leaves these chains as they are
+     - 1,852 or 1,853; revision B leaves these chains as they are
    * - 7
      - ``axi_aclk``
      - 201
@@ -203,8 +203,8 @@ The chip's grid must therefore hold every feed point within 1% of the supply, wi
      - 249 mW, about 139 mA at 1.8 V
      - whole sign-off run on the fourth routing's layout (runs/signoff_fourth.rst)
    * - static drop and power of the handed layout
-     - *final run*
-     -
+     - 0.484% (8.72 mV) static drop, 255.6 mW
+     - whole sign-off run on the fifteenth routing's final layout (runs/signoff_fifteenth.rst)
 
 Sign-off's own bar for the block stays at the whole 2%, which is a locked limit, so the 1% share is read from the final run's ``ir_drop_pct`` figure and is not enforced by the sign-off run.
 
@@ -259,7 +259,7 @@ The views are written from the handed functional SDC without its input driving c
 They serve scan shift too, because the scan flip-flops' Liberty checks both data inputs whatever the scan enable, so the ``scan_in`` ports have their setup and hold arcs in these views as well.
 A view written from the scan shift constraints came out the same apart from its name (runs/handoff_first.rst).
 The views are written without the functional mode's case analysis on ``scan_en``, so they carry its setup and hold arcs for scan shift.
-The arcs include the block's clock insertion delay, which runs from 4.546 to 5.296 ns over the ``clk`` registers at ss after the sixth routing's clock tree, with placement parasitics (runs/route_sixth.rst). The handed layout's figures are *final run*.
+The arcs include the block's clock insertion delay, which runs from 4.546 to 5.296 ns over the ``clk`` registers at ss after the sixth routing's clock tree, with placement parasitics (runs/route_sixth.rst). On the fifteenth routing's final layout the mean clock arrival at the ``clk`` registers is 6.018 ns at ss and 2.183 ns at ff, and sign-off's clock skew figure is 0.959 ns (runs/signoff_fifteenth.rst).
 
 Revisions A and B
 -----------------

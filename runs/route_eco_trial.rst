@@ -1,0 +1,72 @@
+Trials on the fifteenth routing's routed database
+=================================================
+
+Three runs on copies of the fifteenth routing's detailed-routing database
+(5_2_route.odb of build/flow15, 16 violations after iteration 30, counted
+from 0; runs/route_fifteenth.rst), each aimed at a miss that sign-off read
+on its final layout (runs/signoff_fifteenth.rst). None of them is in the
+layout that sign-off read.
+
+Where the router's violations are
+---------------------------------
+
+The 16 violations are on met1. All but two lie in a patch of the decoder's
+cells about 60 um square, 1,160 to 1,220 um east and 1,518 to 1,555 um
+north, just south of grant queue 1. Read from the database, each short
+there joins two pins of one cell: ``u_fec/_23358_`` (o21ai_0, A1 and A2),
+``u_fec/_24140_`` (nor2_1, A and B), ``u_fec/_30625_`` (a22oi_2, A1 and
+A2), ``u_fec/_23012_`` (nand3_1, A and C), and ``u_fec/_22703_`` with its
+neighbour ``u_fec/_23402_``. The router reaches one pin with a met1 wire
+that touches the next. Outside the patch are ``u_fec/_10681_`` against
+``VSS`` at (2,486, 653) um and one marker at (2,435, 1,590) um.
+
+Second part of detailed routing (build/flow18)
+----------------------------------------------
+
+``make route-resume FLOW_DIR=build/flow18 NUM_CORES=8`` on the database,
+22:13 to 23:19. Violations after each iteration, counted from 0:
+
+.. code-block:: text
+
+   iterations 0 to 3:   16   (no change, as on the flow's small example)
+   iteration 4:         15   (12 min, 8 threads busy)
+   iteration 11:         9
+   iterations 18 to 30:  8
+
+The stubborn-tile iterations take 5 to 12 minutes each and the guide
+iterations under a minute. What is left is the five same-cell shorts in
+the patch, each reported twice, and no other.
+
+Moving the cells at the markers (build/flow19)
+----------------------------------------------
+
+flow/route_eco.tcl (``make route-eco``) gives every cell with a pin of a
+violating net within 1.5 um of a marker one clear site on each side,
+legalizes them with every other cell locked, and routes again every net
+whose pins moved or that has a marker, together with the clock repeater
+below. Run with 4 threads and 10 iterations at most, 22:52 to 23:34:
+
+.. code-block:: text
+
+   cells moved:        12 (11 at the markers, and the repeater), at most 5.4 um
+   nets routed again:  39
+   violations:         1201, 573, 440, 407, 393, 383, 356, 344, 344, 343, 283
+
+Of the 283 left (226 shorts, 56 spacing, one minimum hole), 212 are in
+the same patch, now on met1 to met4, 55 at ``u_fec/_10681_``'s place in
+the south-east and 16 on met2 at the other marker's place, (2,426 to
+2,438, 1,586 to 1,656) um; none is at the clock repeater. Taking up the
+wires of nets in the patch lets the router put them back only at far
+higher cost than the wires that it had packed there, so this way does not
+serve, and the script is not part of the flow. It stays in the tree
+(commit of this record) for the clock repeater, which the next run takes
+alone.
+
+Clock repeater alone (build/flow20)
+-----------------------------------
+
+The same script with no markers (an empty report) on build/flow18's
+database, 6 threads, 4 iterations at most: one clkbuf_16 on
+``clknet_7_110__leaf_clk_regs`` at the round-trip table's north-west
+corner, five sinks moved to it and the balancing load beside the driver
+kept.
