@@ -669,6 +669,15 @@ so every slack that touches them is an estimate.
      - 431 first pass
      - 13 router markers, 7 LVS shorts, 4 DRC markers
      - 6.58
+   * - `route_eco_trial <route_eco_trial.rst>`_ (build/flow18, build/flow19, build/flow20)
+     - trials on the fifteenth routing's routed database: a second part of detailed routing, cells moved at the router's markers, a clock repeater
+     - 166,298 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - not rerouted globally
+     - 8 after the second part; 283 after moving the cells
+     - 6.58
 
 Layout history
 --------------
@@ -689,3 +698,5 @@ The thirteenth routing carries four datapath mends into the layout (runs/route_t
 Detailed routing of the fourteenth routing did not converge in time (runs/route_fourteenth.rst): 947 violations after 15 iterations against 167 on the twelfth routing, and 582 after 23, when it was stopped. 665 of the 947 are shorts of four nets whose global routes run straight through codeword buffers 3 and 4, from aligner cells and repair buffers in the channel between the codeword rows to syndrome cells above the upper row. Closing met4 over the macros changed nothing, 50 extra iterations made the overflow worse, and holding the aligner in the west strip raised it to 8,602 tracks, so none is taken into the flow.
 
 The fifteenth routing adds a stage after global routing (runs/route_fifteenth.rst). It routes the block again with met2 kept back by 0.25 in place of 0.35, since the vertical gap between codeword buffers 3 and 4 was full, moves the cells of nets that still cross a macro past its end or corner, and repairs timing. Nets inside a macro fall from 16 to one, 1.1 gcells deep, and the first-pass overflow from 1,209 to 431 tracks. Detailed routing no longer shorts against the macros, but its violations sit on met1 over the FEC decoder and at 8 to 13 minutes an iteration it took 4 h 43 min and ended at its bound with 16 violations after iteration 30, counted from 0.
+
+Its final layout, finished from detailed routing's own database, is the first of the mended RTL to be signed off (runs/signoff_fifteenth.rst). Sign-off passes 22 checks, hold among them, and misses setup by 2.790 ns on a fourteen-level path from the aligner into the syndrome lanes, with slew, capacitance and antennas that the repair round on the routed database, off in the flow, was to repair. The router's 16 violations are five shorts between two pins of one cell in a dense patch of the decoder and two markers elsewhere; they fail LVS and DRC. A second part of detailed routing left 8, and moving the cells at the markers made 283 (runs/route_eco_trial.rst).
