@@ -125,6 +125,7 @@ $(RESULTS)/5_2_resume.done: $(RESULTS)/5_2_route.odb
 ROUTE_ECO_DRC        ?= $(REPORTS)/$(if $(wildcard $(RESULTS)/5_2_resume.done),5_resume_drc.rpt,5_route_drc.rpt)
 ROUTE_ECO_REACH      ?= 1.5
 ROUTE_ECO_ITERATIONS ?= 10
+ROUTE_ECO_ACTION     ?= pad
 
 route-eco: $(RESULTS)/5_2_eco.done
 
@@ -132,7 +133,7 @@ $(RESULTS)/5_2_eco.done: $(RESULTS)/5_2_route.odb
 	test -f $(ROUTE_ECO_DRC)
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_before_eco.odb
 	ROUTE_ECO_IN=5_2_before_eco.odb ROUTE_ECO_OUT=$(RESULTS)/5_2_eco.odb ROUTE_ECO_DRC=$(ROUTE_ECO_DRC) \
-	  ROUTE_ECO_REACH=$(ROUTE_ECO_REACH) ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS) \
+	  ROUTE_ECO_REACH=$(ROUTE_ECO_REACH) ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS) ROUTE_ECO_ACTION=$(ROUTE_ECO_ACTION) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	test -f $(RESULTS)/5_2_eco.odb
 	cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb

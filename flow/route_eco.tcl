@@ -12,9 +12,10 @@
 # - Router leftovers. The router ended with shorts and spacing violations on
 #   met1 between nets whose pins lie side by side in the densest part of the
 #   decoder. Every cell with a pin of such a net within ROUTE_ECO_REACH of a
-#   marker gets one clear site on each side and is legalized again, with
-#   every other cell locked, and every net whose pins moved or that has a
-#   marker is routed again.
+#   marker gets one clear site on each side (ROUTE_ECO_ACTION=pad) or the
+#   next drive strength of its function (resize) and is legalized again,
+#   with every other cell locked, and every net whose pins moved or that has
+#   a marker is routed again.
 #
 # Global and detailed routing then route only those nets; the router keeps
 # every other wire as it was.
@@ -90,6 +91,10 @@ foreach entry $clock_repeaters {
   }
   set master [$db findMaster $master_name]
   set name "mpcp_clock_repeater_[llength $repeaters]"
+  if {[$block findInst $name] ne "NULL"} {
+    puts "route_eco: $name is already in the database"
+    continue
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -166,8 +171,42 @@ foreach marker [read_markers $::env(ROUTE_ECO_DRC)] {
   }
 }
 puts "route_eco: [llength $padded] cells at the markers: [join [lmap inst $padded {$inst getName}] {, }]"
-if {[llength $padded] > 0} {
-  set_placement_padding -instances [lmap inst $padded {$inst getName}] -left 1 -right 1
+# ROUTE_ECO_ACTION pad gives them a clear site on each side; resize swaps
+# each for the next drive strength of its function, whose pins lie
+# elsewhere, and leaves the largest as they are.
+proc next_size {db master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master_name -> function size]} {
+    return ""
+  }
+  foreach bigger {1 2 4 8} {
+    if {$bigger > $size} {
+      set master [$db findMaster ${function}_$bigger]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+if {$::env(ROUTE_ECO_ACTION) eq "pad"} {
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [lmap inst $padded {$inst getName}] -left 1 -right 1
+  }
+} elseif {$::env(ROUTE_ECO_ACTION) eq "resize"} {
+  foreach inst $padded {
+    set old [[$inst getMaster] getName]
+    set master [next_size $db $old]
+    if {$master eq ""} {
+      puts "route_eco: [$inst getName] stays $old"
+      continue
+    }
+    if {![$inst swapMaster $master]} {
+      mpcp_fail "route_eco: [$inst getName] cannot take [$master getName]"
+    }
+    puts "route_eco: [$inst getName] $old to [$master getName]"
+  }
+} else {
+  mpcp_fail "route_eco: ROUTE_ECO_ACTION is $::env(ROUTE_ECO_ACTION), not pad or resize"
 }
 
 # LEGALIZATION

@@ -58,9 +58,8 @@ the south-east and 16 on met2 at the other marker's place, (2,426 to
 2,438, 1,586 to 1,656) um; none is at the clock repeater. Taking up the
 wires of nets in the patch lets the router put them back only at far
 higher cost than the wires that it had packed there, so this way does not
-serve, and the script is not part of the flow. It stays in the tree
-(commit of this record) for the clock repeater, which the next run takes
-alone.
+serve, and the script is not part of the flow. It stays in the tree,
+outside the flow, with the clock repeater, which the next run takes alone.
 
 Clock repeater alone (build/flow20)
 -----------------------------------
@@ -70,3 +69,49 @@ database, 6 threads, 4 iterations at most: one clkbuf_16 on
 ``clknet_7_110__leaf_clk_regs`` at the round-trip table's north-west
 corner, five sinks moved to it and the balancing load beside the driver
 kept.
+
+.. code-block:: text
+
+   route_eco: mpcp_clock_repeater_0 (sky130_fd_sc_hd__clkbuf_16) on clknet_7_110__leaf_clk_regs,
+              5 sinks moved to clknet_7_110__leaf_clk_regs_repeated, 1 kept
+   route_eco: mpcp_clock_repeater_0 at 1794920 2056320
+   route_eco: 2 nets to route again
+   violations: 8 after iterations 0 to 4 (the second part's 8, none new)
+
+The layout was finished with the flow's fill, report and GDS steps
+(ORFS ``do-`` targets, 4 threads) and sign-off's clock check alone was run
+on it:
+
+.. code-block:: text
+
+   signoff run signoff/mpcp.toml -D flow=build/flow20 --only clocks --out build/signoff/flow20 -j 4
+   OPEN  clocks  14 of 16 items passed, 2024 s
+         fail slew/func/tt_025C_1v80: 213.38 ps (at most 150), u_aligner/aligned_blocks[66]$_DFF_P_/CLK; 8 of 13167 pins over
+
+So the repeater takes the round-trip table's register off the list, and
+eight pins stay over. The worst of them, ``u_aligner/aligned_blocks[66]``,
+hangs directly on a branch net of the tree, ``clknet_7_74__leaf_clk_regs``,
+whose clkbuf_16 driver at (1,519, 522) um, by codeword buffer 1's
+north-east corner, drives eleven leaf buffers in the gap between codeword
+buffers 1 and 4 and that one register. The other seven pins were not
+traced. Both are the clock tree builder's placement beside the macros, and
+a repeater for each is a trial for the next layout, not made here.
+
+Resizing the cells at the markers (build/flow21)
+------------------------------------------------
+
+``make route-eco ROUTE_ECO_ACTION=resize`` on build/flow20's routed
+database, with its 8 markers, 4 threads, 10 iterations at most: the cells
+at the markers take the next drive strength of their function, whose pins
+lie elsewhere (nor2_1 to nor2_2, nand3_1 to nand3_2 twice, o21ai_0 to
+o21ai_1, a22oi_2 to a22oi_4; the o32ai_4 has no larger size), and 21 nets
+are routed again:
+
+.. code-block:: text
+
+   violations: 797, 380, 280, 262, 259, 259, 255, 253, 235, ...
+
+As with the moved cells, the patch has no room for the nets that are taken
+up, and the count stays in the hundreds. The router's leftovers in this
+patch therefore need a placement with fewer cells there, which takes a new
+layout from placement on.
