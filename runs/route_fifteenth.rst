@@ -204,3 +204,5 @@ and GDS steps (started on build/flow15 at landing), sign-off, the router's
 16 violations,
 revision B's ECO, the hand-off views and the routed settling time of
 ``scan_en``.
+
+The layout was finished and signed off afterwards (runs/signoff_fifteenth.rst), and the router's violations were tried on its routed database (runs/route_eco_trial.rst).
