@@ -109,9 +109,9 @@ are routed again:
 
 .. code-block:: text
 
-   violations: 797, 380, 280, 262, 259, 259, 255, 253, 235, ...
+   violations: 797, 380, 280, 262, 259, 259, 255, 253, 235, 235, 212
 
 As with the moved cells, the patch has no room for the nets that are taken
-up, and the count stays in the hundreds. The router's leftovers in this
+up, and 212 are left after iteration 10. The router's leftovers in this
 patch therefore need a placement with fewer cells there, which takes a new
 layout from placement on.
