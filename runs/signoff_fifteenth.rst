@@ -78,6 +78,8 @@ Own checks on the same layout
      - FAIL: worst crossing pair 539.2 ps at ss_100C_1v60 and 265.6 ps at ff_n40C_1v95 against 150 ps; ``axi_aclk`` 232.2 ps earlier than ``clk`` on average at the crossing registers at ss; the ``clk`` port registers spread over 714.3 ps
    * - ``make scan-en-settle`` on 6_final.odb with 6_final.spef
      - 13,169 enable pins, the last reached after 7.120 ns at ss (``u_fec/restarted``), setup slack 11.504 ns against the 20 ns budget, hold slack 0.638 ns
+   * - ``make syndrome-start-proof FLOW_DIR=build/flow15`` on 1_2_yosys.v
+     - PASS: ``syndrome_start_proof: 4 passed, 0 failed``
    * - ``make reset-xcheck NETLIST=.../6_final.v``
      - FAIL in all three scenarios, only on ``scan_out[0,1,2,3,4,6]``: every functional output is known, and each of those chains ends at a data flip-flop without a reset, whose value is unknown until shifted
 
