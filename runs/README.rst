@@ -678,6 +678,15 @@ so every slack that touches them is an estimate.
      - not rerouted globally
      - 8 after the second part; 283 after moving the cells
      - 6.58
+   * - `eco_revb_fifteenth <eco_revb_fifteenth.rst>`_ (build/eco/flow, revision B)
+     - ECO on the fifteenth routing's final database, in its second antenna round at landing
+     - 132 gates and registers and 28 diodes added
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 57 after the first routing, 89 after the first antenna round
+     - 6.58
 
 Layout history
 --------------
