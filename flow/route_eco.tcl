@@ -10,7 +10,7 @@
 #   see 267 ps of slew at tt against 150 ps. A clkbuf_16 at the macro's
 #   north-west corner splits that net in two.
 # - Router leftovers. The router ended with shorts and spacing violations on
-#   met1 between nets whose pins lie side by side in the densest part of the
+#   met1 between nets whose pins lie side by side in the most crowded part of the
 #   decoder. Every cell with a pin of such a net within ROUTE_ECO_REACH of a
 #   marker gets one clear site on each side (ROUTE_ECO_ACTION=pad) or the
 #   next drive strength of its function (resize) and is legalized again,

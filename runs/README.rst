@@ -708,4 +708,4 @@ Detailed routing of the fourteenth routing did not converge in time (runs/route_
 
 The fifteenth routing adds a stage after global routing (runs/route_fifteenth.rst). It routes the block again with met2 kept back by 0.25 in place of 0.35, since the vertical gap between codeword buffers 3 and 4 was full, moves the cells of nets that still cross a macro past its end or corner, and repairs timing. Nets inside a macro fall from 16 to one, 1.1 gcells deep, and the first-pass overflow from 1,209 to 431 tracks. Detailed routing no longer shorts against the macros, but its violations sit on met1 over the FEC decoder and at 8 to 13 minutes an iteration it took 4 h 43 min and ended at its bound with 16 violations after iteration 30, counted from 0.
 
-Its final layout, finished from detailed routing's own database, is the first of the mended RTL to be signed off (runs/signoff_fifteenth.rst). Sign-off passes 22 checks, hold among them, and misses setup by 2.790 ns on a fourteen-level path from the aligner into the syndrome lanes, with slew, capacitance and antennas that the repair round on the routed database, off in the flow, was to repair. The router's 16 violations are five shorts between two pins of one cell in a dense patch of the decoder and two markers elsewhere; they fail LVS and DRC. A second part of detailed routing left 8, and moving the cells at the markers made 283 (runs/route_eco_trial.rst).
+Its final layout, finished from detailed routing's own database, is the first of the mended RTL to be signed off (runs/signoff_fifteenth.rst). Sign-off passes 22 checks, hold among them, and misses setup by 2.790 ns on a fourteen-level path from the aligner into the syndrome lanes, with slew, capacitance and antennas that the repair round on the routed database, off in the flow, was to repair. The router's 16 violations are five shorts between two pins of one cell in a patch of the decoder crowded by wires and two markers elsewhere; they fail LVS and DRC. A second part of detailed routing left 8, and moving the cells at the markers made 283 (runs/route_eco_trial.rst).

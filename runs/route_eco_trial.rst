@@ -112,6 +112,20 @@ are routed again:
    violations: 797, 380, 280, 262, 259, 259, 255, 253, 235, 235, 212
 
 As with the moved cells, the patch has no room for the nets that are taken
-up, and 212 are left after iteration 10. The router's leftovers in this
-patch therefore need a placement with fewer cells there, which takes a new
-layout from placement on.
+up, and 212 are left after iteration 10.
+
+What crowds the patch
+---------------------
+
+Read from the fifteenth routing's routed database, the cells (taps, fill
+and decaps left out) cover 40.8% of the patch, 1,160 to 1,220 um east by
+1,515 to 1,560 um north, against 41.1% in the 200 by 170 um round it, 50.1%
+in the same band 300 um east and 60.9% in the decoder 400 um south. Global
+routing left overflowed edges there: 13 of the macro crossing stage's 285
+overflow markers lie between 1,100 and 1,300 um east and 1,450 and 1,620 um
+north, each one track over a capacity of 16 to 19. So the patch is crowded
+by wires that pass through it, in the channel south of grant queue 1, not
+by its cells, and the router's leftovers there need a global routing with
+less demand in that channel, from a new layout, not an ECO on this one.
+Which nets pass through it, and whether the macro crossing stage, which
+moves cells to the macros' ends, sends them there, was not traced.
