@@ -127,5 +127,9 @@ north, each one track over a capacity of 16 to 19. So the patch is crowded
 by wires that pass through it, in the channel south of grant queue 1, not
 by its cells, and the router's leftovers there need a global routing with
 less demand in that channel, from a new layout, not an ECO on this one.
-Which nets pass through it, and whether the macro crossing stage, which
-moves cells to the macros' ends, sends them there, was not traced.
+By their pins, 326 nets have a pin in the patch and the pin boxes of 138
+more cover it; 128 of those 138 are the decoder's own (110 of ``u_fec``'s
+top level, 18 of the Chien search) and 27 span more than 300 um. The routed
+wires were not traced net by net, so whether the macro crossing stage,
+which moves cells to the macros' ends, sends wires through the patch is not
+known.
