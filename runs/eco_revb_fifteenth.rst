@@ -40,11 +40,11 @@ each iteration, counted from 0:
 
    changed nets:           6505, 2301, 1800, 1166, 883, 678, 614, ... 71 (iteration 14), ... 57 (iteration 30)
    antenna round 1:        1628, 381, 343, 156, 111, 98, 97, ... 89 from iteration 12 on
-   antenna round 2:        776, 246, 202, 162, 152, 140, 136, 136, 131, 131, 121 ... 121 (iteration 14, at 01:37, running)
+   antenna round 2:        776, 246, 202, 162, 152, 140, 136, 136, 131, 131, 121 ... 121 (iteration 14, at 01:37; stopped at landing)
 
 The first routing took about 80 minutes and the first antenna round about
-60, at 6 threads. When this record landed the second antenna round was
-routing and a third may follow, so the ECO had written no database, and
+60, at 6 threads. The run was stopped at landing, in the second antenna round's routing,
+so the ECO wrote no database, and
 revision B's target check, scan shift check, sign-off run and hand-off views
 were not run. The router ends each round with more violations than the
 last (57, then 89), so revision B's layout would carry revision A's
